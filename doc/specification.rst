@@ -1,0 +1,619 @@
+==========================
+Isotherm-POS specification
+==========================
+
+Isotherm-POS is the four-port channelized Packet-over-SONET framer core of an OC-192 line card, built on IHP SG13G2.
+The core clock runs at 138.24 MHz, 8/9 of the 155.52 MHz line clock, and every port moves one 72-bit word per cycle in
+each direction, which is 9.953 Gb/s. A port carries up to ``NUM_CHANNELS`` channels on a 16-slot STS-12c calendar.
+
+The port is one hardened partition (``pos_port``), placed four times as ``u_port0`` to ``u_port3`` under the top level
+(``pos_top``). The top holds the APB registers and calendars, the per-port counters, the BIST controller for all twelve
+SRAMs and the two pipeline stages of the neighbor's bus.
+
+Transmit takes packets from the traffic manager into a per-channel FIFO bank. For each slot that the mapper requests,
+the port reads a word of the slot's channel, updates its CRC-32, escapes flag and escape bytes across all nine lanes,
+realigns the result into nine line bytes and scrambles them with x^43+1. Receive undoes this in the reverse order and
+needs no buffer, because it never outruns the line.
+
+Everything seen at the ports and registers, with timing in cycles, is specified in the Isotherm-POS interface
+document. This document gives the structure, the floorplan and clocking, and the derivation of the main sizes and
+margins.
+
+Levels and parameters
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - SRAMs
+   * - Partition
+     - ``pos_port``
+     - ``u_port0`` to ``u_port3``
+     - 20,000
+     - 3 (256x32, 256x32, 256x16)
+   * - Top
+     - ``pos_top``
+     - 1
+     - 9,000
+     - none of its own
+
+Neither module has parameters. Sizes come from the package ``pos_pkg``. ``NUM_CHANNELS`` is 6 for now and will be
+set from 4 to 8 by the first synthesis, with the port rate unchanged. The text quotes the six-channel values of the
+figures that depend on it, and the table below gives them for every setting.
+
+.. list-table:: Figures that follow from NUM_CHANNELS
+   :header-rows: 1
+
+   * - NUM_CHANNELS
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - FIFO region (words)
+     - 64
+     - 51
+     - 42
+     - 36
+     - 32
+   * - Unused FIFO words
+     - 0
+     - 1
+     - 4
+     - 4
+     - 0
+   * - Full level and threshold clamp (words)
+     - 63
+     - 50
+     - 41
+     - 35
+     - 31
+   * - Realignment buffer flops (54 bytes per channel)
+     - 1,728
+     - 2,160
+     - 2,592
+     - 3,024
+     - 3,456
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - Core
+     - ``clk``
+     - 7.2337 ns (138.24 MHz, rounded down)
+     - everything except the APB front end
+   * - APB
+     - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - ``apb_slave``, the pclk half of ``apb_cdc`` and the top's pclk scan chain
+
+There are two modes. In ``func`` the scan enable is 0. In ``shift`` ``scan_en`` is 1 and every clock runs at 50 ns.
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, extracted parasitics and 0.22 ns of setup
+uncertainty, with hold (0.05 ns) checked at the fast corner too. At the slow corner an IHP gate costs about 0.15 to
+0.3 ns, so with about 6.5 ns of logic per stage the RTL keeps to 15 to 20 gate levels per stage.
+
+The ``clk`` tree is rooted at the pin in the middle of the top's south edge. It runs along the spine and enters each
+partition at the ``clk`` pin in the middle of the partition's south edge, where the partition's own tree starts. The
+top's tree is built to the partition's pin latency, so that a spine-facing register pair sees the same skew as any
+other. Spine-facing ports are registered on both sides and get half a period each way, which leaves a wide margin for
+this skew. ``pclk`` is rooted at the west end of the spine and stays there.
+
+The only paths between ``clk`` and ``pclk`` are the crossings of ``apb_cdc`` and the cross-synchronized resets. They
+are constrained to one core period (7.2337 ns) with no hold check. This is safe because the crossing holds address and
+data stable while a request is pending, and a request toggle needs at least two edges of the receiving clock to pass
+its synchronizer.
+
+Reset scheme
+------------
+
+Both resets are active low and enter the top asynchronously. Each goes through a two-flop ``reset_sync`` in its own
+domain, and is also synchronized into the other domain for ``apb_cdc``. All resets are synchronous. There is no
+asynchronous clear anywhere.
+
+The synchronized core reset reaches each partition through a register in the spine and a register (``rst_q``) inside
+the partition behind the pin ``rst_n``. Every control register resets from ``rst_q``. The outputs that accept
+transfers (``tm_tx_ready``) take their reset term from the pin ``rst_n``, one cycle earlier, so they fall at the edge at
+which the logic behind them enters reset.
+
+Data registers whose contents a valid bit qualifies have no reset. These are the SRAM capture registers, ``nb_pipe``,
+the realignment buffers, the receive leftover bytes and the pipeline data. The scrambler and descrambler states are
+the exception, and reset to 0 so that the first line bytes after a reset are repeatable. Every control FSM decodes
+unused encodings to its idle state, so it returns to idle in one cycle from any state that scan can load. The reset
+lengths are derived in the Isotherm-POS interface document, section Resets.
+
+Clock gating
+------------
+
+Each channel's context changes only on that channel's slots, so its data flops are clock-gated by the channel select
+of their stage. This covers the transmit CRC residues, realignment buffers and scrambler states, and the receive
+descrambler states, leftover bytes and CRC residues. The neighbor pipeline's data flops are gated by their valid bit.
+
+Every gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``, test enable = ``scan_en``). The enable of every gate also
+includes the local reset, because otherwise a channel that no slot selects during reset would keep its old context
+and the first word after reset would carry stale bytes. Valid and state bits (in-frame, escape-pending, levels,
+counts) stay on the free-running clock, so a synchronous reset reaches every flop.
+
+Transmit path
+=============
+
+Stage numbers count from the cycle in which the slot request is registered at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - ingress
+     - ``tx_ingress``
+     - traffic manager word accepted and written into its channel's FIFO region, discard-until-sop rule applied
+   * - S0
+     - ``tx_sched``
+     - slot request registered, the working calendar gives the channel
+   * - S1
+     - ``tx_sched``
+     - read decision from the channel's realignment level, its words in flight and its FIFO occupancy, read address
+       registered
+   * - S2
+     - ``tx_fifo``
+     - SRAM read, ``B_DOUT`` captured by registers beside the macro pins
+   * - S3
+     - ``tx_crc``
+     - channel's CRC-32 residue read, updated over 1 to 9 bytes and written back, FCS formed on the last word
+   * - S4, S5
+     - ``tx_expander``
+     - prefix sums of the escape flags over nine data lanes and four FCS lanes, 0x7E and 0x7D replaced by 0x7D and the
+       byte XOR 0x20
+   * - S6
+     - ``tx_realign``
+     - expanded bytes appended to the channel's realignment buffer, nine line bytes taken out (flags when idle)
+   * - S7
+     - ``tx_scrambler``
+     - x^43+1 self-synchronous scrambler with the channel's 43-bit state
+   * - S8
+     - ``tx_map_if``
+     - word registered at the pin
+
+A channel that holds consecutive slots turns S3 and S6 into one-cycle read-modify-write loops over its context. The
+S3 loop (context mux, nine-byte CRC tree, write-back) is the tightest path in the port. Its estimate is about 6.3 ns of
+the 7.0 ns available at the slow corner, which the first synthesis must confirm.
+
+The request is registered at the edge that samples it (S0) and the word leaves the S8 register, so the mapper samples
+the word at the ninth edge after the request. The limit is 12 edges, which leaves three stages for retiming if a stage
+fails timing.
+
+FIFO regions
+------------
+
+We split the bank into ``NUM_CHANNELS`` fixed regions of ``256 / NUM_CHANNELS`` words, rounded down. At six channels
+that is 42 words each, 252 words in use and 4 never addressed. A region is a ring with its own read and write pointers.
+
+The macro does not resolve a read and a write of one address in the same cycle. The read side sees a write one cycle
+after it, because the scheduler's occupancy counts a word only from the cycle after its write, so the case never
+arises.
+
+Start rule and threshold clamp
+------------------------------
+
+The occupancy of a region is the number of words accepted for the channel and not yet read. ``tm_tx_ready`` is a
+register, so a word can be transferred at the edge at which ready falls and another one at the edge before, while
+their acceptance is still on its way through the pin registers. Ready for a channel is therefore loaded high only
+when the occupancy known at that edge is at most R - 2, with R the region size. Ready falls for lack of space at an
+occupancy of R - 1, and the region can reach R words at most.
+
+A frame may start, meaning its first word may be read, once its region holds one of these:
+
+* the whole frame (its eop word has been accepted),
+* at least the effective start threshold, ``min(TX_THRESHOLD, R - 1)``,
+* the full level of R - 1 words.
+
+The full level is the lowest occupancy at which ready can fall for lack of space. With the threshold clamped to that
+level, a frame longer than its region always meets the rule once ready has fallen, so the channel cannot hang. At six
+channels both are 41 words. A threshold of 0 acts as 1, since a frame needs its first word in the region to start.
+
+Read rule and realignment buffer depth
+--------------------------------------
+
+Each channel's realignment buffer holds line bytes that S6 has formed and not yet sent. At every slot of the channel,
+S6 appends the expanded bytes of the word read for that slot, if any, and takes nine bytes out. A frame in progress
+must find nine of its bytes there at every slot while its next words are in the FIFO, and the buffer must never
+overflow.
+
+A word's line length varies with its content:
+
+* a word without eop carries nine data bytes, which give 9 line bytes with no escape and 18 on all-flag data,
+* the last word of a frame carries 1 to 9 data bytes, the four FCS bytes and the closing flag, which give 6 line bytes
+  at least and 9 x 2 + 4 x 2 + 1 = 27 at most.
+
+At S1 the scheduler knows the buffer level after the channel's last S6 and the exact length of each of the channel's
+words in S4 to S6. For a word in S3 it knows the data part from the captured tag and data, and counts the FCS as four
+bytes plus the closing flag, because the FCS is formed at the end of the S3 CRC loop and there is no time to count its
+escapes in that cycle. A word in S2 is still inside the SRAM and is counted at the minimum of 6. From these the
+scheduler forms G, the number of bytes the channel is certain to hold at this slot's S6 before its own word is added::
+
+   G = level + (lower bounds of the channel's words in S2 to S6) - 9 x (the channel's slots in S2 to S6)
+
+The scheduler reads the channel's next word at S1 when G is below 9, the region holds a word, and either a frame is in
+progress or the start rule is met.
+
+This never lets a frame run dry while its next word is in the FIFO. When G is 9 or more the slot is served from bytes
+already certain. When G is below 9 the slot reads, and its word reaches the same slot's S6 with at least 9 line bytes
+unless it ends the frame, in which case the slot sends the end of the frame and fills the rest with flags.
+
+The highest level follows from a read with G = 8 while the word in S2 is a one-word all-flag frame (27 bytes counted
+as 6), the word in S3 has four escaped FCS bytes counted as four, and the word read is another 27-byte frame::
+
+   8 + (27 - 6) + (8 - 4) + 27 = 60 bytes before the take, 51 after it
+
+We make the buffer 54 bytes (six line words) per channel, 3 bytes above the bound. An assertion in ``tx_realign``
+checks that no channel ever holds more than 60 bytes before the take. The
+realignment buffers are the largest group of flops in the partition (2,592 at six channels) and the main reason they
+sit in the full-height TX column.
+
+Underrun and abort
+------------------
+
+An underrun is found at S6, when a slot's take finds fewer than nine bytes of a frame in progress and not its end.
+S6 then closes the frame with the abort sequence, and the channel discards the rest of the frame up to its next word
+with sop. The line format and the counting are in the Isotherm-POS interface document, section Discard, underrun,
+abort and runts.
+
+Throughput of frame-aligned words
+---------------------------------
+
+Traffic manager words are frame-aligned and the FIFO gives at most one word per slot. A packet of P bytes takes
+``ceil(P / 9)`` reads and, without escapes, P + 5 line bytes (the FCS and one closing flag). When the last word holds 1
+to 3 bytes the packet has fewer line bytes than its slots can carry, so back-to-back packets of such lengths without
+escapes fill the channel's share of the line to at most::
+
+   (P + 5) / (9 x ceil(P / 9))
+
+.. list-table::
+   :header-rows: 1
+
+   * - P (bytes)
+     - 10
+     - 64
+     - 100
+     - 1,000
+   * - Line filled
+     - 83.3%
+     - 95.8%
+     - 97.2%
+     - 99.7%
+
+For every other length each read gives 9 line bytes or more, and the line can be full. All-flag data is not limited by
+this bound, because every word then fills two slots. The workload run of the testbench uses all-flag data and measures
+the port rate.
+
+Receive path
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - R0
+     - ``rx_map_if``
+     - line word and slot registered at the pin, the working calendar gives the channel
+   * - R1
+     - ``rx_descrambler``
+     - x^43+1 descrambler with the channel's state
+   * - R2
+     - ``rx_delineator``
+     - flags, escapes and aborts found across nine lanes with the channel's escape-pending and in-frame bits
+   * - R3, R4
+     - ``rx_compactor``
+     - flags and escape bytes removed, escaped bytes restored, bytes compacted toward lane 0
+   * - R5
+     - ``rx_realign``
+     - bytes appended to the channel's leftover, at most one packed word out per line word
+   * - R6
+     - ``rx_crc``
+     - residues of the frame that ends and of the frame that starts in the word, the end checked against 0xDEBB20E3
+   * - R7
+     - ``rx_tm_if``
+     - word registered at the pin
+
+Output words are packed, so one word can carry the end of one frame and the start of the next, each marked by its
+lane. With frame-aligned output words, back-to-back short frames would need two output words per line word.
+
+The newest byte of an open frame is held back until the channel's next byte shows whether the frame ends there.
+Otherwise a line word that brings the last nine bytes of a frame with no flag would be sent without eop, and the flag
+in the next line word would leave the frame end and its CRC verdict without a lane. With the hold-back, R5 sends a
+word when the leftover and the new bytes together hold a frame end or at least ten bytes. The word takes the oldest
+bytes, at most nine, and never the newest byte of an open frame. A line word brings at most nine bytes and the
+leftover before it is at most nine, so the total is at most 18. Without a frame end nothing leaves below ten bytes,
+and above that a full word leaves, so at most nine remain. The leftover is therefore 0 to 9 bytes, 72 flops and a
+count per channel.
+
+A frame shorter than 9 bytes after escape removal, FCS included, is a runt. Two frame ends in one output word would
+need a whole frame of at most 7 bytes between them, which is a runt and is dropped unless some of it has already left,
+so every output word holds at most one frame end and one frame start.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Macro
+     - Instance
+     - Size (um)
+   * - FIFO data bits 0 to 31
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``u_ram_data0``
+     - 702.83 x 136.97
+   * - FIFO data bits 32 to 63
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``u_ram_data1``
+     - 702.83 x 136.97
+   * - FIFO data bits 64 to 71 and tags (sop, eop, byte count)
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - ``u_ram_tag``
+     - 419.95 x 136.97
+
+Port A writes and port B reads. Each macro sits behind a wrapper (``sram_2p_256x32``, ``sram_2p_256x16``) that ties
+``A_DLY`` and ``B_DLY`` to 1 and brings out the BIST port. The three macros take 250,000 um2 per partition.
+
+Read path
+---------
+
+Clock to ``B_DOUT`` is 5.25 to 5.5 ns at the slow corner, depending on load and clock slew. The capture register
+therefore gets::
+
+   7.23 - 0.22 (uncertainty) - 5.5 x 1.05 (OCV) - 0.15 (setup) = 1.09 ns
+
+for wire and clock skew. ``B_DOUT`` goes straight into capture registers placed at the pin edge, with no logic and no
+reset gate in between. The capture registers have no reset and no enable.
+
+Write path
+----------
+
+The write inputs need a long hold time. ``A_DIN`` needs up to 1.03 ns at the slow corner and ``A_ADDR`` is of the same
+order, well above a flop's clock-to-output delay, while their setup times are negative. The write registers sit in the
+channel north of each macro and get hold buffering at every corner. The setup side has several nanoseconds of slack,
+so the delay cells cost no timing.
+
+BIST
+----
+
+``mbist_ctrl`` at the top runs one March C- sequence at the core clock, broadcast to all twelve SRAMs. It writes
+through port A (``A_BIST_*``) and reads through port B (``B_BIST_*``), so the functional read port and its capture
+registers are tested too. A write and a read of one address never share a cycle. Each partition's ``sram_bist`` unit
+compares the captured read data with the expected pattern at the fixed read latency and keeps a sticky fail bit per
+macro.
+
+BIST runs only on a quiesced port. The request first drops ``tm_tx_ready`` on every channel, lets each frame in
+progress finish or end in an underrun abort, and stops FIFO reads and writes. A channel that has no slot in the
+working TX calendar counts as quiet, because its frame could never finish. Both ports of every macro hold ``MEN`` and
+``BIST_MEN`` low in the cycle before and after each ``BIST_EN`` change, as the macro datasheet requires.
+
+When BIST ends, the FIFO pointers, tags and transmit channel state are cleared, the discard-until-sop rule is armed on
+every channel, and ready rises again. Frames that were waiting in the FIFO and had not started are lost. Receive
+traffic carries on throughout, since it uses no SRAM. March C- takes 10 operations per address, so with one operation
+per cycle a run takes 2,560 cycles plus a few idle cycles, about 19 us, after the ports have quiesced. The sequence
+and the register view are in the Isotherm-POS interface document, section BIST.
+
+Top level
+=========
+
+The top contains these units:
+
+* ``apb_slave`` (pclk). APB3 with a 16-bit address, wait states while an access crosses to ``clk``, and PSLVERR on
+  the cases listed in the interface document.
+* ``apb_cdc``. Request and acknowledge toggles through two-flop synchronizers, with address and data held stable while
+  a request is pending. Either reset clears both toggles and all their synchronizer flops, because each raw reset is
+  synchronized into both clocks and each half of the crossing is reset while either synchronized reset is active in
+  its domain. The APB slave accepts an access only when both halves are out of reset as seen in ``pclk``.
+* ``port_regs``, one slice per port under its partition (clk). Configuration, the programmed TX and RX calendars,
+  the commit bits and the eight 32-bit counters. A pipelined register bus runs east along the spine from the APB end.
+  The partition sends per-cycle counts rather than pulses, because steady traffic moves nine bytes a cycle and one
+  receive word can end several runts or aborts.
+* ``mbist_ctrl`` (clk). The March C- sequence and the pass and fail status of every SRAM.
+* ``nb_pipe``. Two register stages, ``stage1_*`` and ``stage2_*``, from ``nb_in`` to ``nb_out``, with no reset and no
+  handshake. It flushes in two cycles, well within the minimum reset.
+* ``reset_sync`` for each reset, and the top's two scan chains, one per clock domain.
+
+A calendar change takes effect at the next slot 0 of its direction after software sets the direction's commit bit.
+The partition then loads the whole programmed bank into its working copy, so a round never mixes two calendars. The
+bank is locked against writes until the load is done.
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The partition is a 1.5:1 rectangle at 52% utilization, SRAMs included. Our cell estimate, with about 4,000
+scan flops at six channels and the growth from clock tree and repair, comes to 520,000 to 600,000 um2. With the
+250,000 um2 of SRAM::
+
+   (250,000 + 548,000) / 0.52 = 1.535 mm2, width = sqrt(1.5 x 1.535) = 1.52 mm, height = 1.01 mm
+
+The range of the estimate gives 1.49 to 1.57 mm by 0.99 to 1.04 mm. Note that the realignment buffers derived above
+alone come to 2,592 flops at six channels, a large share of that count, so the first synthesis may well move the
+outline toward the upper end or beyond. Its cell area plus the SRAM area, divided by 0.52, replaces this estimate, and
+the tap positions and the neighbor stage position follow the real width.
+
+Partition placement
+-------------------
+
+The wide side runs east-west. Transmit flows from the traffic manager pins in the south to the mapper pins in the
+north, and receive the other way.
+
+* The three SRAMs are mirrored about the x axis (MX, DEF orientation FS) and not rotated. Every signal pin of the
+  macro is on Metal2 along its bottom edge, so MX turns the pin edge north, while the Metal4 supply bars stay vertical
+  for the Metal5 straps to cross.
+* We stack the macros in one column against the west edge, centered in the height, from south to north
+  ``u_ram_data0``, ``u_ram_data1`` and ``u_ram_tag``. The narrow tag macro goes at the top so that the 283 um beside
+  it join the expander area.
+* A channel of at least 80 um lies north of each macro and holds its write registers, capture registers and hold
+  buffers. A macro's pins exit only on Metal3 and Metal5 through this channel, about 100 nets before local wiring, and
+  a 40 um channel would leave those layers about 80% full. The column is 3 x 136.97 + 3 x 80 = 651 um high, which
+  leaves about 180 um north and south of it.
+* The TX column lies east of the SRAM column at full height. It holds the CRC contexts, the realignment buffers and
+  their merge shifters, the scramblers and the TX pipeline registers. It is too large for the area north of the SRAMs,
+  which at six channels needed at least 107,000 um2 before the merge shifter against about 147,000 um2 available.
+* The expander sits north of the SRAM column, between the capture registers and the TX column's north end near the
+  mapper pins.
+* A halo around each macro keeps the mux fabrics from being packed against an SRAM edge.
+* The RX column runs along the east edge. The traffic manager interface registers of both directions sit in the south
+  band.
+
+.. list-table:: Partition pin sides
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``map_tx_*``
+     - north
+     - over the TX column
+   * - ``map_rx_*``
+     - north
+     - over the RX column
+   * - ``tm_tx_*``
+     - south
+     - under the TX column
+   * - ``tm_rx_*``
+     - south
+     - under the RX column
+   * - ``cfg_*``, ``cnt_*``, ``bist_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - west part, under the SRAM column
+   * - ``clk``
+     - south
+     - middle
+
+There are no pins on the west and east edges. The partition routes Metal2 to Metal5. Its grid has Metal1 rails,
+horizontal Metal5 straps and vertical TopMetal1 straps, which are the partition's supply pins.
+
+Top outline
+-----------
+
+The four partitions sit in a row with plain channels of at most 30 um between them, above a spine of about 200 um
+along the south edge::
+
+   width  = 4 x 1.52 + 3 x 0.03 = 6.17 mm, about 6.2 mm with the edge margins
+   height = 1.01 + 0.20 + margins for the north and south pin rows = about 1.3 mm
+
+The spine holds, west to east, the APB slave, the crossing, ``mbist_ctrl`` and ``nb_pipe`` stage one, then a
+``port_regs`` slice under each partition, with ``nb_pipe`` stage two at about 60% of the width. A height of 200 um
+gives about 950 horizontal tracks on Metal3 and Metal5 at their 0.42 um pitch, against about 400 nets along the spine
+(the 289 bits of the neighbor bus and the register bus). The traffic manager buses cross the spine north-south.
+
+``mapI_*`` pins are on the north edge above partition I and ``tmI_*`` pins on the south edge below it. ``nb_in_*``
+enters on the west edge and ``nb_out_*`` leaves on the east edge, both at the spine's height. ``apb_*``, ``pclk``,
+``presetn`` and ``scan_*`` are at the west end and ``clk`` is at the middle of the south edge. Signals route up to
+TopMetal1, and TopMetal2 carries power only.
+
+Port budgets across the levels
+------------------------------
+
+The top's input and output delays are 3.3 ns for the mapper, 2.9 ns for the traffic manager, 3.6 ns for the neighbor
+bus and 8 ns for APB. A partition port gets the top's budget plus 0.3 ns for the route across the spine or the north
+margin, which is 3.6 ns for the mapper and 3.2 ns for the traffic manager. Spine-facing ports get half a period each
+way.
+
+Neighbor bus stages
+-------------------
+
+The neighbor's 288-bit bus and its valid bit cross the top through the spine with two register stages, so the latency
+from the edge that launches a word onto ``nb_in`` to the edge that samples it from ``nb_out`` is 3 edges, the limit.
+Repeated Metal5 costs about 0.45 ns/mm at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Wire delay
+     - Available
+   * - ``nb_in`` pins to stage one
+     - at the west pins
+     - small
+     - 7.23 - 3.6 - 0.22 = 3.4 ns
+   * - stage one to stage two
+     - 0.6 x 6.2 = 3.7 mm
+     - 1.7 ns
+     - about 6.5 ns
+   * - stage two to ``nb_out`` pins
+     - 0.4 x 6.2 = 2.5 mm
+     - 1.1 ns
+     - about 3 ns
+
+Stage one therefore sits at the west pins. Stage two sits at about 60% of the die width, which leaves margin on both
+segments. It moves with the real die width after the first synthesis.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS each enter at six TopMetal2 taps, at 1/6, 1/2 and 5/6 of the die width on the north and south edges, fixed
+by the chip ring. TopMetal2 runs east-west, so the current also needs a north-south path. That path is the top's own
+TopMetal1 in the channels, margins and spine, and the partitions' TopMetal1 supply straps, joined from TopMetal2 by
+TopVia2. Whether the top's analysis sees the partitions' TopMetal1 as conductors decides the top grid, and is settled
+at the first full pass.
+
+The limit is 2% static IR drop per rail at 1.25 times the peak-workload power. IR drop scales with current, so at the
+workload's own power, which is what the workload run's activity gives, the limit is 2% / 1.25 = 1.6%. The drops of the
+two levels add, so we share it equally: 0.8% in the partition, from its supply pins to its cells, and 0.8% at the top,
+from the taps to the partition pins and the top's cells. The estimate for the partition is about 0.1% at about 50 mW.
+
+Decap and spare cells
+---------------------
+
+Decap fills at least 8% of each level's row area. Spare-cell groups total 2% of each level's instances, with every
+point of the level's rows within 100 um of a group. A square grid of 141 um pitch meets the distance, since the
+farthest point of a grid square is 141 / sqrt(2) = 99.7 um from a corner. In the partition that is 11 x 8 grid points,
+about 70 of them on rows, so the 400 spare cells form groups of about six. At the top the rows are long strips in the
+spine, channels and margins, which need about 140 groups for about 180 cells. Decap, fill and diodes go in last and
+must not reopen timing.
+
+Figures to replace after the first synthesis
+============================================
+
+These figures rest on estimates, not on a run. The integrator replaces each one with the run that fixes
+it, and the sections above derive the rest from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Fixed by
+   * - ``NUM_CHANNELS``
+     - 6
+     - first synthesis of ``pos_port``
+   * - Partition cells and area
+     - 20,000 cells, 520,000 to 600,000 um2
+     - first synthesis of ``pos_port``
+   * - Partition outline
+     - 1.52 mm x 1.01 mm
+     - first synthesis of ``pos_port``
+   * - Top outline
+     - 6.2 mm x 1.3 mm
+     - partition outline
+   * - Stage two position, tap positions
+     - 60% of 6.2 mm, 1/6, 1/2 and 5/6 of 6.2 mm
+     - top outline
+   * - S3 CRC loop
+     - about 6.3 ns of 7.0 ns
+     - first synthesis and placement of ``pos_port``
+   * - Partition IR drop
+     - about 0.1% at about 50 mW
+     - first power grid analysis
