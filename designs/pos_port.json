@@ -1,0 +1,93 @@
+{
+  "top": "pos_port",
+  "files": [
+    "rtl/pos_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/cdc_sync.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_2p_256x16.sv",
+    "rtl/sram_bist.sv",
+    "rtl/tx_ingress.sv",
+    "rtl/tx_fifo.sv",
+    "rtl/tx_sched.sv",
+    "rtl/tx_crc.sv",
+    "rtl/tx_expander.sv",
+    "rtl/tx_realign.sv",
+    "rtl/tx_scrambler.sv",
+    "rtl/tx_map_if.sv",
+    "rtl/rx_map_if.sv",
+    "rtl/rx_descrambler.sv",
+    "rtl/rx_delineator.sv",
+    "rtl/rx_compactor.sv",
+    "rtl/rx_realign.sv",
+    "rtl/rx_crc.sv",
+    "rtl/rx_tm_if.sv",
+    "rtl/pos_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2337,
+      "target_ns": 7.2337
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pos_top_tb",
+    "files": [
+      "rtl/apb_slave.sv",
+      "rtl/apb_cdc.sv",
+      "rtl/port_regs.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/nb_pipe.sv",
+      "rtl/pos_top.sv",
+      "tb/pos_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths",
+      "+test=resets",
+      "+test=reset_apb",
+      "+test=calendar",
+      "+test=underrun",
+      "+test=runts",
+      "+test=long_frames",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=counters"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pos_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pos_port/settings.tcl",
+    "sdc": [
+      "constraints/pos_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
