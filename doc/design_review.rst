@@ -7,9 +7,8 @@ recomputing its budgets. The design review of the architecture found R1 to R13. 
 review of the plan found S1 to S4 in the fixed plan. The specification and the interface document describe the design
 with every fix below in place.
 
-Every test and flow step in the last column is planned. None of them exists yet, and the column names the testbench
-run or flow step that must cover the case when it does. The testbench runs are workload, lengths, resets, reset_apb,
-calendar, underrun, bist, counters and long_frames.
+The last column names the testbench run or flow step meant to cover each case. The table records no result. The
+testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bist, counters and long_frames.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +121,9 @@ calendar, underrun, bist, counters and long_frames.
      - An underrun aborts a frame, but the traffic manager goes on sending its remaining words. The port takes them
        as a new frame and sends the tail with a valid FCS. The same happens after a core reset or BIST in mid-frame.
      - serious
-     - After a reset, BIST or an underrun abort, the channel's words are discarded up to the next word with sop.
+     - After a reset, BIST or an underrun abort, the channel's words are discarded up to the next word with sop. An
+       abort arms the rule only while the ingress has accepted no newer sop, which 3-bit frame sequence numbers
+       decide, so the next frame is never cut.
      - underrun, resets, bist (planned)
    * - S3
      - Software writes ``TX_CAL0`` and then ``TX_CAL1``. A slot 0 between the two writes loads half a new calendar,
@@ -136,9 +137,28 @@ calendar, underrun, bist, counters and long_frames.
        words short of its size. A frame longer than its region stops there, below full and below a threshold clamped
        only just under the region size, and the channel hangs.
      - moderate
-     - The threshold is clamped to the lowest occupancy at which ready can fall for lack of space (R - 1), and that
-       level is full in the start rule.
+     - The threshold is clamped to the lowest occupancy at which ready can fall for lack of space (R - 1). A frame is
+       released when its eop is accepted or its own words reach the clamped threshold, so a frame longer than its
+       region is released at the latest when ready falls.
      - long_frames, with the threshold above the region size (planned)
+
+Departures of the RTL from the plan
+===================================
+
+The RTL keeps every fix above. It departs from the reviewed plan in these points, which the specification and the
+interface document now describe:
+
+* The read rule counts the words at S2 and S3 at their shortest (6 bytes), because neither length is known when the
+  read is decided, and it allows for an underrun abort in flight. The realignment buffer is 74 bytes per channel, not
+  54, and the merge is 83 bytes wide.
+* An underrun sends 0x7D 0x7E 0x7E and can spill into the channel's next slot. The first slot of each channel after a
+  reset or BIST carries flags.
+* ``TX_FRAMES`` counts a frame when its eop word enters the realignment buffer, before its closing flag is sent.
+* A channel with an open frame and no slot in the working TX calendar keeps its port from becoming quiet, and BIST
+  then waits without a timeout. The plan counted such a channel as quiet.
+* The receive side drops an aborted frame of any length when none of its bytes has left, and delivers a packed word
+  at edge E + 9 after its line word, one edge later than the plan's stage count.
+* BIST keeps the scrambler states.
 
 Checked without a fault
 =======================

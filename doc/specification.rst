@@ -15,9 +15,8 @@ the port reads a word of the slot's channel, updates its CRC-32, escapes flag an
 realigns the result into nine line bytes and scrambles them with x^43+1. Receive undoes this in the reverse order and
 needs no buffer, because it never outruns the line.
 
-Everything seen at the ports and registers, with timing in cycles, is specified in the Isotherm-POS interface
-document. This document gives the structure, the floorplan and clocking, and the derivation of the main sizes and
-margins.
+What is seen at the ports and registers, with timing in cycles, is specified in the Isotherm-POS interface document.
+This document gives the structure, the floorplan and clocking, and the derivation of the main sizes and margins.
 
 Levels and parameters
 =====================
@@ -41,43 +40,33 @@ Levels and parameters
      - 9,000
      - none of its own
 
-Neither module has parameters. Sizes come from the package ``pos_pkg``. ``NUM_CHANNELS`` is 6 for now and will be
-set from 4 to 8 by the first synthesis, with the port rate unchanged. The text quotes the six-channel values of the
-figures that depend on it, and the table below gives them for every setting.
+Neither module has parameters. Sizes come from the package ``pos_pkg``. ``NUM_CHANNELS`` (N) is fixed from trial
+synthesis, from 4 to 8 with the port rate unchanged. The region size is ``REGION_WORDS = 256 / N`` rounded down (R
+below). Figures are written for a general N, and the table gives them for the two candidate settings.
 
 .. list-table:: Figures that follow from NUM_CHANNELS
    :header-rows: 1
 
-   * - NUM_CHANNELS
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - FIFO region (words)
+   * - Figure
+     - Rule
+     - N = 4
+     - N = 6
+   * - FIFO region R (words)
+     - 256 / N, rounded down
      - 64
-     - 51
      - 42
-     - 36
-     - 32
    * - Unused FIFO words
+     - 256 - N x R
      - 0
-     - 1
      - 4
-     - 4
-     - 0
    * - Full level and threshold clamp (words)
+     - R - 1
      - 63
-     - 50
      - 41
-     - 35
-     - 31
-   * - Realignment buffer flops (54 bytes per channel)
-     - 1,728
-     - 2,160
-     - 2,592
-     - 3,024
-     - 3,456
+   * - Realignment buffer flops
+     - 74 x 8 x N
+     - 2,368
+     - 3,552
 
 Clocks and modes
 ================
@@ -100,14 +89,14 @@ Clocks and modes
 
 There are two modes. In ``func`` the scan enable is 0. In ``shift`` ``scan_en`` is 1 and every clock runs at 50 ns.
 Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, extracted parasitics and 0.22 ns of setup
-uncertainty, with hold (0.05 ns) checked at the fast corner too. At the slow corner an IHP gate costs about 0.15 to
-0.3 ns, so with about 6.5 ns of logic per stage the RTL keeps to 15 to 20 gate levels per stage.
+uncertainty, with hold (0.05 ns) checked at the fast corner too. An IHP gate costs about 0.15 to 0.3 ns at the slow
+corner, so with about 6.5 ns of logic per stage the RTL keeps to 15 to 20 gate levels per stage.
 
 The ``clk`` tree is rooted at the pin in the middle of the top's south edge. It runs along the spine and enters each
 partition at the ``clk`` pin in the middle of the partition's south edge, where the partition's own tree starts. The
-top's tree is built to the partition's pin latency, so that a spine-facing register pair sees the same skew as any
-other. Spine-facing ports are registered on both sides and get half a period each way, which leaves a wide margin for
-this skew. ``pclk`` is rooted at the west end of the spine and stays there.
+top's tree is built to the partition's pin latency, so a spine-facing register pair sees the same skew as any other.
+Spine-facing ports are registered on both sides and get half a period each way, which leaves a wide margin for this
+skew. ``pclk`` is rooted at the west end of the spine and stays there.
 
 The only paths between ``clk`` and ``pclk`` are the crossings of ``apb_cdc`` and the cross-synchronized resets. They
 are constrained to one core period (7.2337 ns) with no hold check. This is safe because the crossing holds address and
@@ -118,36 +107,38 @@ Reset scheme
 ------------
 
 Both resets are active low and enter the top asynchronously. Each goes through a two-flop ``reset_sync`` in its own
-domain, and is also synchronized into the other domain for ``apb_cdc``. All resets are synchronous. There is no
-asynchronous clear anywhere.
+domain. Inside ``apb_cdc`` each is also synchronized into the other domain (``u_core_reset_pclk``,
+``u_apb_reset_clk``). All resets are synchronous, and there is no asynchronous clear anywhere.
 
-The synchronized core reset reaches each partition through a register in the spine and a register (``rst_q``) inside
-the partition behind the pin ``rst_n``. Every control register resets from ``rst_q``. The outputs that accept
-transfers (``tm_tx_ready``) take their reset term from the pin ``rst_n``, one cycle earlier, so they fall at the edge at
-which the logic behind them enters reset.
+The synchronized core reset reaches each partition through a register in its ``port_regs`` slice (``port_rst_n``) and
+a register (``rst_q``) inside the partition behind the pin ``rst_n``. Every control register of the partition resets
+from ``rst_q``. ``tm_tx_ready`` takes its reset term from the pin ``rst_n``, one cycle earlier, so it falls at the edge
+at which the logic behind it enters reset.
 
-Data registers whose contents a valid bit qualifies have no reset. These are the SRAM capture registers, ``nb_pipe``,
-the realignment buffers, the receive leftover bytes and the pipeline data. The scrambler and descrambler states are
-the exception, and reset to 0 so that the first line bytes after a reset are repeatable. Every control FSM decodes
-unused encodings to its idle state, so it returns to idle in one cycle from any state that scan can load. The reset
-lengths are derived in the Isotherm-POS interface document, section Resets.
+Data registers whose contents a valid bit qualifies have no reset. These are the SRAM capture registers, the
+realignment buffers, the receive leftover bytes and the pipeline data. ``nb_pipe`` has no reset at all, its valid bits
+included. The core reset only opens its data clock gates, so both stages load ``nb_in`` at every edge of a reset. The
+scrambler and descrambler states reset to 0 so that the first line bytes after a reset are repeatable. Every control
+FSM decodes unused encodings to its idle state, so it returns to idle in one cycle from any state that scan can load.
+The reset lengths are derived in the Isotherm-POS interface document, section Resets.
 
 Clock gating
 ------------
 
 Each channel's context changes only on that channel's slots, so its data flops are clock-gated by the channel select
-of their stage. This covers the transmit CRC residues, realignment buffers and scrambler states, and the receive
-descrambler states, leftover bytes and CRC residues. The neighbor pipeline's data flops are gated by their valid bit.
+of their stage. This covers the transmit realignment buffers and scrambler states, and the receive descrambler states,
+leftover bytes and CRC residues. The neighbor pipeline's data flops are gated by their valid bit.
 
 Every gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``, test enable = ``scan_en``). The enable of every gate also
-includes the local reset, because otherwise a channel that no slot selects during reset would keep its old context
-and the first word after reset would carry stale bytes. Valid and state bits (in-frame, escape-pending, levels,
-counts) stay on the free-running clock, so a synchronous reset reaches every flop.
+includes the local reset. Without it a channel that no slot selects during reset would keep its old context, and the
+first word after reset would carry stale bytes. Valid and state bits (in-frame, escape-pending, levels, counts) stay
+on the free-running clock, so a synchronous reset reaches every flop.
 
 Transmit path
 =============
 
-Stage numbers count from the cycle in which the slot request is registered at the pin.
+Stage numbers count from the cycle in which the slot request is registered at the pin. Stage Sn ends in the register
+loaded at edge E + n, where E samples the request.
 
 .. list-table::
    :header-rows: 1
@@ -157,27 +148,30 @@ Stage numbers count from the cycle in which the slot request is registered at th
      - Work
    * - ingress
      - ``tx_ingress``
-     - traffic manager word accepted and written into its channel's FIFO region, discard-until-sop rule applied
+     - traffic manager word accepted, discard-until-sop rule applied, word written into its channel's FIFO region,
+       frames released to the read side by the start rule
    * - S0
      - ``tx_sched``
      - slot request registered, the working calendar gives the channel
    * - S1
      - ``tx_sched``
-     - read decision from the channel's realignment level, its words in flight and its FIFO occupancy, read address
-       registered
+     - read decision from the lower bound of the channel's realignment level, read address to the SRAM
    * - S2
      - ``tx_fifo``
      - SRAM read, ``B_DOUT`` captured by registers beside the macro pins
    * - S3
      - ``tx_crc``
-     - channel's CRC-32 residue read, updated over 1 to 9 bytes and written back, FCS formed on the last word
+     - channel's CRC-32 residue updated over 1 to 9 bytes and written back, FCS formed on the last word
    * - S4, S5
      - ``tx_expander``
      - prefix sums of the escape flags over nine data lanes and four FCS lanes, 0x7E and 0x7D replaced by 0x7D and the
        byte XOR 0x20
+   * - S5
+     - ``tx_realign``
+     - byte count of the slot planned: new level, frame state, underrun abort, counts
    * - S6
      - ``tx_realign``
-     - expanded bytes appended to the channel's realignment buffer, nine line bytes taken out (flags when idle)
+     - expanded bytes merged into the channel's realignment buffer, nine line bytes taken out (flags when idle)
    * - S7
      - ``tx_scrambler``
      - x^43+1 self-synchronous scrambler with the channel's 43-bit state
@@ -185,49 +179,50 @@ Stage numbers count from the cycle in which the slot request is registered at th
      - ``tx_map_if``
      - word registered at the pin
 
-A channel that holds consecutive slots turns S3 and S6 into one-cycle read-modify-write loops over its context. The
-S3 loop (context mux, nine-byte CRC tree, write-back) is the tightest path in the port. Its estimate is about 6.3 ns of
-the 7.0 ns available at the slow corner, which the first synthesis must confirm.
+A channel that holds consecutive slots turns S3 and S6 into one-cycle read-modify-write loops over its context. In
+S3 the working residue is forwarded when the next word is of the same channel, and the context is read at S2. An eop
+word's FCS is computed from zero-padded lanes and a zero-byte advance of the residue, so every CRC tree is a constant
+matrix. S5 settles the byte count of every slot a cycle ahead, so the S6 merge has no arithmetic on its loop. The S3
+loop estimate is about 6.3 ns of the 7.0 ns available at the slow corner.
 
-The request is registered at the edge that samples it (S0) and the word leaves the S8 register, so the mapper samples
-the word at the ninth edge after the request. The limit is 12 edges, which leaves three stages for retiming if a stage
-fails timing.
+The word leaves the S8 register, so the mapper samples it at edge E + 9. The limit is 12 edges, which leaves three
+stages for retiming.
 
 FIFO regions
 ------------
 
-We split the bank into ``NUM_CHANNELS`` fixed regions of ``256 / NUM_CHANNELS`` words, rounded down. At six channels
-that is 42 words each, 252 words in use and 4 never addressed. A region is a ring with its own read and write pointers.
-
-The macro does not resolve a read and a write of one address in the same cycle. The read side sees a write one cycle
-after it, because the scheduler's occupancy counts a word only from the cycle after its write, so the case never
-arises.
+The bank is split into N fixed regions of R words, each a ring with its own read and write pointers. The read side
+counts a word only from the cycle after its write, so a read and a write of one address never meet in one cycle,
+which the macro does not resolve.
 
 Start rule and threshold clamp
 ------------------------------
 
-The occupancy of a region is the number of words accepted for the channel and not yet read. ``tm_tx_ready`` is a
-register, so a word can be transferred at the edge at which ready falls and another one at the edge before, while
-their acceptance is still on its way through the pin registers. Ready for a channel is therefore loaded high only
-when the occupancy known at that edge is at most R - 2, with R the region size. Ready falls for lack of space at an
-occupancy of R - 1, and the region can reach R words at most.
+The occupancy of a region counts the channel's kept words from the ingress pin register on until they are read.
+``tm_tx_ready`` is a register, so a word can be transferred at the edge at which ready falls, and another was already
+on its way through the pin register. Ready for a channel is therefore loaded high only when the occupancy, counting
+the word in the pin register, is at most R - 2. Ready falls for lack of space at R - 1 words, and a region holds R
+words at most.
 
-A frame may start, meaning its first word may be read, once its region holds one of these:
+Words of a frame are held from the read side until the frame is released. A frame is released when:
 
-* the whole frame (its eop word has been accepted),
-* at least the effective start threshold, ``min(TX_THRESHOLD, R - 1)``,
-* the full level of R - 1 words.
+* its eop word is accepted, or
+* its own accepted words reach the start level, ``min(max(TX_THRESHOLD, 1), R - 1)``.
 
-The full level is the lowest occupancy at which ready can fall for lack of space. With the threshold clamped to that
-level, a frame longer than its region always meets the rule once ready has fallen, so the channel cannot hang. At six
-channels both are 41 words. A threshold of 0 acts as 1, since a frame needs its first word in the region to start.
+A released frame's later words are readable as they are written. The clamp equals the full level, so a frame longer
+than its region is released at the latest when ready falls on its own words, and the channel cannot hang. Words of
+earlier frames that share the region are already released and drain at the channel's slots.
+
+A sop that arrives while a frame is still held (no eop was sent) releases the held words with it. The two frames then
+go out as one frame, which fails its FCS at the far end. A word with a channel code of N or more is dropped whatever
+ready shows.
 
 Read rule and realignment buffer depth
 --------------------------------------
 
 Each channel's realignment buffer holds line bytes that S6 has formed and not yet sent. At every slot of the channel,
-S6 appends the expanded bytes of the word read for that slot, if any, and takes nine bytes out. A frame in progress
-must find nine of its bytes there at every slot while its next words are in the FIFO, and the buffer must never
+S6 appends the expanded bytes of the word read for that slot, if any, and takes up to nine bytes out. A frame in
+progress must find nine of its bytes at every slot while its next words are readable, and the buffer must never
 overflow.
 
 A word's line length varies with its content:
@@ -236,38 +231,73 @@ A word's line length varies with its content:
 * the last word of a frame carries 1 to 9 data bytes, the four FCS bytes and the closing flag, which give 6 line bytes
   at least and 9 x 2 + 4 x 2 + 1 = 27 at most.
 
-At S1 the scheduler knows the buffer level after the channel's last S6 and the exact length of each of the channel's
-words in S4 to S6. For a word in S3 it knows the data part from the captured tag and data, and counts the FCS as four
-bytes plus the closing flag, because the FCS is formed at the end of the S3 CRC loop and there is no time to count its
-escapes in that cycle. A word in S2 is still inside the SRAM and is counted at the minimum of 6. From these the
-scheduler forms G, the number of bytes the channel is certain to hold at this slot's S6 before its own word is added::
+At S1 the scheduler forms a lower bound of the level that the slot will find at its S6 before its own word is added.
+The bound is the planned level after the channel's last S5, plus, for each of the channel's slots in S2 to S5, the
+length of its word as known so far, minus the 9 bytes that slot takes:
 
-   G = level + (lower bounds of the channel's words in S2 to S6) - 9 x (the channel's slots in S2 to S6)
+.. list-table::
+   :header-rows: 1
 
-The scheduler reads the channel's next word at S1 when G is below 9, the region holds a word, and either a frame is in
-progress or the start rule is met.
+   * - Channel's slot at
+     - Word counted as
+     - Largest error (bytes)
+   * - S2, S3
+     - 6, the shortest last word
+     - 21
+   * - S4
+     - data bytes and their escapes, plus 5 on a last word
+     - 4 (FCS escapes)
+   * - S5
+     - exact length
+     - 0
 
-This never lets a frame run dry while its next word is in the FIFO. When G is 9 or more the slot is served from bytes
-already certain. When G is below 9 the slot reads, and its word reaches the same slot's S6 with at least 9 line bytes
-unless it ends the frame, in which case the slot sends the end of the frame and fills the rest with flags.
+A slot counts its 9 bytes unless the channel is idle (empty buffer, nothing in flight, no open frame). A word dropped
+at the read side (see Underrun and abort) is sent as the same number of flags, so no word is ever shorter than
+counted, and the bound is never above the true level.
 
-The highest level follows from a read with G = 8 while the word in S2 is a one-word all-flag frame (27 bytes counted
-as 6), the word in S3 has four escaped FCS bytes counted as four, and the word read is another 27-byte frame::
+The scheduler reads the channel's next word at S1 when all of these hold:
 
-   8 + (27 - 6) + (8 - 4) + 27 = 60 bytes before the take, 51 after it
+* the region has a released word,
+* the channel has had at least one slot since reset or BIST,
+* the lower bound is below 9,
+* BIST is not holding the channel (see BIST).
 
-We make the buffer 54 bytes (six line words) per channel, 3 bytes above the bound. An assertion in ``tx_realign``
-checks that no channel ever holds more than 60 bytes before the take. The
-realignment buffers are the largest group of flops in the partition (2,592 at six channels) and the main reason they
-sit in the full-height TX column.
+A frame in progress cannot run dry while its words are readable. When the bound is 9 or more the slot is served from
+bytes already certain, and when it is below 9 the slot reads. Ordinary 9-byte words are read one per slot, so a
+channel that holds every slot runs at line rate.
+
+The buffer depth follows from the largest level that a reading slot can find:
+
+* If no slot in flight finds its frame short, the level found is at most 8 + 21 + 21 + 4 = 54 bytes.
+* If one does, at most 2 bytes remain after its abort, and only the three younger words follow, each adding at most
+  27 bytes against the 9 its slot takes. The level found is at most 2 + 3 x 18 = 56 bytes.
+
+The word read adds up to 27 bytes, so at most 56 + 27 = 83 bytes meet in the merge. The slot takes 9, and 74 bytes
+are stored, so the buffer is 74 bytes per channel (592 flops) and the merge is 83 bytes wide. The realignment buffers
+are the largest group of flops in the partition (3,552 at six channels) and the main reason they sit in the
+full-height TX column. The depth rests on this derivation alone. No RTL assertion checks it.
+
+First slot and idle slots
+-------------------------
+
+The first slot of each channel after a reset or BIST never reads, so it sends flags and a flag always precedes the
+channel's first frame. A slot whose channel has fewer than nine buffered bytes and no open frame sends what it has,
+then flags. An unassigned slot sends nine unscrambled flags and does not advance any state.
 
 Underrun and abort
 ------------------
 
-An underrun is found at S6, when a slot's take finds fewer than nine bytes of a frame in progress and not its end.
-S6 then closes the frame with the abort sequence, and the channel discards the rest of the frame up to its next word
-with sop. The line format and the counting are in the Isotherm-POS interface document, section Discard, underrun,
-abort and runts.
+An underrun is found at S5, when a slot of a frame in progress would hold fewer than nine bytes after its append and
+the frame's end is not among them. The slot sends the frame's remaining bytes, then 0x7D 0x7E 0x7E (the abort and
+one flag), then flags. Up to two bytes of that sequence can spill into the channel's next slot. The remaining bytes
+always end on a whole escape pair, because words are appended whole.
+
+After an abort the channel is closed. Words of the aborted frame that are still readable are read at later slots and
+dropped, each sent as its own length in flags. The ingress side arms the discard-until-sop rule on the channel unless
+it has already accepted a newer sop. For this the ingress and the realignment keep a 3-bit frame sequence number per
+channel, counting sops, and the abort carries the realignment's number. The next frame is therefore never cut. A word
+without sop that reaches S5 on a closed channel is dropped the same way. The line format and the counts are in the
+Isotherm-POS interface document, section Discard, underrun, abort and runts.
 
 Throughput of frame-aligned words
 ---------------------------------
@@ -294,11 +324,12 @@ escapes fill the channel's share of the line to at most::
      - 99.7%
 
 For every other length each read gives 9 line bytes or more, and the line can be full. All-flag data is not limited by
-this bound, because every word then fills two slots. The workload run of the testbench uses all-flag data and measures
-the port rate.
+this bound, because every word then fills two slots. The workload run of the testbench uses all-flag data.
 
 Receive path
 ============
+
+Stage Rn ends in the register loaded at edge E + n, where E samples the line word.
 
 .. list-table::
    :header-rows: 1
@@ -308,41 +339,63 @@ Receive path
      - Work
    * - R0
      - ``rx_map_if``
-     - line word and slot registered at the pin, the working calendar gives the channel
+     - line word and slot registered at the pin
    * - R1
+     - ``rx_map_if``
+     - the working calendar gives the channel, unassigned slots dropped
+   * - R2
      - ``rx_descrambler``
      - x^43+1 descrambler with the channel's state
-   * - R2
+   * - R3
      - ``rx_delineator``
-     - flags, escapes and aborts found across nine lanes with the channel's escape-pending and in-frame bits
-   * - R3, R4
+     - flags, escapes and aborts found across nine lanes with the channel's escape, hunting and length state, abort
+       and runt counts
+   * - R4, R5
      - ``rx_compactor``
      - flags and escape bytes removed, escaped bytes restored, bytes compacted toward lane 0
-   * - R5
+   * - R6
      - ``rx_realign``
      - bytes appended to the channel's leftover, at most one packed word out per line word
-   * - R6
-     - ``rx_crc``
-     - residues of the frame that ends and of the frame that starts in the word, the end checked against 0xDEBB20E3
    * - R7
+     - ``rx_crc``
+     - residue of the frame that starts and check value of the frame that ends in the word
+   * - R8
      - ``rx_tm_if``
-     - word registered at the pin
+     - FCS verdict against 0xDEBB20E3, word and counts registered at the pin
+
+The traffic manager samples a word at edge E + 9 at the earliest. ``rx_realign`` reads its context one stage early,
+with the word in R5, and takes the context being written instead when that word follows one of its own channel.
+
+Delineation
+-----------
+
+Every 0x7D is removed and the byte after it is restored with XOR 0x20. A 0x7D that follows a 0x7D is itself an escape,
+so in 0x7D 0x7D x the byte x is restored. 0x7D 0x7E is an abort. Its 0x7E is also a flag and opens the next frame.
+After reset a channel hunts, discarding bytes until its first flag (an abort's 0x7E included).
+
+Packing and emission
+--------------------
 
 Output words are packed, so one word can carry the end of one frame and the start of the next, each marked by its
 lane. With frame-aligned output words, back-to-back short frames would need two output words per line word.
 
 The newest byte of an open frame is held back until the channel's next byte shows whether the frame ends there.
-Otherwise a line word that brings the last nine bytes of a frame with no flag would be sent without eop, and the flag
-in the next line word would leave the frame end and its CRC verdict without a lane. With the hold-back, R5 sends a
-word when the leftover and the new bytes together hold a frame end or at least ten bytes. The word takes the oldest
-bytes, at most nine, and never the newest byte of an open frame. A line word brings at most nine bytes and the
-leftover before it is at most nine, so the total is at most 18. Without a frame end nothing leaves below ten bytes,
-and above that a full word leaves, so at most nine remain. The leftover is therefore 0 to 9 bytes, 72 flops and a
-count per channel.
+Otherwise a line word that brings the last nine bytes of a frame with no flag would leave without eop, and the flag in
+the next line word would leave the frame end and its CRC verdict without a lane. R6 sends a word by this rule:
 
-A frame shorter than 9 bytes after escape removal, FCS included, is a runt. Two frame ends in one output word would
-need a whole frame of at most 7 bytes between them, which is a runt and is dropped unless some of it has already left,
-so every output word holds at most one frame end and one frame start.
+* a full word of nine bytes leaves as soon as nine bytes are free to go, the held-back byte excluded,
+* otherwise a word leaves only when it closes a frame, and it stops at that frame's last byte.
+
+A partial word therefore never carries a sop, and its byte count is its eop lane plus one. A runt or an aborted frame
+none of whose bytes has left is removed from the leftover and the word, and is never delivered.
+
+Let L be the leftover before a line word and M the bytes it brings, with L and M at most 9, so L + M is at most 18.
+If nine bytes are free to go, nine leave and at most 9 remain. Otherwise at most 9 bytes are there. The leftover is
+therefore 0 to 9 bytes, 72 flops and a count per channel.
+
+A frame shorter than 9 bytes after escape removal, FCS included, is a runt. Once runts that have not started are
+dropped, frame ends on the output are at least 9 bytes apart, so every output word holds at most one frame end and
+one frame start.
 
 Memories
 ========
@@ -362,7 +415,7 @@ Memories
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - ``u_ram_data1``
      - 702.83 x 136.97
-   * - FIFO data bits 64 to 71 and tags (sop, eop, byte count)
+   * - FIFO data bits 64 to 71, sop, eop, byte count (bits 13:8), 2 spare bits
      - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
      - ``u_ram_tag``
      - 419.95 x 136.97
@@ -394,44 +447,54 @@ BIST
 
 ``mbist_ctrl`` at the top runs one March C- sequence at the core clock, broadcast to all twelve SRAMs. It writes
 through port A (``A_BIST_*``) and reads through port B (``B_BIST_*``), so the functional read port and its capture
-registers are tested too. A write and a read of one address never share a cycle. Each partition's ``sram_bist`` unit
-compares the captured read data with the expected pattern at the fixed read latency and keeps a sticky fail bit per
-macro.
+registers are tested too. Each partition's ``sram_bist`` registers the command, compares the captured read data with
+the expected pattern at the fixed read latency, and keeps a sticky fail bit per macro, cleared when ``bist_en`` rises.
 
-BIST runs only on a quiesced port. The request first drops ``tm_tx_ready`` on every channel, lets each frame in
-progress finish or end in an underrun abort, and stops FIFO reads and writes. A channel that has no slot in the
-working TX calendar counts as quiet, because its frame could never finish. Both ports of every macro hold ``MEN`` and
-``BIST_MEN`` low in the cycle before and after each ``BIST_EN`` change, as the macro datasheet requires.
+BIST runs only on a quiesced port. The request drops ``tm_tx_ready`` on every channel and stops FIFO writes. A channel
+keeps reading while its frame is open, its realignment buffer holds bytes or a word is in flight, so frames in
+progress finish or end in an underrun abort. Once a channel is closed, empty and has nothing in flight it stops
+reading, and frames still waiting in its region are lost. ``bist_quiet`` rises when every channel has stopped.
 
-When BIST ends, the FIFO pointers, tags and transmit channel state are cleared, the discard-until-sop rule is armed on
-every channel, and ready rises again. Frames that were waiting in the FIFO and had not started are lost. Receive
-traffic carries on throughout, since it uses no SRAM. March C- takes 10 operations per address, so with one operation
-per cycle a run takes 2,560 cycles plus a few idle cycles, about 19 us, after the ports have quiesced. The sequence
-and the register view are in the Isotherm-POS interface document, section BIST.
+``mbist_ctrl`` has no timeout. A channel with an open frame and no slot in the working TX calendar never stops, so its
+port never becomes quiet and BIST waits until a calendar change gives the channel a slot or a core reset ends the run.
+This can only arise when a calendar change takes away all slots of a channel in mid-frame.
+
+``bist_en`` rises one cycle before the first March operation and falls 8 cycles after the last, so the macros see no
+access next to a ``BIST_EN`` change. March C- has six elements and 10 operations per address. With one operation per
+cycle and one idle cycle between elements, a run takes 2,575 cycles (18.6 us) from quiet to the fall of ``bist_req``.
+The drain before quiet depends on traffic (see the Isotherm-POS interface document, section BIST).
+
+When ``bist_req`` falls, the FIFO pointers, tags and transmit channel state are cleared in one cycle, the
+discard-until-sop rule is armed on every channel, and ready rises again. The scrambler states are kept, so the far
+end's descramblers see a continuous line. Receive traffic carries on throughout, since it uses no SRAM.
 
 Top level
 =========
 
 The top contains these units:
 
-* ``apb_slave`` (pclk). APB3 with a 16-bit address, wait states while an access crosses to ``clk``, and PSLVERR on
-  the cases listed in the interface document.
+* ``apb_slave`` (pclk). APB3 with a 16-bit address. It decodes the register map in full, answers unmapped addresses,
+  writes to read-only registers and any access during a core reset at once with PSLVERR, and hands every other access
+  to the crossing.
 * ``apb_cdc``. Request and acknowledge toggles through two-flop synchronizers, with address and data held stable while
-  a request is pending. Either reset clears both toggles and all their synchronizer flops, because each raw reset is
-  synchronized into both clocks and each half of the crossing is reset while either synchronized reset is active in
-  its domain. The APB slave accepts an access only when both halves are out of reset as seen in ``pclk``.
-* ``port_regs``, one slice per port under its partition (clk). Configuration, the programmed TX and RX calendars,
-  the commit bits and the eight 32-bit counters. A pipelined register bus runs east along the spine from the APB end.
-  The partition sends per-cycle counts rather than pulses, because steady traffic moves nine bytes a cycle and one
-  receive word can end several runts or aborts.
+  a request is pending. Each raw reset is synchronized into both clocks, and each half of the crossing is reset while
+  either synchronized reset is active in its domain, so either reset clears both toggles and all their synchronizer
+  flops.
+* The register bus, a chain from ``apb_cdc`` through ``mbist_ctrl`` (page 0x00) and ``port_regs`` 0 to 3 (pages 0x10
+  to 0x13). Every node registers the request and passes it east, answers only its own page, and registers the
+  response on its way west. Its valid flops are reset by either reset as seen in ``clk``.
+* ``port_regs``, one slice per port under its partition (clk). The programmed TX and RX calendars, the commit bits,
+  the threshold, the partition reset register and the eight 32-bit counters. The partition sends per-cycle counts
+  rather than pulses, because steady traffic moves nine bytes a cycle and one receive word can end several runts or
+  aborts.
 * ``mbist_ctrl`` (clk). The March C- sequence and the pass and fail status of every SRAM.
 * ``nb_pipe``. Two register stages, ``stage1_*`` and ``stage2_*``, from ``nb_in`` to ``nb_out``, with no reset and no
-  handshake. It flushes in two cycles, well within the minimum reset.
+  handshake. The data stages are gated by ``u_stage1_gate`` and ``u_stage2_gate``.
 * ``reset_sync`` for each reset, and the top's two scan chains, one per clock domain.
 
 A calendar change takes effect at the next slot 0 of its direction after software sets the direction's commit bit.
-The partition then loads the whole programmed bank into its working copy, so a round never mixes two calendars. The
-bank is locked against writes until the load is done.
+The partition then loads the whole programmed bank into its working copy, and slot 0 already uses it, so a round never
+mixes two calendars. The bank is locked against writes until the load is done.
 
 Floorplan
 =========
@@ -445,10 +508,10 @@ scan flops at six channels and the growth from clock tree and repair, comes to 5
 
    (250,000 + 548,000) / 0.52 = 1.535 mm2, width = sqrt(1.5 x 1.535) = 1.52 mm, height = 1.01 mm
 
-The range of the estimate gives 1.49 to 1.57 mm by 0.99 to 1.04 mm. Note that the realignment buffers derived above
-alone come to 2,592 flops at six channels, a large share of that count, so the first synthesis may well move the
-outline toward the upper end or beyond. Its cell area plus the SRAM area, divided by 0.52, replaces this estimate, and
-the tap positions and the neighbor stage position follow the real width.
+The range of the estimate gives 1.49 to 1.57 mm by 0.99 to 1.04 mm. The realignment buffers derived above alone come
+to 3,552 flops at six channels (2,368 at four), close to the whole flop count of this estimate, so the first synthesis
+will move the outline toward the upper end or beyond. Its cell area plus the SRAM area, divided by 0.52, replaces this
+estimate, and the tap positions and the neighbor stage position follow the real width.
 
 Partition placement
 -------------------
@@ -587,8 +650,8 @@ must not reopen timing.
 Figures to replace after the first synthesis
 ============================================
 
-These figures rest on estimates, not on a run. The integrator replaces each one with the run that fixes
-it, and the sections above derive the rest from them.
+These figures rest on estimates, not on a run. Each is replaced by the run that fixes it, and the sections above
+derive the rest from them.
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +660,8 @@ it, and the sections above derive the rest from them.
      - Estimate
      - Fixed by
    * - ``NUM_CHANNELS``
-     - 6
-     - first synthesis of ``pos_port``
+     - 6 in the package, 4 or 6 the candidates
+     - trial synthesis of ``pos_port``
    * - Partition cells and area
      - 20,000 cells, 520,000 to 600,000 um2
      - first synthesis of ``pos_port``
