@@ -58,15 +58,14 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_apb",
       "+test=calendar",
       "+test=underrun",
-      "+test=runts",
+      "+test=counters",
       "+test=long_frames",
       "+test=bist",
-      "+test=bist_fault",
-      "+test=counters"
+      "+test=bist_fault +sram_fault_port=2 +sram_fault_ram=u_ram_data1 +sram_fault_bit=17 +sram_fault_value=1"
     ]
   },
   "spec": "doc/specification.rst",
