@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+LEVELS := pos_port pos_top
+FLOW_DIR := flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PERIOD_NS := 7.2337
+DESIGN_JSON_pos_port ?= designs/pos_port.json
+DESIGN_JSON_pos_top ?= design.json
+BLACKBOXES_pos_port :=
+BLACKBOXES_pos_top := pos_port
+BLOCK_VIEWS_pos_port :=
+BLOCK_VIEWS_pos_top := build/pos_port/pos_port.lef build/pos_port/pos_port_slow.lib
+
+KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist, \
+	$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lef/$(sram).lef)
+TOOLS := build/flow/tools.txt
+OPENROAD := openroad -exit -no_splash
+
+.PHONY: FORCE
+FORCE:
+
+$(TOOLS): FORCE
+	@mkdir -p $(dir $@)
+	@{ yosys -V; openroad -version; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# run STAGE LEVEL COMMAND: run a stage with its log and its run time under build/LEVEL
+define run
+	@echo "== $(2) $(1)"
+	@start=$$(date +%s); \
+	LEVEL=$(2) OUT_DIR=build/$(2) FLOW_DIR=$(FLOW_DIR) PERIOD_NS=$(PERIOD_NS) \
+	BLOCK_VIEWS="$(BLOCK_VIEWS_$(2))" $(3) > build/$(2)/$(1).log 2>&1 \
+	|| { tail -n 30 build/$(2)/$(1).log; echo "$(2) $(1) failed, see build/$(2)/$(1).log"; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > build/$(2)/$(1).time; \
+	echo "   $(2) $(1) took $$(cat build/$(2)/$(1).time)"
+endef
+
+# STAGES
+# Each stage reruns only when the content of its inputs changes: flow/stamp.sh keeps their hash
+# in build/LEVEL/STAGE.hash and touches it only when the hash moves.
+define level_rules
+$(1)_RTL = $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$(DESIGN_JSON_$(1)))
+$(1)_TOP = $$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $$(DESIGN_JSON_$(1)))
+$(1)_COMMON = $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/guide.tcl $(FLOW_DIR)/$(1)/settings.tcl constraints/$(1).func.sdc \
+	$(KIT_VIEWS) $(BLOCK_VIEWS_$(1)) $(TOOLS)
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/floorplan.odb
+pdn-$(1): build/$(1)/pdn.odb
+place-$(1): build/$(1)/place.odb
+
+build/$(1)/synth.hash: FORCE $(TOOLS)
+	@$(FLOW_DIR)/stamp.sh $$@ $$(DESIGN_JSON_$(1)) $$($(1)_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script \
+		$(KIT_VIEWS) $(TOOLS)
+build/$(1)/synth.v: build/$(1)/synth.hash
+	$$(call run,synth,$(1),TOP=$$($(1)_TOP) BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$$($(1)_RTL)" yosys -c $(FLOW_DIR)/synth.tcl)
+
+build/$(1)/floorplan.hash: FORCE build/$(1)/synth.v $(BLOCK_VIEWS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/synth.v $(FLOW_DIR)/$(1)/floorplan.tcl $$($(1)_COMMON)
+build/$(1)/floorplan.odb: build/$(1)/floorplan.hash
+	$$(call run,floorplan,$(1),$(OPENROAD) $(FLOW_DIR)/$(1)/floorplan.tcl)
+
+build/$(1)/pdn.hash: FORCE build/$(1)/floorplan.odb $(BLOCK_VIEWS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/pdn.tcl $$($(1)_COMMON)
+build/$(1)/pdn.odb: build/$(1)/pdn.hash
+	$$(call run,pdn,$(1),$(OPENROAD) $(FLOW_DIR)/$(1)/pdn.tcl)
+
+build/$(1)/place.hash: FORCE build/$(1)/pdn.odb $(BLOCK_VIEWS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/pdn.odb $(FLOW_DIR)/place.tcl $$($(1)_COMMON)
+build/$(1)/place.odb: build/$(1)/place.hash
+	$$(call run,place,$(1),$(OPENROAD) $(FLOW_DIR)/place.tcl)
+
+check-floorplan-$(1): build/$(1)/place.odb
+	openroad -python -exit $(FLOW_DIR)/check_floorplan.py --level $(1) --odb build/$(1)/place.odb \
+		--settings $(FLOW_DIR)/$(1)/settings.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS FOR THE TOP
+.PHONY: abstract-pos_port
+abstract-pos_port: build/pos_port/pos_port.lef
+build/pos_port/abstract.hash: FORCE build/pos_port/place.odb
+	@$(FLOW_DIR)/stamp.sh $@ build/pos_port/place.odb $(FLOW_DIR)/abstract.tcl $(pos_port_COMMON)
+build/pos_port/pos_port.lef build/pos_port/pos_port_slow.lib &: build/pos_port/abstract.hash
+	$(call run,abstract,pos_port,$(OPENROAD) $(FLOW_DIR)/abstract.tcl)
+
+# Stage names with LEVEL=pos_port or LEVEL=pos_top
+LEVEL ?= pos_port
+.PHONY: synth floorplan pdn place check-floorplan
+synth floorplan pdn place check-floorplan: %: %-$(LEVEL)

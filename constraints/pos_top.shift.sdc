@@ -1,0 +1,74 @@
+# CORE CLOCK
+set period 50.0
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB CLOCK
+create_clock -name pclk -period $period [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift mode holds scan on, so every register loads from its chain and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# PORT DRIVE AND LOAD
+set data_inputs [get_ports -filter "direction == input" {map* tm* nb_* apb_* rst_n presetn scan_in*}]
+set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set shift_budget [expr {0.4 * $period}]
+
+# CORE PORTS
+set core_scan_bits {}
+for {set bit 0} {$bit < 17} {incr bit} {
+  lappend core_scan_bits $bit
+}
+set core_inputs [concat [get_ports -filter "direction == input" {map* tm* nb_*}] \
+  [get_ports [lmap bit $core_scan_bits {string cat "scan_in\[" $bit "\]"}]]]
+set core_outputs [concat [get_ports -filter "direction == output" {map* tm* nb_*}] \
+  [get_ports [lmap bit $core_scan_bits {string cat "scan_out\[" $bit "\]"}]]]
+set_input_delay {*}$core -max $shift_budget $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max $shift_budget $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# APB PORTS
+set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[17]}]
+set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[17]}]
+set_input_delay {*}$apb -max $shift_budget $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max $shift_budget $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# RESETS
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$apb 0.0 [get_ports presetn]
+
+# The raw resets are asynchronous to both clocks and enter only reset synchronizers.
+# Bound them to one core period so that every synchronizer samples a settled level.
+set_max_delay -from [get_ports {rst_n presetn}] -ignore_clock_latency 7.2337
+# Hold is meaningless for an asynchronous input, since its edge has no relation to the capture clock.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB CROSSING
+# The request and acknowledge toggles and the held address and data cross through two-flop synchronizers.
+# Bound every path between the clocks to one core period, as in functional mode.
+set_max_delay -from [get_clocks pclk] -to [get_clocks clk] -ignore_clock_latency 7.2337
+set_max_delay -from [get_clocks clk] -to [get_clocks pclk] -ignore_clock_latency 7.2337
+# The clocks have no phase relation, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

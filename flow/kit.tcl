@@ -1,0 +1,53 @@
+set_thread_count 8
+
+# KIT
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach cell $sram_cells {
+  read_lef $kit_dir/sg13g2_sram/lef/$cell.lef
+}
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach cell $sram_cells {
+  read_liberty $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}
+
+# A hardened partition below this level
+foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]] {
+  if {[file extension $view] eq ".lef"} {
+    read_lef $view
+  } elseif {$view ne ""} {
+    read_liberty $view
+  }
+}
+
+# Once the design is linked: wire estimates, cells left alone, and the functional constraints
+proc prepare_design {sdc} {
+  # WIRE PARASITICS
+  # Per-unit-length values for estimates before extraction, from the platform's correlation.
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -via Via1 -resistance 2.0E-3
+  set_layer_rc -via Via2 -resistance 2.0E-3
+  set_layer_rc -via Via3 -resistance 2.0E-3
+  set_layer_rc -via Via4 -resistance 2.0E-3
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+
+  # Cells that the repair steps must leave alone
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+  read_sdc $sdc
+  # The flow leaves scan_en free, so that the shift paths get hold repair with the functional ones.
+  # Sign-off holds it by case analysis in each mode. It settles a shift cycle ahead of any capture
+  # edge, so it counts from the clock edge here and its own spread is not a setup target.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk 0.0 [get_ports scan_en]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports scan_en]
+}

@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/pos_port/settings.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/floorplan.odb
+prepare_design constraints/pos_port.func.sdc
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails and TopMetal1 straps up the die, which are the partition's supply pins for
+# the top to join from TopMetal2. Metal5 straps run only across the SRAMs: with Metal5 straps
+# across the rows as well, pdngen drops every stacked via from the rails to TopMetal1 and
+# stops (PDN-0179), so Metal5 between the SRAMs is left to signals.
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_strap_layer
+add_pdn_stripe -grid core -layer $rail_layer -width 0.44 -followpins
+add_pdn_stripe -grid core -layer $pin_strap_layer -width 4.0 -pitch 50.0 -offset 12.5 -extend_to_boundary
+add_pdn_connect -grid core -layers [list $rail_layer $pin_strap_layer]
+
+# SRAM GRID
+# The stock grid does not reach an SRAM: its VDD!, VDDARRAY! and VSS! bars run upright on
+# Metal4, so Metal5 straps cross them and join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $sram_cells -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer $strap_layer -width 2.0 -pitch 20.16 -offset 5.04
+add_pdn_connect -grid sram -layers [list Metal4 $strap_layer]
+add_pdn_connect -grid sram -layers [list $strap_layer $pin_strap_layer]
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/pdn.odb

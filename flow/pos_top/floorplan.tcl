@@ -1,0 +1,111 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/guide.tcl
+source $::env(FLOW_DIR)/pos_top/settings.tcl
+set out $::env(OUT_DIR)
+
+# NETLIST
+read_verilog $out/synth.v
+link_design pos_top
+prepare_design constraints/pos_top.func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Synthesis buffers are dropped here; repair_design rebuilds what the placed wires need.
+remove_buffers
+report_design_area
+
+# OUTLINE
+# Four partitions in a row over the spine, with plain channels between them.
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pos_port" ? $inst : [continue]}}]]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+set die_width [expr {$site_width * ceil((2 * $margin_x + 4 * $partition_width + 3 * $partition_channel) / $site_width)}]
+set die_height [expr {$row_height * ceil((2 * $margin_y + $spine_height + $partition_height) / $row_height)}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+puts [format "outline: partition %.2f x %.2f um, die %.2f x %.2f um" $partition_width $partition_height $die_width $die_height]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# PARTITIONS
+# Unmirrored, so that every copy keeps its pins on the same tracks.
+set partition_y [expr {$die_height - $margin_y - $partition_height}]
+set partition_x {}
+set x $margin_x
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
+  $inst setPlacementStatus FIRM
+  lappend partition_x $x
+  set x [expr {$x + $partition_width + $partition_channel}]
+}
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# SCAN
+# Synchronizer first stages stay plain, so that no chain passes through or ends on one.
+scan_swap $scan_skip
+
+# SPINE PLACEMENT
+# West to east: the APB slave, the crossing, the memory test controller and neighbor stage one,
+# then each port's register slice under its partition, and neighbor stage two at 60% of the width.
+set spine_top [expr {$partition_y - 2.0}]
+set spine_height_used [expr {$spine_top - $margin_y}]
+proc spine_width {patterns} {
+  global growth column_density spine_height_used site_width
+  expr {$site_width * ceil([unit_area $patterns] * $growth / $column_density / $spine_height_used / $site_width)}
+}
+set units {}
+for {set port 0} {$port < 4} {incr port} {
+  set width [spine_width [list u_port_regs$port.*]]
+  set x1 [expr {[lindex $partition_x $port] + ($partition_width - $width) / 2.0}]
+  lappend units [list port_regs$port [list u_port_regs$port.*] $x1 $margin_y [expr {$x1 + $width}] $spine_top]
+}
+set west_units {u_apb_slave.* u_apb_cdc.* u_mbist_ctrl.* u_reset_sync_* u_nb_pipe.stage1_*}
+lappend units [list west_end $west_units $margin_x $margin_y [expr {$margin_x + [spine_width $west_units]}] $spine_top]
+set stage_two_width [spine_width {u_nb_pipe.stage2_*}]
+set stage_two_x [expr {$stage_two_fraction * $die_width - $stage_two_width / 2.0}]
+lappend units [list nb_stage_two {u_nb_pipe.stage2_*} $stage_two_x $margin_y [expr {$stage_two_x + $stage_two_width}] $spine_top]
+fence_units $units
+
+# PINS
+# Each port's mapper pins on the north edge above its partition and its traffic-manager pins on
+# the south edge below it. The neighbor bus enters on the west and leaves on the east at the
+# spine's height; APB, its clock and reset, the core reset and scan sit at the west end.
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[name_matches [$bterm getName] $patterns]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+for {set port 0} {$port < 4} {incr port} {
+  set x1 [lindex $partition_x $port]
+  set x2 [expr {$x1 + $partition_width}]
+  set_io_pin_constraint -pin_names [ports [list map${port}_*]] -region top:$x1-$x2
+  set_io_pin_constraint -pin_names [ports [list tm${port}_*]] -region bottom:$x1-$x2
+}
+set_io_pin_constraint -pin_names [ports {nb_in_*}] -region left:$margin_y-$spine_top
+set_io_pin_constraint -pin_names [ports {nb_out_*}] -region right:$margin_y-$spine_top
+set_io_pin_constraint -pin_names [ports {apb_* pclk presetn rst_n scan_*}] -region left:$spine_top-[expr {$die_height - $margin_y}]
+set middle [expr {$site_width * round($die_width / 2.0 / $site_width)}]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.84 \
+  -exclude bottom:[expr {$middle - 5.0}]-[expr {$middle + 5.0}]
+place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list $middle 0.0] -pin_size {0.2 0.6}
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+write_db $out/floorplan.odb
+report_design_area
