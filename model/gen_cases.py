@@ -56,9 +56,9 @@ def write_frames(name, frames):
 
 # RECEIVE STREAMS
 
-def rx_item_stream(rng, channel, count):
+def rx_item_stream(rng, channel, count, lead=b""):
     """Line bytes of one channel and the frames that the receiver must see in them."""
-    stream = bytearray((m.FLAG,) * rng.randrange(1, 4))
+    stream = bytearray(lead) + bytearray((m.FLAG,) * rng.randrange(1, 4))
     expected = []
     choices = ["good"] * 4 + ["fcs", "runt", "abort", "empty", "short_abort"]
     for index in range(count):
@@ -90,10 +90,15 @@ def rx_item_stream(rng, channel, count):
 
 
 def rx_case(rng, prefix, items_per_channel, calendar):
+    # Bytes before a channel's first flag must be discarded. They hold no flag or escape, so no
+    # abort is completed while the channel hunts.
+    hunt_rng = random.Random(prefix)
     streams = {}
     expected = []
     for channel in range(m.NUM_CHANNELS):
-        stream, frames = rx_item_stream(rng, channel, items_per_channel)
+        lead = bytes(hunt_rng.choice([b for b in range(256) if b not in (m.FLAG, m.ESCAPE)])
+                     for _ in range(hunt_rng.randrange(12, 21)))
+        stream, frames = rx_item_stream(rng, channel, items_per_channel, lead)
         streams[channel] = stream
         expected += frames
 
@@ -187,6 +192,16 @@ def set_calendar(script, port, calendar, read_back=True):
     if read_back:
         script.read(m.port_address(port, 0x04))
         script.read(m.port_address(port, 0x08))
+
+
+def program_calendar(script, port, direction, calendar):
+    """Both halves of one direction's bank, read back, and no commit."""
+    packed = m.calendar_pack(calendar)
+    base = 0x00 if direction == "tx" else 0x08
+    script.write(m.port_address(port, base), packed & 0x3FFFFFFF)
+    script.write(m.port_address(port, base + 4), packed >> 30)
+    script.read(m.port_address(port, base))
+    script.read(m.port_address(port, base + 4))
 
 
 def counter_checks(script, registers, loopback_ports, frames, rx_counts):
@@ -323,8 +338,13 @@ def main():
     set_calendar(script, 2, mixed, read_back=False)
     script.save("lengths_init.hex")
 
-    # Calendar changes under traffic.
+    # Calendar changes under traffic, after banks written on every port without a commit.
     script = Script(m.TopRegisters())
+    for port in range(m.PORTS):
+        program_calendar(script, port, "tx", [(slot + 1 + port) % m.NUM_CHANNELS for slot in range(m.SLOTS)])
+        program_calendar(script, port, "rx", [(slot + 3) % m.NUM_CHANNELS for slot in range(m.SLOTS)])
+        script.read(m.port_address(port, 0x10))
+    script.wait(400)
     first = slots_of([0] * 6 + [1] * 4 + [2, 2, 3, 3, 5, None])
     second = [(15 - slot) % m.NUM_CHANNELS for slot in range(m.SLOTS)]
     spread = [(slot * 5) % m.NUM_CHANNELS for slot in range(m.SLOTS)]
@@ -335,6 +355,9 @@ def main():
     set_calendar(script, 0, second)
     script.wait(200)
     set_calendar(script, 2, reset_cal, read_back=False)
+    for port in (1, 3):
+        for offset in (0x00, 0x04, 0x08, 0x0C, 0x10):
+            script.read(m.port_address(port, offset))
     script.save("calendar_main.hex")
 
     # Underrun: starved frames on ports 0 and 1, with and without their remainder.
@@ -380,6 +403,11 @@ def main():
         for index in range(len(m.COUNTER_NAMES)):
             script.read(m.port_address(port, m.COUNTER_BASE + 4 * index))
     script.save("counters_reset.hex")
+
+    # The receive file again on every port, with gaps between its words, after the reset.
+    script = Script(registers)
+    counter_checks(script, registers, (), [], rx_counts)
+    script.save("counters_gaps.hex")
 
     # Frames longer than a FIFO region, with the start threshold above the region size.
     frames = []

@@ -93,7 +93,8 @@ module pos_port
   logic [2:0]                        abort_seq;
   logic                              known_valid;
   logic [CHAN_BITS-1:0]              known_chan;
-  logic [4:0]                        known_extra;
+  logic [4:0]                        known_base;
+  logic [3:0]                        known_escapes;
   logic                              exact_valid;
   logic [CHAN_BITS-1:0]              exact_chan;
   logic [2:0]                        exact_extra;
@@ -275,7 +276,8 @@ module pos_port
     .release_count (release_count),
     .known_valid (known_valid),
     .known_chan (known_chan),
-    .known_extra (known_extra),
+    .known_base (known_base),
+    .known_escapes (known_escapes),
     .exact_valid (exact_valid),
     .exact_chan (exact_chan),
     .exact_extra (exact_extra),
@@ -310,7 +312,8 @@ module pos_port
     .rd_tag (rd_tag),
     .known_valid (known_valid),
     .known_chan (known_chan),
-    .known_extra (known_extra),
+    .known_base (known_base),
+    .known_escapes (known_escapes),
     .s4_valid (s4_valid),
     .s4_assigned (s4_assigned),
     .s4_chan (s4_chan),

@@ -14,7 +14,8 @@ module tx_crc
   input  logic [5:0]           rd_tag,      // sop, eop, bytes
   output logic                 known_valid,
   output logic [CHAN_BITS-1:0] known_chan,
-  output logic [4:0]           known_extra,
+  output logic [4:0]           known_base,    // known length - 6, data escapes aside
+  output logic [3:0]           known_escapes,
   output logic                 s4_valid,
   output logic                 s4_assigned,
   output logic [CHAN_BITS-1:0] s4_chan,
@@ -134,9 +135,11 @@ module tx_crc
   logic       eop;
   logic [3:0] bytes;
 
+  // tx_ingress writes a byte count of 9 on every word but the last, so the count is taken from
+  // the tag as it is and the eop bit stays off the lane masks and the CRC shift.
   assign sop   = rd_tag[5];
   assign eop   = rd_tag[4];
-  assign bytes = eop ? rd_tag[3:0] : 4'd9;
+  assign bytes = rd_tag[3:0];
 
   // RESIDUE CONTEXT
   // The context of the S2 channel is read a stage early. The S3 result of the channel in S3
@@ -202,7 +205,7 @@ module tx_crc
   logic [1:0]  bytes_low;
   logic [1:0]  bytes_high;
 
-  assign lanes    = eop ? (rd_data >> (8 * (4'd9 - bytes))) : rd_data;
+  assign lanes    = rd_data >> (8 * (4'd9 - bytes));
   assign data_crc = apply_lanes(LANES_9, lanes);
 
   assign residue_next = apply_zeros(ZEROS_9, residue_in) ^ data_crc;
@@ -236,22 +239,44 @@ module tx_crc
   end
 
   // ESCAPES AND KNOWN LENGTH
+  // These feed the in-flight byte count of tx_sched in the same cycle, so they are kept shallow.
+  // tx_ingress writes zero into the lanes past the byte count, so the escape flags need no lane
+  // mask, and their count is a compressor whose 4-bit result tx_sched adds last.
   logic [8:0] escape;
+  logic [2:0] sum_low;
+  logic [2:0] carry_low;
+  logic       sum_one;
+  logic       carry_one;
+  logic       sum_two;
+  logic       carry_two;
+  logic [3:0] escapes;
   logic [4:0] length;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      escape[l] = 4'(l) < bytes && (rd_data[71-8*l -: 8] == 8'h7E || rd_data[71-8*l -: 8] == 8'h7D);
+      escape[l] = rd_data[71-8*l -: 8] == 8'h7E || rd_data[71-8*l -: 8] == 8'h7D;
     end
   end
 
-  assign length = ({1'b0, bytes} + (eop ? 5'd5 : 5'd0))
-                + (((5'(escape[0]) + 5'(escape[1])) + (5'(escape[2]) + 5'(escape[3])))
-                 + ((5'(escape[4]) + 5'(escape[5])) + (5'(escape[6]) + 5'(escape[7]))) + 5'(escape[8]));
+  // Escape count
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      sum_low[g]   = escape[3*g] ^ escape[3*g+1] ^ escape[3*g+2];
+      carry_low[g] = (escape[3*g] & escape[3*g+1]) | (escape[3*g+2] & (escape[3*g] ^ escape[3*g+1]));
+    end
+    sum_one   = sum_low[0] ^ sum_low[1] ^ sum_low[2];
+    carry_one = (sum_low[0] & sum_low[1]) | (sum_low[2] & (sum_low[0] ^ sum_low[1]));
+    sum_two   = carry_low[0] ^ carry_low[1] ^ carry_low[2];
+    carry_two = (carry_low[0] & carry_low[1]) | (carry_low[2] & (carry_low[0] ^ carry_low[1]));
+    escapes   = {1'b0, carry_two, sum_two, sum_one} + {2'b00, carry_one, 1'b0};
+  end
+
+  assign known_base    = eop ? {1'b0, rd_tag[3:0]} - 5'd1 : 5'd3;
+  assign known_escapes = escapes;
+  assign length        = known_base + {1'b0, escapes} + 5'd6;
 
   assign known_valid = s3_word;
   assign known_chan  = s3_chan;
-  assign known_extra = length - 5'd6;
 
   // S4
   always_ff @(posedge clk) begin

@@ -16,7 +16,7 @@ module tx_expander
   input  logic [31:0]          s4_fcs,
   input  logic [8:0]           s4_escape,
   input  logic [4:0]           s4_length,
-  output logic                 exact_valid,
+  output logic                 exact_valid,     // S4 eop word
   output logic [CHAN_BITS-1:0] exact_chan,
   output logic [2:0]           exact_extra,
   output logic                 s5_valid,
@@ -40,6 +40,7 @@ module tx_expander
   logic       source_escape [SOURCES];
   logic [4:0] source_pos [SOURCES];
   logic [4:0] data_length;
+  logic [3:0] fcs_escape;
   logic [2:0] fcs_escapes;
   logic [4:0] length;
 
@@ -60,16 +61,19 @@ module tx_expander
     for (int m = 0; m < 4; m++) begin
       source_byte[LANES+m]   = s4_fcs[8*m +: 8];
       source_valid[LANES+m]  = s4_eop;
-      source_escape[LANES+m] = s4_eop && (s4_fcs[8*m +: 8] == 8'h7E || s4_fcs[8*m +: 8] == 8'h7D);
+      fcs_escape[m]          = s4_fcs[8*m +: 8] == 8'h7E || s4_fcs[8*m +: 8] == 8'h7D;
+      source_escape[LANES+m] = s4_eop && fcs_escape[m];
       source_pos[LANES+m]    = data_length + 5'(m) + {2'd0, fcs_escapes};
       fcs_escapes            = fcs_escapes + {2'd0, source_escape[LANES+m]};
     end
     length = s4_eop ? data_length + 5'd5 + {2'd0, fcs_escapes} : data_length;
   end
 
-  assign exact_valid = s4_word;
+  // The FCS escape count goes to tx_sched on a path of its own, so the eop term moves into
+  // its valid instead of sitting in front of the count.
+  assign exact_valid = s4_word && s4_eop;
   assign exact_chan  = s4_chan;
-  assign exact_extra = fcs_escapes;
+  assign exact_extra = ({2'b00, fcs_escape[0]} + {2'b00, fcs_escape[1]}) + ({2'b00, fcs_escape[2]} + {2'b00, fcs_escape[3]});
 
   // S5 REGISTERS
   logic [7:0] held_byte [SOURCES];

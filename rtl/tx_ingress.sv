@@ -83,6 +83,7 @@ module tx_ingress
   logic [NUM_CHANNELS-1:0] sop_chan;
   logic                    keep;
   logic [3:0]              bytes_norm;
+  logic [71:0]             data_kept;
 
   always_comb begin
     keep_chan = '0;
@@ -102,6 +103,14 @@ module tx_ingress
       bytes_norm = 4'd9;
     end else begin
       bytes_norm = in_bytes;
+    end
+  end
+
+  // Lanes past the byte count are written as zero, so tx_crc finds no escape in them and needs
+  // no lane mask on its escape count.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      data_kept[71-8*l -: 8] = (4'(l) < bytes_norm) ? in_data[71-8*l -: 8] : 8'h00;
     end
   end
 
@@ -231,7 +240,7 @@ module tx_ingress
     write_sop     <= in_sop;
     write_chan    <= in_chan;
     wr_addr       <= write_addr;
-    wr_data       <= in_data;
+    wr_data       <= data_kept;
     wr_tag        <= {in_sop, in_eop, bytes_norm};
   end
 

@@ -16,8 +16,9 @@ module tx_sched
   input  logic [$clog2(REGION_WORDS+1)-1:0] release_count,
   input  logic                              known_valid,     // S3 word, data length known
   input  logic [CHAN_BITS-1:0]              known_chan,
-  input  logic [4:0]                        known_extra,
-  input  logic                              exact_valid,     // S4 word, FCS escapes known
+  input  logic [4:0]                        known_base,
+  input  logic [3:0]                        known_escapes,
+  input  logic                              exact_valid,     // S4 eop word, FCS escapes known
   input  logic [CHAN_BITS-1:0]              exact_chan,
   input  logic [2:0]                        exact_extra,
   input  logic                              s5_assigned,     // S5 slot, planned in tx_realign
@@ -115,6 +116,8 @@ module tx_sched
   logic [NUM_CHANNELS-1:0] busy;
   logic [NUM_CHANNELS-1:0] active;
   logic [NUM_CHANNELS-1:0] may_read;
+  logic [NUM_CHANNELS-1:0] chan_read;
+  logic [NUM_CHANNELS-1:0] chan_count;
   logic                  read;
   logic                  count;
 
@@ -129,8 +132,22 @@ module tx_sched
     end
   end
 
-  assign read  = |(select & may_read);
-  assign count = |(select & (may_read | busy));
+  // Each channel's state takes its own select term, which keeps the wide OR off its update.
+  assign chan_read  = select & may_read;
+  assign chan_count = select & (may_read | busy);
+  assign read       = |chan_read;
+  assign count      = |chan_count;
+
+  // The read decision comes last, so both outcomes are formed ahead of it.
+  logic [OCC_BITS-1:0] readable_added [NUM_CHANNELS];
+  logic [2:0]          in_flight_left [NUM_CHANNELS];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      readable_added[c] = readable[c] + ((release_valid && release_chan == CHAN_BITS'(c)) ? release_count : '0);
+      in_flight_left[c] = in_flight[c] - {2'b00, s5_assigned && s5_word && s5_chan == CHAN_BITS'(c)};
+    end
+  end
 
   // FIFO READ
   // The macro registers the address and enable at the end of S1.
@@ -154,19 +171,20 @@ module tx_sched
         in_flight[c] <= 3'd0;
         primed[c]   <= 1'b0;
       end else begin
-        if (select[c] && read) begin
+        if (chan_read[c]) begin
           if (read_ptr[c] == PTR_BITS'(REGION_WORDS - 1)) begin
             read_ptr[c] <= '0;
           end else begin
             read_ptr[c] <= read_ptr[c] + PTR_BITS'(1);
           end
         end
-        readable[c] <= readable[c]
-                     + ((release_valid && release_chan == CHAN_BITS'(c)) ? release_count : '0)
-                     - {{(OCC_BITS-1){1'b0}}, select[c] && read};
-        in_flight[c] <= in_flight[c]
-                      + {2'b00, select[c] && read}
-                      - {2'b00, s5_assigned && s5_word && s5_chan == CHAN_BITS'(c)};
+        if (chan_read[c]) begin
+          readable[c]  <= readable_added[c] - OCC_BITS'(1);
+          in_flight[c] <= in_flight_left[c] + 3'd1;
+        end else begin
+          readable[c]  <= readable_added[c];
+          in_flight[c] <= in_flight_left[c];
+        end
         if (select[c]) begin
           primed[c] <= 1'b1;
         end
@@ -178,18 +196,52 @@ module tx_sched
   // lower_bound = planned level + in_flight_bytes, where in_flight_bytes sums over the slots of
   // the channel between S2 and S5 (word length as known so far - line bytes taken). Each stage
   // that learns more adds its correction, and S5 hands the slot over to the planned level.
+  // The S1 decision and the escape counts of S3 and S4 arrive last. Every other term is summed
+  // first, once for each outcome of the decision. The escape counts are then added to the low
+  // five bits of each sum, and their carry picks the top three bits with or without one added.
+  localparam logic signed [7:0] READ_STEP  = 8'(MIN_WORD - NEED_LEVEL);
+  localparam logic signed [7:0] COUNT_STEP = 8'(-NEED_LEVEL);
+
+  logic [7:0] other_bytes [NUM_CHANNELS];
+  logic [3:0] known_part [NUM_CHANNELS];
+  logic [2:0] exact_part [NUM_CHANNELS];
+  logic [7:0] early_sum [NUM_CHANNELS][3];
+  logic [2:0] early_high [NUM_CHANNELS][3];
+  logic [5:0] late_low [NUM_CHANNELS][3];
+  logic [7:0] step_next [NUM_CHANNELS][3];   // idle, read, count
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      other_bytes[c] = ((s5_assigned && s5_chan == CHAN_BITS'(c) && s5_count) ? 8'(NEED_LEVEL) : 8'd0)
+                     - ((s5_assigned && s5_chan == CHAN_BITS'(c) && s5_word) ? {3'd0, s5_length} : 8'd0)
+                     + ((known_valid && known_chan == CHAN_BITS'(c)) ? {3'd0, known_base} : 8'd0);
+      known_part[c]  = (known_valid && known_chan == CHAN_BITS'(c)) ? known_escapes : 4'd0;
+      exact_part[c]  = (exact_valid && exact_chan == CHAN_BITS'(c)) ? exact_extra : 3'd0;
+
+      // Sums for each outcome of the read decision
+      early_sum[c][0] = in_flight_bytes[c] + other_bytes[c];
+      early_sum[c][1] = in_flight_bytes[c] + other_bytes[c] + READ_STEP;
+      early_sum[c][2] = in_flight_bytes[c] + other_bytes[c] + COUNT_STEP;
+
+      // Escape counts last
+      for (int o = 0; o < 3; o++) begin
+        early_high[c][o] = early_sum[c][o][7:5] + 3'd1;
+        late_low[c][o]   = {1'b0, early_sum[c][o][4:0]} + {2'b00, known_part[c]} + {3'b000, exact_part[c]};
+        step_next[c][o]  = {late_low[c][o][5] ? early_high[c][o] : early_sum[c][o][7:5], late_low[c][o][4:0]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (!rst_n || bist_clear) begin
         in_flight_bytes[c] <= '0;
+      end else if (chan_read[c]) begin
+        in_flight_bytes[c] <= step_next[c][1];
+      end else if (chan_count[c]) begin
+        in_flight_bytes[c] <= step_next[c][2];
       end else begin
-        in_flight_bytes[c] <= in_flight_bytes[c]
-                            + ((exact_valid && exact_chan == CHAN_BITS'(c)) ? 8'(signed'({1'b0, exact_extra})) : 8'sd0)
-                            - ((s5_assigned && s5_chan == CHAN_BITS'(c) && s5_word) ? 8'(signed'({1'b0, s5_length})) : 8'sd0)
-                            + ((s5_assigned && s5_chan == CHAN_BITS'(c) && s5_count) ? 8'(NEED_LEVEL) : 8'sd0)
-                            + ((select[c] && read) ? 8'(MIN_WORD) : 8'sd0)
-                            - ((select[c] && count) ? 8'(NEED_LEVEL) : 8'sd0)
-                            + ((known_valid && known_chan == CHAN_BITS'(c)) ? 8'(signed'({1'b0, known_extra})) : 8'sd0);
+        in_flight_bytes[c] <= step_next[c][0];
       end
     end
   end

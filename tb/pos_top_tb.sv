@@ -368,6 +368,7 @@ module pos_top_tb;
   bit          tx_load_armed [PORTS];
   bit          rx_load_armed [PORTS];
   bit          hold_slot0 [PORTS];
+  logic [31:0] threshold_shadow [PORTS];
 
   function automatic int cal_channel(input logic [47:0] cal, input logic [3:0] slot);
     return int'(cal[3*slot +: 3]);
@@ -385,12 +386,14 @@ module pos_top_tb;
       tx_load_armed[p] = 1'b0;
       rx_load_armed[p] = 1'b0;
       hold_slot0[p] = 1'b0;
+      threshold_shadow[p] = params[5];
     end
   endfunction
 
   // EXPECTATION QUEUES
   typedef struct packed {
     logic [15:0] frame;
+    logic [31:0] accepted;
     logic        certain;
     logic        must_abort;
   } tx_entry_t;
@@ -510,7 +513,8 @@ module pos_top_tb;
       if (c >= NUM_CHANNELS || tm_tx_ready[p][c]) begin
         if (c < NUM_CHANNELS) accepted_words[p]++;
         if (w == 0 && c < NUM_CHANNELS) begin
-          tx_queue[p][c].push_back('{frame: 16'(f), certain: !disrupted[p], must_abort: (f_flags[f] & 1) != 0});
+          tx_queue[p][c].push_back('{frame: 16'(f), accepted: 32'(cycle), certain: !disrupted[p],
+                                     must_abort: (f_flags[f] & 1) != 0});
           last_sop_cycle[p] = cycle;
         end
         tm_word[p][c] = w + 1;
@@ -598,6 +602,8 @@ module pos_top_tb;
   int              tx_aborts_seen [PORTS];
   int              tx_content_sent [PORTS];
   logic [7:0]      unescaped [MAX_LINE];
+  longint unsigned tx_start_cycle [PORTS][CHANS];
+  longint unsigned bist_stop_cycle = 0;   // every port had stopped reading by this cycle
 
   // throughput window
   longint unsigned window_start = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -707,6 +713,11 @@ module pos_top_tb;
         return;
       end
     end
+    // A frame still waiting when its port stopped for BIST is lost, never sent after BIST.
+    if (bist_stop_cycle != 0 && tx_start_cycle[p][c] >= bist_stop_cycle && longint'(head.accepted) < bist_stop_cycle) begin
+      fail($sformatf("port %0d channel %0d: frame %0d, taken before BIST, starts on the line after the port had stopped",
+                     p, c, f));
+    end
     void'(tx_queue[p][c].pop_front());
     tx_ordinal[p][c]++;
   endfunction
@@ -731,6 +742,7 @@ module pos_top_tb;
     end
     if (counted) tx_window_bytes[p]++;
     if (tx_count[p][c] >= MAX_LINE) fail($sformatf("port %0d channel %0d: transmit frame longer than %0d line bytes", p, c, MAX_LINE));
+    if (tx_count[p][c] == 0) tx_start_cycle[p][c] = cycle;
     tx_buffer[p][c][tx_count[p][c]] = value;
     tx_count[p][c]++;
     tx_escape[p][c] = tx_escape[p][c] ? 1'b0 : (value == ESCAPE);
@@ -812,7 +824,11 @@ module pos_top_tb;
   localparam int RX_SOURCE_FILE = 2;
 
   int          rx_source [PORTS];
-  int          rx_word_index = 0;
+  int          rx_word_index [PORTS];
+  bit          rx_gaps [PORTS];
+  logic [3:0]  rx_last_slot [PORTS];
+  logic [71:0] rx_last_data [PORTS];
+  logic [71:0] rx_abort_word;
   logic [42:0] rx_line_scrambler [PORTS][CHANS];
   bit          rx_line_hunt [PORTS][CHANS];
   bit          rx_line_open [PORTS][CHANS];
@@ -865,11 +881,25 @@ module pos_top_tb;
         slot = hist_slot[p][index];
         data = map_tx_data[p];
       end
-    end else if (rx_source[p] == RX_SOURCE_FILE && rx_word_index < num_rx_words) begin
-      valid = 1'b1;
-      slot = rx_words[rx_word_index][75:72];
-      data = rx_words[rx_word_index][71:0];
-      rx_word_index++;
+    end else if (rx_source[p] == RX_SOURCE_FILE && rx_word_index[p] < num_rx_words) begin
+      // A gap carries the previous word again, a word of aborts or random bits, and must be ignored.
+      if (rx_gaps[p] && $urandom_range(0, 1) == 0) begin
+        case ($urandom_range(0, 2))
+          0: begin
+            slot = rx_last_slot[p];
+            data = rx_last_data[p];
+          end
+          1: data = rx_abort_word;
+          default: ;
+        endcase
+      end else begin
+        valid = 1'b1;
+        slot = rx_words[rx_word_index[p]][75:72];
+        data = rx_words[rx_word_index[p]][71:0];
+        rx_last_slot[p] = slot;
+        rx_last_data[p] = data;
+        rx_word_index[p]++;
+      end
     end
     if (valid) rx_line_word(p, slot, data, cycle + 1);
     map_rx_valid[p] <= valid;
@@ -1041,7 +1071,11 @@ module pos_top_tb;
       if (nb_hist_valid[index] && nb_out_data !== nb_hist_data[index]) begin
         fail($sformatf("nb_out_data differs from the word launched %0d edges earlier", nb_latency));
       end
-      // The data gates also open during a core reset, so nb_out_data is free then.
+      // The data stages load at every edge of a core reset, so from edge 6 of the reset to edge 2
+      // after it the word launched 3 edges earlier comes out, valid or not.
+      if (blanked(6, 2) && nb_out_data !== nb_hist_data[index]) begin
+        fail($sformatf("nb_out_data in a core reset differs from the word launched %0d edges earlier (valid %0d)", nb_latency, nb_hist_valid[index]));
+      end
       if (core_reset_zone(8)) nb_last_valid = nb_out_data;
       else if (!nb_hist_valid[index] && nb_out_data !== nb_last_valid) fail("nb_out_data changed without nb_out_valid");
       if (nb_hist_valid[index]) nb_last_valid = nb_hist_data[index];
@@ -1184,6 +1218,7 @@ module pos_top_tb;
           tx_commit[p] |= wdata[0];
           rx_commit[p] |= wdata[1];
         end
+        8'h14: threshold_shadow[p] = wdata & 32'hFF;
         default: ;
       endcase
     end
@@ -1218,6 +1253,32 @@ module pos_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Give the commit bit time to reach the partition, then let slot 0 through.
+  task automatic load_at_slot0(input int p);
+    wait_cycles(32);
+    tx_load_armed[p] = tx_commit[p];
+    rx_load_armed[p] = rx_commit[p] && rx_source[p] == RX_SOURCE_LOOP;
+    if (rx_commit[p] && rx_source[p] != RX_SOURCE_LOOP) begin
+      rx_work[p] = rx_prog[p];
+      rx_commit[p] = 1'b0;
+    end
+    hold_slot0[p] = 1'b0;
+    for (int k = 0; k < 200 && (tx_load_armed[p] || rx_load_armed[p]); k++) @(posedge clk);
+    if (tx_load_armed[p] || rx_load_armed[p]) fail($sformatf("port %0d: no slot 0 after the commit", p));
+    wait_cycles(8);
+  endtask
+
+  // Both directions of a port get one calendar.
+  task automatic change_calendar(input int p, input logic [47:0] calendar);
+    hold_slot0[p] = 1'b1;
+    apb_write(16'h1000 + 16'(p * 256), {2'b00, calendar[29:0]}, 1'b0);
+    apb_write(16'h1004 + 16'(p * 256), {14'd0, calendar[47:30]}, 1'b0);
+    apb_write(16'h1008 + 16'(p * 256), {2'b00, calendar[29:0]}, 1'b0);
+    apb_write(16'h100C + 16'(p * 256), {14'd0, calendar[47:30]}, 1'b0);
+    apb_write(16'h1010 + 16'(p * 256), 32'd3, 1'b0);
+    load_at_slot0(p);
+  endtask
+
   task automatic run_script(input string name);
     int          op;
     int          p;
@@ -1245,20 +1306,7 @@ module pos_top_tb;
           end
         end
         OP_HOLD_SLOT0: hold_slot0[p] = 1'b1;
-        OP_LOAD: begin
-          // Give the commit bit time to reach the partition, then let slot 0 through.
-          wait_cycles(32);
-          tx_load_armed[p] = tx_commit[p];
-          rx_load_armed[p] = rx_commit[p] && rx_source[p] == RX_SOURCE_LOOP;
-          if (rx_commit[p] && rx_source[p] != RX_SOURCE_LOOP) begin
-            rx_work[p] = rx_prog[p];
-            rx_commit[p] = 1'b0;
-          end
-          hold_slot0[p] = 1'b0;
-          for (int k = 0; k < 200 && (tx_load_armed[p] || rx_load_armed[p]); k++) @(posedge clk);
-          if (tx_load_armed[p] || rx_load_armed[p]) fail($sformatf("port %0d: no slot 0 after the commit", p));
-          wait_cycles(8);
-        end
+        OP_LOAD: load_at_slot0(p);
         OP_WAIT: wait_cycles(int'(wdata));
         default: fail($sformatf("%s: bad operation %0d at line %0d", name, op, i));
       endcase
@@ -1347,6 +1395,10 @@ module pos_top_tb;
       rx_bytes_seen[p] = 0;
       map_slot_counter[p] = 0;
       probe_seen[p] = 0;
+      rx_word_index[p] = 0;
+      rx_gaps[p] = 1'b0;
+      rx_last_slot[p] = 4'd0;
+      rx_last_data[p] = '0;
       for (int c = 0; c < CHANS; c++) begin
         tm_pos[p][c] = 0;
         tm_word[p][c] = 0;
@@ -1359,6 +1411,7 @@ module pos_top_tb;
         tx_hunt_bytes[p][c] = 0;
         tx_escape[p][c] = 1'b0;
         tx_count[p][c] = 0;
+        tx_start_cycle[p][c] = 0;
         rx_line_open[p][c] = 1'b0;
         rx_line_ordinal[p][c] = 0;
         rx_line_bytes[p][c] = 0;
@@ -1377,8 +1430,20 @@ module pos_top_tb;
     end
   endfunction
 
+  function automatic logic [71:0] scramble_from_zero(input logic [71:0] plain);
+    logic [42:0] state;
+    logic [71:0] line;
+    state = '0;
+    for (int i = 71; i >= 0; i--) begin
+      line[i] = plain[i] ^ state[42];
+      state = {state[41:0], line[i]};
+    end
+    return line;
+  endfunction
+
   task automatic start(input bit random_start);
     clear_bench_state();
+    rx_abort_word = scramble_from_zero(72'h7D7E7D7E7D7E7D7E7D);
     load_params();
     calendars_reset();
     for (int p = 0; p < PORTS; p++) begin
@@ -1457,7 +1522,7 @@ module pos_top_tb;
                                  optional: 1'b0, limit: rx_file[i][47:32], ordinal: 16'hFFFF});
     end
     for (int c = 0; c < CHANS; c++) rx_line_hunt[p][c] = 1'b1;
-    rx_word_index = 0;
+    rx_word_index[p] = 0;
     rx_source[p] = RX_SOURCE_FILE;
   endtask
 
@@ -1475,7 +1540,7 @@ module pos_top_tb;
           for (int k = 0; k < rx_queue[p][c].size(); k++) if (!rx_queue[p][c][k].optional && rx_queue[p][c][k].kind != 2'(RX_PREFIX)) busy = 1'b1;
         end
       end
-      if (rx_word_index < num_rx_words && rx_source[RX_FILE_PORT] == RX_SOURCE_FILE) busy = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (rx_word_index[p] < num_rx_words && rx_source[p] == RX_SOURCE_FILE) busy = 1'b1;
       if (!busy) begin
         wait_cycles(64);
         return;
@@ -1519,6 +1584,8 @@ module pos_top_tb;
   endtask
 
   // BIST
+  int bist_slot_channel = -1;   // channel of port 0 kept without slots until BIST runs
+
   task automatic bist(output logic [11:0] fail_bits);
     logic [31:0] status;
     longint unsigned running_seen;
@@ -1546,6 +1613,11 @@ module pos_top_tb;
           bist_ready_violation = 0;
           bist_quiet_check = 1'b1;
           if (rx_source[RX_FILE_PORT] == RX_SOURCE_OFF && num_rx_words != 0) start_rx_file(RX_FILE_PORT);
+          if (bist_slot_channel >= 0) begin
+            // Within 3R + 9 own slots the port is quiet, then the held channel gets every slot.
+            wait_cycles(900);
+            change_calendar(0, {16{3'(bist_slot_channel)}});
+          end
         end
         last_running_start = read_start;
         if (i == 2) begin
@@ -1553,6 +1625,8 @@ module pos_top_tb;
           apb_read(16'h0004, 32'd1, 1'b0);
         end
       end else if (status[1]) begin
+        // bist_en was high for at least 2,573 cycles before done, and every port was quiet before it rose.
+        bist_stop_cycle = cycle - 2400;
         break;
       end
     end
@@ -1725,6 +1799,66 @@ module pos_top_tb;
     scratch_threshold[p] = value;
   endtask
 
+  // APB reset alone after a completed commit write. The core clears CAL_COMMIT when the bank
+  // loads, so a replay of that write shows as a commit still pending while slot 0 is withheld.
+  task automatic presetn_pulse();
+    @(posedge pclk);
+    presetn <= 1'b0;
+    #(real'(params[6]));
+    @(posedge pclk);
+    presetn <= 1'b1;
+    repeat (3) @(posedge pclk);
+  endtask
+
+  task automatic check_writable(input string where);
+    logic [31:0] expected;
+    apb_retry(1'b0, 16'h0004, 32'd0);
+    if (apb_data != 32'd0) fail($sformatf("BIST_CTRL reads %08h %s", apb_data, where));
+    for (int p = 0; p < PORTS; p++) begin
+      for (int offset = 0; offset <= 'h14; offset += 4) begin
+        case (offset)
+          'h00: expected = {2'b00, tx_prog[p][29:0]};
+          'h04: expected = {14'd0, tx_prog[p][47:30]};
+          'h08: expected = {2'b00, rx_prog[p][29:0]};
+          'h0C: expected = {14'd0, rx_prog[p][47:30]};
+          'h10: expected = {30'd0, rx_commit[p], tx_commit[p]};
+          default: expected = threshold_shadow[p];
+        endcase
+        apb_retry(1'b0, 16'h1000 + 16'(p * 256 + offset), 32'd0);
+        if (apb_data != expected) fail($sformatf("%04h reads %08h %s, expected %08h", 16'h1000 + 16'(p * 256 + offset), apb_data, where, expected));
+      end
+    end
+  endtask
+
+  task automatic replay_case(input int p, input int reads_before);
+    logic [15:0] commit_address;
+    commit_address = 16'h1010 + 16'(p * 256);
+    presetn_pulse();
+    for (int i = 0; i < reads_before; i++) apb_read(16'h0000, params[2], 1'b0);
+    hold_slot0[p] = 1'b1;
+    apb_write(commit_address, 32'd3, 1'b0);
+
+    // Let exactly one slot 0 through, as for a calendar change.
+    wait_cycles(32);
+    tx_load_armed[p] = tx_commit[p];
+    rx_load_armed[p] = rx_commit[p] && rx_source[p] == RX_SOURCE_LOOP;
+    hold_slot0[p] = 1'b0;
+    for (int k = 0; k < 200 && (tx_load_armed[p] || rx_load_armed[p]); k++) begin
+      @(posedge clk);
+      if (!tx_load_armed[p]) hold_slot0[p] = 1'b1;
+    end
+    if (tx_load_armed[p] || rx_load_armed[p]) fail($sformatf("port %0d: no slot 0 after the commit", p));
+    hold_slot0[p] = 1'b1;
+    wait_cycles(8);
+
+    presetn_pulse();
+    apb_retry(1'b0, commit_address, 32'd0);
+    if (apb_data != 32'd0) fail($sformatf("port %0d: CAL_COMMIT reads %0d after an APB reset alone, so the commit write was performed again", p, apb_data));
+    check_writable($sformatf("after an APB reset alone (case %0d/%0d)", p, reads_before));
+    hold_slot0[p] = 1'b0;
+    wait_cycles(32);
+  endtask
+
   task automatic run_reset_apb();
     longint unsigned begin_cycle;
     real duration_ns;
@@ -1736,6 +1870,7 @@ module pos_top_tb;
       scratch_threshold[p] = params[5];
       scratch_cal0[p] = {2'b00, cal_reset[29:0]};
     end
+    for (int p = 0; p < PORTS; p++) replay_case(p, p % 2);
     begin_cycle = cycle;
     apb_write(16'h1014, params[5], 1'b0);
     duration_ns = real'(cycle - begin_cycle) * period_ns;
@@ -1820,9 +1955,41 @@ module pos_top_tb;
       if (value != 32'(rx_bytes_seen[p])) fail($sformatf("port %0d RX_BYTES %0d, delivered %0d", p, value, rx_bytes_seen[p]));
     end
     run_script("counters_final.hex");
+
+    // An idle port's counters hold still, at whatever clock phase they are read.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 8; index++) begin
+        logic [31:0] first;
+        logic [31:0] value;
+        read_counter(p, index, first);
+        for (int k = 1; k <= 3; k++) begin
+          wait_cycles(k);
+          read_counter(p, index, value);
+          if (value != first) fail($sformatf("port %0d counter %0d reads %0d, then %0d while idle", p, index, first, value));
+        end
+      end
+    end
+
+    // Every receive line idles through the reset, so the file below starts from a zero descrambler state.
+    for (int p = 0; p < PORTS; p++) rx_source[p] = RX_SOURCE_OFF;
     core_reset(real'(params[6]));
     wait_cycles(24);
     run_script("counters_reset.hex");
+
+    // The receive file on every port with gaps, then the receive counters again
+    for (int p = 0; p < PORTS; p++) begin
+      rx_bytes_seen[p] = 0;
+      rx_gaps[p] = 1'b1;
+      start_rx_file(p);
+    end
+    drain(300, 1'b1);
+    final_checks();
+    run_script("counters_gaps.hex");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] value;
+      read_counter(p, 4, value);
+      if (value != 32'(rx_bytes_seen[p])) fail($sformatf("port %0d RX_BYTES %0d after the gapped file, delivered %0d", p, value, rx_bytes_seen[p]));
+    end
   endtask
 
   task automatic run_long_frames();
@@ -1858,6 +2025,14 @@ module pos_top_tb;
     rx_file_port = RX_FILE_PORT;
     start(1'b0);
     load_rx_file("rx_runts");
+    if (!fault) begin
+      // Port 0's last channel has no slot, so its released frames are still waiting when BIST starts.
+      logic [47:0] calendar;
+      bist_slot_channel = NUM_CHANNELS - 1;
+      calendar = cal_reset;
+      for (int s = 0; s < 16; s++) if (cal_channel(calendar, 4'(s)) == bist_slot_channel) calendar[3*s +: 3] = 3'd7;
+      change_calendar(0, calendar);
+    end
     start_traffic("traffic_frames.hex");
     if (fault) begin
       tm_enable[fault_port] = 1'b0;
@@ -1866,6 +2041,7 @@ module pos_top_tb;
     wait_cycles(300);
     bist(fail_bits);
     if (fail_bits != expected) fail($sformatf("BIST fail bits %03h, expected %03h", fail_bits, expected));
+    if (bist_slot_channel >= 0) change_calendar(0, cal_reset);
     say($sformatf("BIST fail bits %03h as expected", fail_bits));
     for (int p = 0; p < PORTS; p++) sent_before[p] = tx_frames_seen[p];
     wait_cycles(300);
