@@ -43,13 +43,14 @@ endef
 define level_rules
 $(1)_RTL = $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$(DESIGN_JSON_$(1)))
 $(1)_TOP = $$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $$(DESIGN_JSON_$(1)))
-$(1)_COMMON = $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/guide.tcl $(FLOW_DIR)/$(1)/settings.tcl constraints/$(1).func.sdc \
+$(1)_COMMON = $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/guide.tcl $(FLOW_DIR)/$(1)/settings.tcl constraints/$(1).func.sdc \
 	$(KIT_VIEWS) $(BLOCK_VIEWS_$(1)) $(TOOLS)
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) check-floorplan-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
 pdn-$(1): build/$(1)/pdn.odb
+global-$(1): build/$(1)/global.odb
 place-$(1): build/$(1)/place.odb
 
 build/$(1)/synth.hash: FORCE $(TOOLS)
@@ -68,8 +69,13 @@ build/$(1)/pdn.hash: FORCE build/$(1)/floorplan.odb $(BLOCK_VIEWS_$(1))
 build/$(1)/pdn.odb: build/$(1)/pdn.hash
 	$$(call run,pdn,$(1),$(OPENROAD) $(FLOW_DIR)/$(1)/pdn.tcl)
 
-build/$(1)/place.hash: FORCE build/$(1)/pdn.odb $(BLOCK_VIEWS_$(1))
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/pdn.odb $(FLOW_DIR)/place.tcl $$($(1)_COMMON)
+build/$(1)/global.hash: FORCE build/$(1)/pdn.odb $(BLOCK_VIEWS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/pdn.odb $(FLOW_DIR)/global.tcl $$($(1)_COMMON)
+build/$(1)/global.odb: build/$(1)/global.hash
+	$$(call run,global,$(1),$(OPENROAD) $(FLOW_DIR)/global.tcl)
+
+build/$(1)/place.hash: FORCE build/$(1)/global.odb $(BLOCK_VIEWS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/global.odb $(FLOW_DIR)/place.tcl $$($(1)_COMMON)
 build/$(1)/place.odb: build/$(1)/place.hash
 	$$(call run,place,$(1),$(OPENROAD) $(FLOW_DIR)/place.tcl)
 
@@ -90,5 +96,18 @@ build/pos_port/pos_port.lef build/pos_port/pos_port_slow.lib &: build/pos_port/a
 
 # Stage names with LEVEL=pos_port or LEVEL=pos_top
 LEVEL ?= pos_port
-.PHONY: synth floorplan pdn place check-floorplan
-synth floorplan pdn place check-floorplan: %: %-$(LEVEL)
+.PHONY: synth floorplan pdn global place check-floorplan
+synth floorplan pdn global place check-floorplan: %: %-$(LEVEL)
+
+# CI FLOW
+# The partition through global placement, where every stage stops on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected supply, and the
+# floorplan check on the globally placed database.
+.PHONY: ci-flow flow-selftest
+ci-flow: build/pos_port/global.odb
+	openroad -python -exit $(FLOW_DIR)/check_floorplan.py --level pos_port --odb build/pos_port/global.odb \
+		--settings $(FLOW_DIR)/pos_port/settings.tcl
+
+# Each of those checks on a good input and on a bad one from tests/cases, which must make it fail
+flow-selftest: build/pos_port/pdn.odb
+	$(FLOW_DIR)/selftest.sh

@@ -20,6 +20,10 @@ set_timing_derate -late -net_delay 1.05
 set data_inputs [get_ports -filter "direction == input" {map_* tm_* cfg_* bist_* rst_n scan_in*}]
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+# Clock ports are driven alike; views for the level above are written without this line.
+if {![info exists ::env(VIEW_WITHOUT_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk}]
+}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

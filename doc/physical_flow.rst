@@ -25,6 +25,9 @@ Stages and commands
    * - ``make pdn-LEVEL``
      - ``flow/LEVEL/pdn.tcl``
      - ``pdn.odb``
+   * - ``make global-LEVEL``
+     - ``flow/global.tcl``
+     - ``global.odb``
    * - ``make place-LEVEL``
      - ``flow/place.tcl``
      - ``place.odb``, ``place.v``, ``place_timing.rpt``
@@ -34,6 +37,12 @@ Stages and commands
    * - ``make check-floorplan-LEVEL``
      - ``flow/check_floorplan.py``
      - none
+   * - ``make ci-flow``
+     - the partition's stages to ``global.odb``, then ``flow/check_floorplan.py``
+     - ``global.odb``
+   * - ``make flow-selftest``
+     - ``flow/selftest.sh``, ``flow/selftest.tcl``
+     - logs in ``build/flow/selftest/``
 
 ``make place LEVEL=pos_top`` is the same as ``make place-pos_top``. A stage reruns only when the
 content of one of its inputs changes (scripts, settings, SDC, RTL in the design file's order, the
@@ -133,13 +142,24 @@ synthesis came out above the estimated cell area.
   against the west edge from ``u_ram_data0`` in the south to ``u_ram_tag`` in the north, centred on
   the height. Each has an 85 um channel north of it.
 * A 10 um halo around each SRAM is kept free of rows. Each channel carries a partial blockage
-  that allows 40% of cells, which leaves the macro pins' Metal3 and Metal5 exits open.
+  that allows 40% of cells, which leaves the macro pins' Metal3 and Metal5 exits open. The
+  detailed placer reads a partial blockage as a full one and moved every cell out of the
+  channels, capture registers included, so the blockages are made soft once global placement has
+  spread the cells by them.
+* Each SRAM's read capture registers (the registers that its ``B_DOUT`` pins drive, found by
+  query) are placed in the first row above its pin edge, each as near its pin as the row allows,
+  and held fixed through global placement.
 * The TX column lies east of the SRAM column at full height and the RX column along the east
   edge. The expander sits north of the SRAM column. Only registers keep their RTL names, so a
   unit's logic is found as the fan-in cones of its registers, and a cell shared by two units
-  joins neither. Each column is as wide as its cells need at 70% density. The traffic-manager
-  ingress joins the TX column, since its pins lie under it. ``tx_sched``, ``tx_fifo`` (with the
-  capture registers) and ``sram_bist`` are placed freely.
+  joins neither. Each column is as wide as its cells need at 70% density, the TX column sized
+  for every transmit unit east of the SRAMs.
+* The TX column fences only ``tx_realign`` (the realignment buffers and merge shifters), the RX
+  column every ``rx_*`` unit and the expander region ``tx_expander``. The ingress, CRC,
+  scrambler and map interface, ``tx_sched``, ``tx_fifo`` and ``sram_bist`` are placed freely.
+  With the ingress, CRC, scrambler and map interface fenced in the TX column as well, the CRC
+  loop ran from the capture registers west of the column into it and the partition lost 1.45 ns
+  (runs P6 and P7 below).
 * These regions are fences for global placement only. The detailed placer in this OpenROAD
   release crashes or gives up on grouped cells, and repair buffers join no group, so the regions
   are released after global placement and their boxes are kept on the block for the checks.
@@ -148,31 +168,79 @@ synthesis came out above the estimated cell area.
 * Routing tracks use 0.48 um in x and 0.42 um in y on Metal1 to Metal5, on the cells' own grid.
   Signals route Metal2 to Metal5.
 
-.. list-table:: Partition columns (floorplan of the first complete RTL)
+.. list-table:: Partition columns (run P7 below)
    :header-rows: 1
 
    * - Region
      - Box (um)
-     - Cells
+     - Fenced cells
    * - TX column
-     - 720.5 to 1200.5 in x, full height
-     - 14,591
+     - 720.5 to 1205.8 in x, full height
+     - 9,796 (41% of the box)
    * - RX column
-     - 1391.0 to 1677.6 in x, full height
-     - 9,929
+     - 1400.2 to 1686.7 in x, full height
+     - 10,031 (61%)
    * - expander
      - 7.7 to 710.5 in x, from 869.0 north
-     - 4,945
+     - 4,999 (37%)
 
 Power grid
 ==========
 
-The partition has Metal1 rails and TopMetal1 straps 4 um wide at a 50 um pitch, which are its
-supply pins. A macro grid crosses the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars with
-Metal5 straps 2 um wide at a 20.16 um pitch and joins them to TopMetal1. The specification also
-asks for Metal5 straps across the rows. We left them out: with them in the core grid, pdngen drops
-every stacked via from the rails to TopMetal1 and stops (PDN-0179). Metal5 between the SRAMs is
-therefore free for signals, and the partition's IR drop has not been analysed with this grid.
+The partition has Metal1 rails, Metal5 straps across the rows and TopMetal1 straps up the die,
+which are its supply pins. Metal5 runs east-west like the rails, so it meets a rail only where a
+strap lies on it. Every rail therefore takes a via stack straight to each TopMetal1 strap that
+crosses it, and the Metal5 straps join the TopMetal1 straps into a mesh. A macro grid crosses the
+SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars with Metal5 straps 2 um wide at a 20.16 um
+pitch and joins them to TopMetal1.
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Joined to
+   * - Metal1 rails
+     - 0.44 um
+     - 7.56 um
+     - TopMetal1, by stacked vias at every crossing
+   * - Metal5 core straps, in mid-row
+     - 1.2 um
+     - 90.72 um, VSS 41.58 um above VDD
+     - TopMetal1
+   * - Metal5 SRAM straps
+     - 2.0 um
+     - 20.16 um
+     - the SRAMs' Metal4 bars and TopMetal1
+   * - TopMetal1 straps (pins)
+     - 4.0 um
+     - 50 um
+     - the top's TopMetal2
+
+Joining Metal1 to Metal5 and Metal5 to TopMetal1 does not work here: with 2 um straps at a 40 um
+pitch every rail between two straps was left without a via, and pdngen stopped with PDN-0179.
+A strap over a rail or within about a micron of one also made pdngen drop that rail's stacks, so
+the straps sit in the middle of a row.
+
+The widths follow from the current. We take 100 mW, the top of the partition's estimate, which
+is 83 mA per rail over the 1.862 mm2 core, or 0.045 uA/um2. The partition's share of the IR budget
+is 0.8% of 1.2 V, 9.6 mV.
+
+* A VDD or VSS rail feeds two rows (7.56 um), so it carries 0.34 uA/um. Tapped every 50 um, with
+  0.307 ohm/um, it drops 0.34 uA/um x 0.307 ohm/um x (50 um)^2 / 8 = 0.03 mV. Each stack carries
+  17 uA through ten cuts a level, against 0.4 mA a cut.
+* A TopMetal1 strap carries a 50 um strip, 2.24 uA/um or 2.5 mA in all, on 5.25 mohm/um.
+  The top joins it every 40 um, which leaves a few microvolts. Fed only at its two ends it would
+  drop 2.24 uA/um x 5.25 mohm/um x (1119 um)^2 / 8 = 1.8 mV (0.15%). Its current limit is 60 mA.
+* The Metal5 core straps carry only what the TopMetal1 straps share when their feeds differ. A
+  whole TopMetal1 strap's 2.5 mA spread over the 12 straps of its net that cross it is 0.2 mA
+  each, against 2.4 mA for 1.2 um of Metal5. They are kept narrow and sparse because Metal5 also
+  routes signals: each net's strap with its spacing takes 4 of the 216 Metal5 tracks in a pitch,
+  3.7% for both nets.
+
+These are hand estimates. No IR analysis has been run on the partition. ``check_power_grid``
+passes on both nets.
 
 The top has Metal1 rails and TopMetal1 straps in the spine, channels and margins, under TopMetal2
 straps 6 um wide at a 40 um pitch across the die, which carry power only. A macro grid joins
@@ -204,57 +272,210 @@ below it, ``nb_in_*`` on the west and ``nb_out_*`` on the east edge at the spine
 APB, its clock and reset, the core reset and scan on the west edge above the spine.
 
 The top's timing rests on a Liberty view written by ``write_timing_model`` from the placed
-partition with ideal clocks at the slow corner, so every top figure below is an estimate.
+partition with ideal clocks at the slow corner, so every top figure below is an estimate. The
+view is written with ``VIEW_WITHOUT_CLOCK_DRIVER`` set, which drops the driving cell on ``clk``
+from the partition's SDC, because ``write_timing_model`` would count it into every arc.
 
 Placement
 =========
 
-Placement runs timing-driven global placement, scan stitching, tie and electrical repair,
-detailed placement, setup repair without buffering, and a final electrical repair. Timing uses the
-slow corner, the scan flops and clock gates, 5% derates on cells and nets and 0.22 ns of setup
+Global placement (``flow/global.tcl``) runs timing-driven with the fences, releases them, and
+stitches the scan chains. The rest (``flow/place.tcl``) runs tie and electrical repair, detailed
+placement, setup repair without buffering, and a final electrical repair. Timing uses the slow
+corner, the scan flops and clock gates, 5% derates on cells and nets and 0.22 ns of setup
 uncertainty, with ideal clocks.
 
-.. list-table:: Placed timing at the slow corner (``make place-LEVEL`` on the first complete RTL)
+The runs below all used the RTL of commit ``494398b`` (the shorter read-decision loop and the
+split CRC length), synthesized to the same netlist. P0 is the earlier record on the first
+complete RTL. Hold is read before any hold repair, which waits for the clock tree.
+
+.. list-table:: Partition placement runs at the slow corner
    :header-rows: 1
 
-   * - Level
+   * - Run
+     - Fences
+     - Capture rows, soft channels
+     - WNS
+     - TNS
+     - Hold
+     - Cells
+   * - P0 (first complete RTL)
+     - full
+     - no
+     - -3.084 ns
+     - -258.97 ns
+     - -0.300 ns
+     -
+   * - P1
+     - full
+     - no
+     - -5.023 ns
+     - -390.49 ns
+     - -0.318 ns
+     - 47,138
+   * - P2
+     - none
+     - no
+     - -1.895 ns
+     - -56.08 ns
+     - -0.525 ns
+     - 45,152
+   * - P3
+     - ``tx_realign`` only
+     - no
+     - -2.590 ns
+     - -267.36 ns
+     - -0.318 ns
+     - 46,741
+   * - P4
+     - ``tx_realign`` only
+     - rows only
+     - -2.335 ns
+     - -71.11 ns
+     - -0.336 ns
+     -
+   * - P5
+     - ``tx_realign`` only
+     - both
+     - -0.027 ns
+     - -0.10 ns
+     - -0.336 ns
+     - 46,856
+   * - P6
+     - full
+     - both
+     - -1.528 ns
+     - -58.03 ns
+     - -0.304 ns
+     - 47,050
+   * - P7
+     - ``tx_realign``, RX, expander
+     - both
+     - -0.082 ns
+     - -0.27 ns
+     - -0.363 ns
+     - 46,941
+
+Full fences put the ingress, CRC, realignment, scrambler and map interface in the TX column.
+Cells count every standard cell after placement, ties and buffers included, at 53%
+utilization (52% in P2). P7 is the flow as it stands (``make place-pos_port``).
+
+The worst paths of P1 to P4 ran from the SRAM capture registers into ``tx_crc`` and
+``tx_sched``. The database of P3, timed without wire parasitics, had +0.77 ns of slack, so
+3.4 ns went into wires. Two faults of the flow caused it:
+
+* The detailed placer took the channels' partial blockages for full ones. After global
+  placement in P4 the three channels held 1,427 cells, after detailed placement none, and the
+  capture registers had been pushed out of the channels, ``u_tx_fifo.ram_q[40]_reg`` 290 um
+  north of its ``B_DOUT`` pin. The blockages are now made soft ahead of detailed placement, and
+  the capture registers are placed at their pins (section Partition floorplan).
+* The TX column fence held the CRC logic east of the capture registers, so the CRC loop crossed
+  into the column and back (P6 against P7, 1.45 ns).
+
+The worst paths in P7 are ``u_rx_delineator.cnt_rx_runts`` (-0.082 ns) and
+``u_tx_realign.level`` (-0.069 ns), both within the target of -0.36 ns.
+
+Global placement still stops early in every run. After its second timing-driven repair the
+wirelength jumps by a quarter, and the placer goes back to the snapshot at 19% overflow
+(GPL-0998), which leaves the spreading to the detailed placer. Moving that repair earlier
+(``-timing_driven_net_reweight_overflow {64 35}``) let the placer converge, but on the setup of
+P3 it gave -4.37 ns against -2.59 ns, so the setting stays.
+
+.. list-table:: Top placement on the partition view of P7 (run T1, ``make place-pos_top``), estimates
+   :header-rows: 1
+
+   * - Constraints
      - WNS
      - TNS
      - Worst path
-   * - ``pos_port``
-     - -3.084 ns
-     - -258.97 ns
-     - ``u_tx_fifo.ram_q[30]_reg`` to ``u_tx_sched.in_flight_bytes[0][7]_reg``
-   * - ``pos_top`` (estimate, functional SDC)
-     - -1.721 ns
-     - -5.23 ns
-     - ``scan_in[14]`` to the scan input of ``u_port3``
-   * - ``pos_top`` (estimate, flow constraints)
-     - -3.738 ns
-     - -15.04 ns
+   * - flow (``scan_en`` free)
+     - -2.825 ns
+     - -15.27 ns
      - ``scan_en`` to the scan enable of ``u_port3``
+   * - functional SDC
+     - -2.595 ns
+     - -7.28 ns
+     - ``scan_in[14]`` to the scan input of ``u_port3``
+   * - functional SDC, worst path outside the partition views
+     - -0.604 ns
+     -
+     - last register of the clock chain to ``scan_out[16]``
 
-The target is -0.36 ns, so both levels miss it. In the partition the three worst groups are these:
+Hold under the flow's constraints is +0.252 ns. The top holds 16,286 standard cells of its own.
 
-* ``u_tx_fifo.ram_q`` (tag capture) to ``u_tx_sched.in_flight_bytes``, -3.08 ns. The path holds
-  about 35 gates after the capture register, and ``tx_sched`` sits south-west of the SRAMs while
-  its inputs come from the channels and the TX column.
-* ``u_tx_crc.s3_chan`` to ``u_tx_crc.s4_fcs``, -2.60 ns, the CRC loop.
-* ``u_tx_expander.s5_chan`` to ``u_tx_realign.level``, -1.00 ns.
+The top's figures rest on the partition's timing view, so they are estimates. Under the flow's
+constraints its worst path is ``scan_en`` to the scan enable of ``u_port3``, which sign-off does
+not time because each mode holds ``scan_en``. Under the functional SDC the worst paths end on
+the scan inputs of ``u_port3``, whose setup arcs the partition's view keeps, while flat timing
+in functional mode switches them off. The top's clock chain ends at the east end of the spine,
+so ``scan_out[16]``, which is timed in functional mode, misses by 0.60 ns. Turning the
+serpentine so that its last band runs toward the output pin cured that but moved a band change
+of the same chain onto ``u_port_regs3.rx_bytes[22]_reg`` at -0.96 ns, so the stitching is left
+as it was and the top's chain order is still open.
 
-The fences cost timing. On the same netlist the partition placed without them reached -0.798 ns
-(TNS -16.6 ns), and with the fences holding only the combinational cells -0.681 ns (TNS
--13.8 ns). In that second run the fences kept the registers out of their own columns, so it is no
-column floorplan. We keep the full fences, since the columns are the specification's answer to
-the mux fabric's routing. Placing ``tx_sched`` in the TX column as well made things worse
-(-8.52 ns).
+Stage checks
+============
 
-The partition's figures are the same under the flow's constraints and the functional SDC. At the
-top the flow's free ``scan_en`` meets the partition view's setup time on its scan enable, which
-sign-off does not time. The worst paths are scan paths in both. The scan inputs of ``u_port3`` cross 6 mm from the
-west pins, and the partition's view keeps their setup arcs, which sign-off switches off in
-functional mode by case analysis. The worst functional path is ``u_port_regs2.rx_runts`` at
--0.044 ns. ``scan_out[16]`` misses by 0.59 ns because its chain ends far from the west pins.
+Every stage stops with an error that starts with ``CHECK`` when one of these fails, on both
+levels. The procedures are in ``flow/checks.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Fails on
+   * - ``read_constraints``
+     - every SDC read (``prepare_design``)
+     - any OpenSTA warning while the SDC is read, such as a query that matches nothing
+   * - ``check_endpoints``
+     - every SDC read
+     - an endpoint that ``check_setup -unconstrained_endpoints`` reports, except a scan data
+       input with no net before the chains are stitched
+   * - ``check_macros``
+     - floorplan, grid, global placement, placement
+     - a macro that is not fixed, not in its orientation (MX for the SRAMs, R0 for the
+       partitions), outside the core, off the 5 nm manufacturing grid, or overlapping another
+   * - ``check_supplies``
+     - grid, global placement, placement, each after ``global_connect``
+     - a supply pin with no net, or on a net of the other kind
+   * - ``check_power_grid``
+     - grid, both nets
+     - an unconnected grid shape or instance (PSM-0069)
+   * - ``check_placement``
+     - placement, after each detailed placement
+     - any illegal cell, macros included
+
+``check_placement`` cannot run before detailed placement, where the cells are not yet
+legalized, so ``check_macros`` covers the macros until then. ``make ci-flow`` builds the partition
+through global placement with these checks and then runs the floorplan check on
+``global.odb``. It passes on the current RTL.
+
+``make flow-selftest`` runs each check on the partition's grid database, once on the good input
+and once on a bad input from ``tests/cases``, and passes only if every check passes the first and
+fails the second with its own message.
+
+.. list-table:: Flow self-test (``make flow-selftest``)
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - Message
+   * - ``flow_sdc_unmatched_port.patch`` (``map_tx_req`` misspelled)
+     - ``read_constraints``
+     - ``CHECK constraints: ... has 2 warnings`` (STA-0366, port not found)
+   * - ``flow_sdc_no_output_delay.patch`` (no output delay on the mapper word)
+     - ``check_endpoints``
+     - ``CHECK endpoints: 73 unconstrained endpoints``
+   * - ``flow_macro_off_grid.tcl`` (tag SRAM moved 2 nm east)
+     - ``check_macros``
+     - ``CHECK macros: 1 illegal macros``
+   * - ``flow_supply_pin_open.tcl`` (one cell's VDD pin taken off its net)
+     - ``check_supplies``
+     - ``CHECK supplies: 1 supply pins unconnected``
+   * - ``flow_sram_grid_open.patch`` (no vias from the SRAM straps to TopMetal1)
+     - ``check_power_grid``
+     - ``PSM-0069 Check connectivity failed on VDD``
 
 Floorplan check
 ===============
@@ -272,8 +493,8 @@ Not done
 ========
 
 * No clock tree, routing or extraction: all figures have ideal clocks and placement estimates.
-* The partition's IR drop and the top's grid with the ring's taps are not analysed.
+* The partition's IR drop rests on the hand estimate above. The top's grid with the ring's taps
+  is not analysed.
 * Only the slow corner is read. Hold repair waits for the clock tree.
-* Four SRAM ``B_DOUT`` pins are up to 0.01 pF over their 0.06 pF load limit, because their
-  capture registers sit a little away from the pins.
-* ``signoff run --early`` was not run, because the sign-off configurations do not exist yet.
+* Global placement ends on its snapshot at 19% overflow (GPL-0998) in every run.
+* ``signoff run --early`` was not run on either level.

@@ -3,6 +3,9 @@ set level $::env(LEVEL)
 set out $::env(OUT_DIR)
 
 read_db $out/place.odb
+# The timing view leaves out the clock port's driving cell, which write_timing_model would
+# count into every arc.
+set ::env(VIEW_WITHOUT_CLOCK_DRIVER) 1
 prepare_design constraints/$level.func.sdc
 
 # ABSTRACT

@@ -148,7 +148,7 @@ def regions(block):
     for prop in odb.dbProperty_getProperties(block):
         if prop.getName().startswith("region "):
             text = odb.dbStringProperty.find(block, prop.getName()).getValue()
-            found[prop.getName().split()[1]] = [float(value) * block.getDbUnitsPerMicron() for value in text.split()]
+            found[prop.getName().split()[1]] = [round(float(value) * block.getDbUnitsPerMicron()) for value in text.split()]
     return found
 
 

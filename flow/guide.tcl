@@ -44,8 +44,6 @@ proc unit_cells {patterns} {
 
 # Fence each unit in its box. Each entry of units is {name patterns x1 y1 x2 y2}.
 proc fence_units {units} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set owner [dict create]
   foreach unit $units {
     lassign $unit name patterns
@@ -56,27 +54,76 @@ proc fence_units {units} {
   foreach unit $units {
     lassign $unit name patterns x1 y1 x2 y2
     set members {}
-    set area 0.0
     dict for {inst names} $owner {
       if {$names eq [list $name]} {
         lappend members $inst
-        set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) ** 2}]
       }
     }
-    # A unit of registers alone has nothing to fence, and an empty region stops the placer.
-    if {![llength $members]} {
-      puts "region $name: no logic to fence"
+    fence_cells $name $members $x1 $y1 $x2 $y2
+  }
+}
+
+# Fence the given instances in one box, in microns
+proc fence_cells {name members x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # An empty region stops the placer.
+  if {![llength $members]} {
+    puts "region $name: nothing to fence"
+    return
+  }
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu) ** 2}]
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.0f um2, in %.1f %.1f %.1f %.1f (%.0f%% full)" $name [llength $members] $area \
+    $x1 $y1 $x2 $y2 [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
+# The registers that a macro's output pins drive directly, each as {register pin_x}
+proc capture_registers {macro pattern} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || ![string match $pattern [[$iterm getMTerm] getName]]} {
       continue
     }
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members {
-      $group addInst $inst
+    set pin_box [$iterm getBBox]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [dict exists $::scan_twins_all [[$inst getMaster] getName]]} {
+        lappend found [list $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+      }
     }
-    puts [format "region %s: %d cells, %.0f um2, in %.1f %.1f %.1f %.1f (%.0f%% full)" $name [llength $members] $area \
-      $x1 $y1 $x2 $y2 [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+  }
+  return $found
+}
+
+# Place instances in a row from west to east, each as near its wanted x as the ones before it
+# allow, and fix them. Each entry of wanted is {inst x}, in database units.
+proc place_in_row {row wanted} {
+  set site [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set row_east [[$row getBBox] xMax]
+  set next $row_x
+  foreach item [lsort -integer -index 1 $wanted] {
+    lassign $item inst x
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max($next, $row_x + $site * round(($x - $width / 2 - $row_x) / double($site)))}]
+    if {$x + $width > $row_east} {
+      error "[$inst getName] does not fit in row [$row getName]"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set next [expr {$x + $width}]
   }
 }
 
@@ -98,9 +145,12 @@ proc release_regions {} {
   set dbu [$block getDbUnitsPerMicron]
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
-    odb::dbStringProperty_create $block "region [$region getName]" [list \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set name "region [$region getName]"
+    if {[odb::dbStringProperty_find $block $name] eq "NULL"} {
+      odb::dbStringProperty_create $block $name [list \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group
     }

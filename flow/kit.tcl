@@ -1,4 +1,5 @@
 set_thread_count 8
+source $::env(FLOW_DIR)/checks.tcl
 
 # KIT
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -43,11 +44,12 @@ proc prepare_design {sdc} {
   # Cells that the repair steps must leave alone
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
-  read_sdc $sdc
+  read_constraints $sdc
   # The flow leaves scan_en free, so that the shift paths get hold repair with the functional ones.
   # Sign-off holds it by case analysis in each mode. It settles a shift cycle ahead of any capture
   # edge, so it counts from the clock edge here and its own spread is not a setup target.
   unset_case_analysis [get_ports scan_en]
   set_input_delay -clock clk 0.0 [get_ports scan_en]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports scan_en]
+  check_endpoints
 }

@@ -1,27 +1,11 @@
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/scan.tcl
-source $::env(FLOW_DIR)/guide.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
 
-read_db $out/pdn.odb
+read_db $out/global.odb
 prepare_design constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-
-# GLOBAL PLACEMENT
-# The scan enable stays out of the timing-driven buffering, which stops on its fanout tree
-# (RSZ-2008) once registers are fenced; repair_design buffers it after the chains are stitched.
-set_dont_touch [get_nets scan_en]
-global_placement -density $place_density -timing_driven
-unset_dont_touch [get_nets scan_en]
-release_regions
-
-# SCAN CHAINS
-# Stitched once the registers have places, so that each chain runs short hops.
-foreach clock $scan_clocks {
-  scan_stitch $clock $scan_inputs($clock) $scan_outputs($clock)
-}
 
 # ELECTRICAL REPAIR
 # Every register without a reset ties RESET_B high, and gets its own tie cell beside it.
@@ -31,6 +15,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETAILED PLACEMENT
+# The detailed placer takes a partial blockage for a full one and would empty the SRAM pin
+# channels, capture registers included, so the channel blockages are made soft once global
+# placement has spread the cells by them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    $blockage setSoft
+  }
+}
 if {[catch detailed_placement message]} {
   write_db $out/place_failed.odb
   error $message
@@ -54,6 +46,11 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# CHECKS
+global_connect
+check_supplies
+check_macros $macro_orientation
 
 write_db $out/place.odb
 write_verilog $out/place.v

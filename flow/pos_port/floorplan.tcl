@@ -87,6 +87,7 @@ foreach inst $macros {
   lappend sram_boxes [list $margin_x $y [expr {$margin_x + [$master getWidth] / double($dbu)}] [expr {$y + $height}]]
   set y [expr {$y + $row_height * ceil(($height + $sram_channel) / $row_height)}]
 }
+check_macros $sram_orientation
 set column_top [lindex $sram_boxes end 3]
 set column_east [expr {$margin_x + $column_width}]
 
@@ -103,13 +104,28 @@ foreach box $sram_boxes {
 # Every register takes its scan twin now: scan_replace fails once the grid is built.
 scan_swap {}
 
+# READ CAPTURE REGISTERS
+# Each SRAM's read capture registers are placed and fixed in the first row above its pin edge,
+# each as near its B_DOUT pin as the row allows, so that B_DOUT sees only the short wire that
+# the read path's budget allows.
+foreach inst $macros box $sram_boxes {
+  lassign $box x1 y1 x2 y2
+  set band_south [expr {round(($y2 + $sram_halo) * $dbu)}]
+  set rows [lmap row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    expr {$row_y >= $band_south && $row_x <= round($x1 * $dbu) ? $row : [continue]}
+  }]
+  set row [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rows] 0]
+  place_in_row $row [capture_registers $inst B_DOUT*]
+}
+
 # COLUMNS
 # The TX column east of the SRAMs and the RX column on the east edge at full height, and the
 # expander north of the SRAMs. Each column's width holds its units' cells, grown as the outline
-# is, at the column density. The traffic-manager ingress joins the TX column, where its pins are.
+# is, at the column density. The TX column is sized for every transmit unit east of the SRAMs,
+# although the settings fence only the realignment logic in it.
 set tx_units {u_tx_ingress* u_tx_crc* u_tx_realign* u_tx_scrambler* u_tx_map_if*}
 set rx_units {u_rx_*}
-set expander_units {u_tx_expander*}
 set core_east [expr {$margin_x + $core_width}]
 set core_north [expr {$margin_y + $core_height}]
 set tx_west [expr {$column_east + $sram_halo}]
@@ -121,12 +137,18 @@ if {$tx_width == 0 || $rx_width == 0 || $tx_east > $rx_west} {
   error "the TX column ($tx_west to $tx_east) and the RX column (from $rx_west) do not fit side by side"
 }
 set expander_south [expr {$column_top + $sram_halo}]
-if {$unit_fences} {
-  fence_units [list \
-    [list tx_column $tx_units $tx_west $margin_y $tx_east $core_north] \
-    [list rx_column $rx_units $rx_west $margin_y $core_east $core_north] \
-    [list expander $expander_units $margin_x $expander_south $column_east $core_north]]
+set column_boxes [dict create \
+  tx_column [list $tx_west $margin_y $tx_east $core_north] \
+  rx_column [list $rx_west $margin_y $core_east $core_north] \
+  expander [list $margin_x $expander_south $column_east $core_north]]
+
+# FENCES
+# Only the units that the settings name are fenced, each in its column. Every column's box stays
+# on the block for the checks, fenced or not.
+dict for {name box} $column_boxes {
+  odb::dbStringProperty_create $block "region $name" $box
 }
+fence_units [lmap {name units} $fences {list $name $units {*}[dict get $column_boxes $name]}]
 
 # PINS
 # Mapper pins on the north edge over their columns, traffic-manager pins on the south edge

@@ -12,17 +12,23 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
+check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails and TopMetal1 straps up the die, which are the partition's supply pins for
-# the top to join from TopMetal2. Metal5 straps run only across the SRAMs: with Metal5 straps
-# across the rows as well, pdngen drops every stacked via from the rails to TopMetal1 and
-# stops (PDN-0179), so Metal5 between the SRAMs is left to signals.
+# Metal1 rails, Metal5 straps across the rows and TopMetal1 straps up the die, which are the
+# partition's supply pins for the top to join from TopMetal2. Metal5 runs parallel to the rails,
+# so it can only reach them where a strap lies on a rail: every rail therefore takes a via stack
+# straight to each TopMetal1 strap it crosses, and Metal5 joins the TopMetal1 straps into a mesh.
+# Each Metal5 strap sits in the middle of a row, clear of the rail stacks on either side, since a
+# strap beside or over a rail makes pdngen drop that rail's stacks and stop (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_strap_layer
 add_pdn_stripe -grid core -layer $rail_layer -width 0.44 -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $core_strap_width -pitch $core_strap_pitch \
+  -offset $core_strap_offset -spacing [expr {$core_strap_separation - $core_strap_width}]
 add_pdn_stripe -grid core -layer $pin_strap_layer -width 4.0 -pitch 50.0 -offset 12.5 -extend_to_boundary
 add_pdn_connect -grid core -layers [list $rail_layer $pin_strap_layer]
+add_pdn_connect -grid core -layers [list $strap_layer $pin_strap_layer]
 
 # SRAM GRID
 # The stock grid does not reach an SRAM: its VDD!, VDDARRAY! and VSS! bars run upright on
@@ -35,5 +41,6 @@ add_pdn_connect -grid sram -layers [list $strap_layer $pin_strap_layer]
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_macros $sram_orientation
 
 write_db $out/pdn.odb

@@ -3,17 +3,30 @@ set utilization 0.52
 set aspect 1.5
 set growth 1.15
 set sram_orientation MX
+set macro_orientation $sram_orientation
 set sram_channel 85.05
 set sram_halo 10.0
 set channel_density 40
 set column_density 0.70
-set unit_fences 1
+# Units fenced in each column during global placement. The TX column holds only the realignment
+# buffers and merge shifters: with the ingress, CRC and scrambler fenced there as well, the CRC
+# loop stretched from the SRAM capture registers to the column and lost 1.5 ns.
+set fences {
+  tx_column {u_tx_realign*}
+  rx_column {u_rx_*}
+  expander {u_tx_expander*}
+}
 set pin_layer Metal4
 
 # POWER GRID
 set rail_layer Metal1
 set strap_layer Metal5
 set pin_strap_layer TopMetal1
+# Metal5 straps in mid-row: VDD 5.5 rows up from the core edge, VSS 11 rows above each VDD strap
+set core_strap_width 1.2
+set core_strap_pitch 90.72
+set core_strap_offset 39.09
+set core_strap_separation 41.58
 
 # PLACEMENT AND ROUTING
 set min_routing_layer Metal2

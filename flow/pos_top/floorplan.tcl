@@ -49,6 +49,7 @@ foreach inst $partitions {
   lappend partition_x $x
   set x [expr {$x + $partition_width + $partition_channel}]
 }
+check_macros R0
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # SCAN

@@ -9,6 +9,7 @@ prepare_design constraints/pos_top.func.sdc
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
@@ -29,5 +30,6 @@ add_pdn_connect -grid partitions -layers [list $strap_layer $supply_layer]
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_macros R0
 
 write_db $out/pdn.odb

@@ -1,5 +1,6 @@
 # FLOORPLAN
 set partition_channel 24.0
+set macro_orientation R0
 set spine_height 200.0
 set margin_x 10.08
 set margin_y 11.34

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+# Each flow check runs on the partition's power grid database, once on the good input, which it
+# must pass, and once on a bad input from tests/cases, which must stop it with its own message.
+scratch=build/flow/selftest
+rm -rf "$scratch"
+mkdir -p "$scratch"
+export LEVEL=pos_port FLOW_DIR=flow PERIOD_NS=7.2337 BLOCK_VIEWS=
+export ODB=build/pos_port/pdn.odb
+sdc=constraints/pos_port.func.sdc
+failures=0
+
+# run NAME EXPECTED MESSAGE COMMAND...: EXPECTED is pass or fail; a failure must print MESSAGE
+run() {
+  local name=$1 expected=$2 message=$3
+  shift 3
+  local log=$scratch/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ "$expected" = pass ] && [ $status -eq 0 ]; then
+    echo "ok    $name passes"
+  elif [ "$expected" = fail ] && [ $status -ne 0 ] && grep -q -- "$message" "$log"; then
+    echo "ok    $name fails: $(grep -m1 -- "$message" "$log")"
+  else
+    echo "MISS  $name: expected $expected, exit status $status, see $log"
+    failures=$((failures + 1))
+  fi
+}
+
+# bad_copy PATCH ORIGINAL COPY: the original with a case's patch applied
+bad_copy() {
+  patch --quiet --output=- "$2" "$1" > "$3" || { echo "MISS  $1 does not apply to $2"; return 1; }
+}
+
+if [ ! -f "$ODB" ]; then
+  echo "MISS  $ODB is missing"
+  exit 1
+fi
+
+# CONSTRAINTS
+run sdc_good pass "" env CHECK=constraints SDC=$sdc CASE= openroad -exit -no_splash flow/selftest.tcl
+bad_copy tests/cases/flow_sdc_unmatched_port.patch $sdc $scratch/unmatched_port.sdc \
+  && run sdc_unmatched_port fail "CHECK constraints" \
+    env CHECK=constraints SDC=$scratch/unmatched_port.sdc CASE= openroad -exit -no_splash flow/selftest.tcl \
+  || failures=$((failures + 1))
+bad_copy tests/cases/flow_sdc_no_output_delay.patch $sdc $scratch/no_output_delay.sdc \
+  && run sdc_no_output_delay fail "CHECK endpoints" \
+    env CHECK=constraints SDC=$scratch/no_output_delay.sdc CASE= openroad -exit -no_splash flow/selftest.tcl \
+  || failures=$((failures + 1))
+
+# MACROS
+run macros_good pass "" env CHECK=macros CASE= openroad -exit -no_splash flow/selftest.tcl
+run macro_off_grid fail "CHECK macros" \
+  env CHECK=macros CASE=tests/cases/flow_macro_off_grid.tcl openroad -exit -no_splash flow/selftest.tcl
+
+# SUPPLIES
+run supplies_good pass "" env CHECK=supplies CASE= openroad -exit -no_splash flow/selftest.tcl
+run supply_pin_open fail "CHECK supplies" \
+  env CHECK=supplies CASE=tests/cases/flow_supply_pin_open.tcl openroad -exit -no_splash flow/selftest.tcl
+mkdir -p $scratch/grid
+ln -s "$PWD/build/pos_port/floorplan.odb" $scratch/grid/floorplan.odb
+bad_copy tests/cases/flow_sram_grid_open.patch flow/pos_port/pdn.tcl $scratch/grid/pdn.tcl \
+  && run sram_grid_open fail "PSM-0069" env OUT_DIR=$scratch/grid openroad -exit -no_splash $scratch/grid/pdn.tcl \
+  || failures=$((failures + 1))
+
+if [ $failures -ne 0 ]; then
+  echo "flow self-test: $failures failed"
+  exit 1
+fi
+echo "flow self-test: every check failed on its bad input and passed on the good one"
