@@ -111,3 +111,28 @@ ci-flow: build/pos_port/global.odb
 # Each of those checks on a good input and on a bad one from tests/cases, which must make it fail
 flow-selftest: build/pos_port/pdn.odb
 	$(FLOW_DIR)/selftest.sh
+
+# LAYOUT PICTURE
+# runs/pos_port_place.png is generated here from the placed partition and committed with the run records.
+.PHONY: picture
+picture: build/pos_port/place.odb
+	mkdir -p build/picture
+	ODB=build/pos_port/place.odb BOXES=build/picture/pos_port.boxes FLOW_DIR=$(FLOW_DIR) \
+		$(OPENROAD) $(FLOW_DIR)/picture.tcl > build/picture/boxes.log
+	BOXES=build/picture/pos_port.boxes PNG=runs/pos_port_place.png WIDTH=900 HEIGHT=600 \
+		klayout -zz -r $(FLOW_DIR)/picture.py
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's RTL and bench checks at both levels, the partition's flow through global
+# placement with its own checks and their self-test, and the early constraint checks of both levels.
+SIGNOFF_JOBS ?= 8
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-flow flow-selftest ci-early
+
+ci-signoff:
+	signoff run signoff/pos_top.toml --only lock,design,bench,mutants --out build/signoff/ci-pos_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/pos_port.toml --only lock,design,bench,mutants --out build/signoff/ci-pos_port -j $(SIGNOFF_JOBS)
+
+ci-early: build/pos_port/global.odb build/pos_top/synth.v
+	signoff run signoff/pos_port.toml --early build/pos_port/global.odb --out build/signoff/ci-pos_port-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/pos_top.toml --early build/pos_top/synth.v --out build/signoff/ci-pos_top-early -j $(SIGNOFF_JOBS)
