@@ -136,3 +136,12 @@ ci-signoff:
 ci-early: build/pos_port/global.odb build/pos_top/synth.v
 	signoff run signoff/pos_port.toml --early build/pos_port/global.odb --out build/signoff/ci-pos_port-early -j $(SIGNOFF_JOBS)
 	signoff run signoff/pos_top.toml --early build/pos_top/synth.v --out build/signoff/ci-pos_top-early -j $(SIGNOFF_JOBS)
+
+# PLACED TIMING BY MODE
+# Each sign-off mode in a session of its own, with scan_en held as sign-off holds it.
+.PHONY: report-pos_port report-pos_top
+report-pos_port report-pos_top: report-%: build/%/place.odb
+	for mode in func shift; do \
+		LEVEL=$* MODE=$$mode OUT_DIR=build/$* FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS="$(BLOCK_VIEWS_$*)" \
+		$(OPENROAD) $(FLOW_DIR)/report.tcl 2>&1 | tee build/$*/report_$$mode.log | grep -E "setup WNS|Error|CHECK"; \
+	done

@@ -99,3 +99,9 @@ set_max_delay -from [get_clocks clk] -to [get_clocks pclk] -ignore_clock_latency
 # The clocks have no phase relation, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# PARTITION SCAN INPUTS
+# The partition's timing view serves both modes, so it keeps the arcs from scan_in to its first scan
+# flops. In functional mode scan_en is 0 inside the partition and those flops load their functional
+# data, so no value on scan_in reaches a register. The same paths are timed in shift mode.
+set_false_path -to [get_pins {u_port*/scan_in[*]}]

@@ -7,8 +7,32 @@ recomputing its budgets. The design review of the architecture found R1 to R13. 
 review of the plan found S1 to S4 in the fixed plan. The specification and the interface document describe the design
 with every fix below in place.
 
-The last column names the testbench run or flow step meant to cover each case. The table records no result. The
-testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bist, counters and long_frames.
+The last column names the testbench run or flow step that covers each case, or says that it has not been run.
+
+* The ten testbench runs (workload, lengths, resets, reset_apb, calendar, underrun, counters, long_frames, bist and
+  bist_fault) pass at both levels under the sign-off command's lock, design and bench groups. The coverage and
+  mutant checks pass at both levels. The mutants that still survive and the bench's other limits are listed in the
+  Top-level testbench document, section Known weaknesses.
+* The flow steps are trial synthesis (run r01), placement (run r03) and the floorplan check, which runs on every
+  placement and in CI.
+* Not run yet: the four-state Icarus run, BIST on the gate-level netlist, global route of the partition's SRAM
+  channels, IR analysis and the clock tree.
+
+.. list-table:: Figures of the workload run (commit ``494398b``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``port_gbps``
+     - 9.9516
+     - at least 9.95
+   * - ``tx_latency_cycles``
+     - 9
+     - at most 12
+   * - ``nb_latency_cycles``
+     - 3
+     - at most 3
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +49,14 @@ testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bis
        four-state simulation ``tm_rx_valid`` is unknown.
      - serious
      - Every gate's enable includes the local reset. Valid and state bits stay on the free-running clock.
-     - resets (reset in mid-traffic, then a frame on every channel), four-state Icarus run (planned)
+     - resets (reset in mid-traffic, then frames on every channel). The four-state Icarus run has not been run.
    * - R2
      - Each half of the APB crossing is reset by its own domain. After an odd number of accesses a core reset alone
        replays the last access, and ``presetn`` alone makes the core perform a phantom access at address 0.
      - serious
      - Toggles without reset, and a side in reset copies the other side's synchronized toggle. Found unsafe in S1
        and replaced by its fix.
-     - reset_apb, each reset alone after an odd and an even number of accesses and in every cycle of a transfer
-       (planned)
+     - reset_apb, under S1
    * - R3
      - BIST drives only port A and nothing stops traffic. Ingress words are lost, March patterns go out as frames
        with a valid FCS, the macro sees accesses next to a ``BIST_EN`` change, and a stuck ``B_DOUT`` bit passes BIST
@@ -41,8 +64,8 @@ testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bis
      - serious
      - BIST runs on a quiesced port, writes through port A and reads through port B, keeps ``MEN`` low around every
        ``BIST_EN`` change, and clears the FIFO and transmit state at the end.
-     - bist under full traffic, BIST of all twelve SRAMs on the final netlist, a stuck port B read bit caught
-       (planned)
+     - bist (started and ended under traffic), bist_fault (a stuck port B read bit is reported). BIST on the gate-level
+       netlist has not been run.
    * - R4
      - Back-to-back 64-byte frames on one channel. A line word brings a frame's last nine bytes with no flag, they
        leave without eop, and the flag in the next word has no lane for the frame end and its CRC verdict. Every
@@ -50,64 +73,67 @@ testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bis
      - serious
      - The newest byte of an open frame is held back until the next byte shows whether the frame ends. The leftover
        is 0 to 9 bytes.
-     - lengths, back-to-back frames of every length from 9 to 80 bytes against the model (planned)
+     - lengths (back-to-back frames of every length from 9 to 80 bytes against the model)
    * - R5
      - The area north of the SRAM column (about 147,000 um2) cannot hold the realignment buffers, context muxes and
        pipeline registers, at least 107,000 um2 at six channels before the merge shifter.
      - serious
      - Realignment buffers and merge shifters go in a full-height TX column east of the SRAMs. Only the expander
        sits north of them.
-     - density and congestion maps of the first placement of ``pos_port`` (planned)
+     - placement r03 (TX column 41% full, RX column 61%, expander 37%). Congestion is not known, since no global route
+       has been run.
    * - R6
      - The first outline of 1.42 by 0.95 mm holds 451,000 um2 at 52%, while the flops alone take 248,000 um2 and a
        realistic total is 520,000 to 600,000 um2.
      - serious
-     - The outline comes from trial synthesis, about 1.52 by 1.01 mm on the estimate. Taps and the neighbor stage
-       follow the real width.
-     - first synthesis of ``pos_port``, utilization check on the placed partition (planned)
+     - The outline comes from the synthesized cell area at 52%, 1679.04 by 1118.88 um in r03. Taps and the
+       neighbor stage follow the real width.
+     - trial synthesis r01, then the floorplan check on placement r03 (53%)
    * - R7
      - ``tm_tx_ready`` resets with the ingress logic, so it is still 1 in the first cycle of reset and the traffic
        manager's next word is accepted while the logic is in reset.
      - moderate
      - Ready takes its reset term from the partition pin, one register ahead, and falls at the edge at which the
        logic enters reset.
-     - resets, ``rst_n`` asserted at every offset around a completed transfer (planned)
+     - resets (ready checked at the ports around twelve core resets, not at every offset of a transfer)
    * - R8
      - At eight channels a region is 32 words. A 1,500-byte frame with a threshold of 48 words fills the region,
        ready falls, and neither start condition can be met.
      - moderate
      - A frame also starts when its region is full, and the threshold is clamped. Completed by S4.
-     - long_frames (planned)
+     - long_frames, at N = 4 (R = 64) only, since no other N is built
    * - R9
      - The throughput figure counts line words, which the mapper takes every cycle, so a port that sends only flags
        still reads 9.953 Gb/s.
      - moderate
      - The figure counts frame bytes on the line and frames delivered with a good FCS, and payload bytes are checked
        against the model. The bound for frame-aligned words is stated in the specification.
-     - workload, ``FIGURE port_gbps`` of at least 9.95 (planned)
+     - workload (``port_gbps`` 9.9516)
    * - R10
      - Neighbor stage two placed near the middle is 2.9 mm from the east pins, beyond the plan's own reach of 2.5 mm.
      - moderate
-     - Stage two at about 60% of the die width, 1.1 ns from the east pins and 1.7 ns from stage one.
-     - routed timing of ``pos_top`` on ``nb_out_*`` and the stage one to stage two path (planned)
+     - Stage two at 60% of the die width, about 1.2 ns from the east pins and 1.9 ns from stage one on the
+       6.87 mm die of r03.
+     - placement r03 of ``pos_top``, an estimate on the partition's timing view. Routed timing has not been run.
    * - R11
      - Counters fed by event pulses read one ninth of the bytes, and one receive word can end several runts or
        aborts.
      - moderate
      - The partition sends per-cycle counts over the spine.
-     - counters, readback against the model after the workload and after runts and aborts (planned)
+     - counters (runts, aborts and bad FCS from a model file, short frames, every counter against the model). The
+       counters are not read back after the workload run.
    * - R12
      - Every signal pin of the macros is on Metal2 at the bottom edge, so unrotated macros face their pins south,
        away from the logic.
      - moderate
      - MX (DEF FS), which keeps the Metal4 supply bars vertical.
-     - macro orientation in the floorplan check in CI (planned)
+     - floorplan check (SRAM orientation) on placement r03 and in CI
    * - R13
      - A 40 um channel between stacked macros exits only east on Metal3 and Metal5, about 128 usable tracks for about
        100 nets before local wiring and hold buffers.
      - moderate
      - Channels of at least 80 um north of every macro.
-     - global route of ``pos_port`` with no overflow in the channels (planned)
+     - not run yet (global route of the SRAM channels)
    * - S1
      - In the fix of R2 a side in reset copies the other side's synchronized toggle. With ``presetn`` alone while an
        acknowledge is still crossing, the APB side copies the old acknowledge and the core takes it as a new request
@@ -116,7 +142,7 @@ testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bis
      - serious
      - Either reset clears both toggles and all their synchronizer flops. Each raw reset is synchronized into both
        clocks, and the APB slave accepts an access only when both halves are out of reset.
-     - reset_apb, each reset alone and both together, in every cycle of a transfer between the clocks (planned)
+     - reset_apb (each reset alone and both together, across every 5 ns of a transfer)
    * - S2
      - An underrun aborts a frame, but the traffic manager goes on sending its remaining words. The port takes them
        as a new frame and sends the tail with a valid FCS. The same happens after a core reset or BIST in mid-frame.
@@ -124,23 +150,23 @@ testbench runs are workload, lengths, resets, reset_apb, calendar, underrun, bis
      - After a reset, BIST or an underrun abort, the channel's words are discarded up to the next word with sop. An
        abort arms the rule only while the ingress has accepted no newer sop, which 3-bit frame sequence numbers
        decide, so the next frame is never cut.
-     - underrun, resets, bist (planned)
+     - underrun, resets
    * - S3
      - Software writes ``TX_CAL0`` and then ``TX_CAL1``. A slot 0 between the two writes loads half a new calendar,
        and a round sends slots to the wrong channels.
      - moderate
      - A commit bit per direction. The bank is loaded at slot 0 only while the bit is set, and calendar writes are
        refused while it is.
-     - calendar, changes under traffic and a write while a commit is pending (planned)
+     - calendar (changes under traffic, writes refused while a commit is pending)
    * - S4
      - A registered ready falls with room left for the transfers already under way, so a region can stop one or two
        words short of its size. A frame longer than its region stops there, below full and below a threshold clamped
        only just under the region size, and the channel hangs.
      - moderate
-     - The threshold is clamped to the lowest occupancy at which ready can fall for lack of space (R - 1). A frame is
-       released when its eop is accepted or its own words reach the clamped threshold, so a frame longer than its
-       region is released at the latest when ready falls.
-     - long_frames, with the threshold above the region size (planned)
+     - The threshold is clamped at R - 1, the lowest occupancy at which ready can fall for lack of space, which is
+       also the full level. A frame is released when its eop is accepted or its own words reach the clamped
+       threshold, so a frame longer than its region is released at the latest when ready falls.
+     - long_frames (threshold above and at the region size)
 
 Departures of the RTL from the plan
 ===================================
@@ -159,18 +185,24 @@ interface document now describe:
 * The receive side drops an aborted frame of any length when none of its bytes has left, and delivers a packed word
   at edge E + 9 after its line word, one edge later than the plan's stage count.
 * BIST keeps the scrambler states.
+* ``NUM_CHANNELS`` is 4, not 6. Trial synthesis (r01) put the partition at 31,505 cells without buffers, against the
+  plan's 20,000, and four channels came nearest.
+* The partition core is 1679.04 by 1118.88 um and the top die 6870.24 by 1357.02 um (r03), against the plan's 1.52
+  by 1.01 mm and 6.2 by 1.3 mm. The SRAM channels are 85 um, take cells at up to 40% during global placement and
+  are soft for detailed placement. The TX column fences ``tx_realign`` alone.
 
 Checked without a fault
 =======================
 
-These budgets were recomputed in the design review of the architecture and held. Each rests on an estimate that a
-later run must confirm.
+These budgets were recomputed in the design review of the architecture and held. The runs since then give:
 
-* The SRAM read path leaves about 1.1 ns at the slow corner for wire and skew, with no reset gate on the capture
-  register.
-* The S3 CRC loop takes about 6.3 ns of 7.0 ns at the slow corner. It is tight, and the first synthesis must confirm
-  it.
-* The transmit latency of 9 edges and the good-FCS residue are consistent with the pipeline.
-* Partition IR drop is about 0.1% on an estimated 50 mW.
-
-The top's IR drop was not shown to fail. Its north-south current path is an open question for the first full pass.
+* SRAM read path, about 1.1 ns at the slow corner for wire and skew. At placement (r03) the capture registers sit in
+  the row above their pins, and no capture register is among the ten worst endpoints. Clock skew is not known until
+  the clock tree is built.
+* S3 CRC loop, about 6.3 ns of 7.0 ns. At placement (r03) its worst endpoint has -0.024 ns of slack, inside the
+  partition's WNS of -0.082 ns.
+* Transmit latency of 9 edges, confirmed by ``tx_latency_cycles`` 9 in the workload run. The good-FCS residue is
+  used by every run that delivers good frames.
+* Partition IR drop. It rests on hand estimates only (Isotherm-POS physical flow to placement, section Power grid).
+  No IR analysis has been run on either level, and the top's north-south current path from the ring's taps is still
+  open.

@@ -6,8 +6,8 @@ This document specifies what is seen at the ports and registers of ``pos_top`` a
 the APB port is synchronous to ``clk``. Timing is counted in rising edges of ``clk``. A transfer takes place at the
 edge that samples it, and a register output changes just after the edge that loads it.
 
-``NUM_CHANNELS`` (N) and the region size ``R = 256 / N`` rounded down are the only sizes that vary. N is 4 or 6, fixed
-by trial synthesis, which gives R = 64 or 42.
+``NUM_CHANNELS`` (N) and the region size ``R = 256 / N`` rounded down are the only sizes that vary. Trial synthesis
+fixed N at 4, so R is 64. Rules are written for a general N and figures are given for N = 4.
 
 Line format
 ===========
@@ -65,7 +65,8 @@ value seen before the edge. The fields of a word are:
 * ``tm_tx_data``, nine bytes in lanes 0 to 8,
 * ``tm_tx_sop`` on the first word of a frame and ``tm_tx_eop`` on its last, both on a one-word frame,
 * ``tm_tx_bytes``, read only on a word with eop, the number of valid bytes (1 to 9) in lanes 0 to bytes - 1. Values 0
-  and 10 to 15 are taken as 9, and a word without eop always carries nine bytes,
+  and 10 to 15 are taken as 9, and a word without eop always carries nine bytes. The lanes past the count are
+  ignored, since the port stores them as zero,
 * ``tm_tx_chan``, the channel. A word with a code of N or more is dropped whatever ready shows.
 
 Words of one channel's frame arrive in order and may interleave with other channels' words. A frame may have any
@@ -79,7 +80,7 @@ of reset, BIST does not hold the port, and the channel's words kept up to edge E
 R - 2. Ready therefore falls for lack of space at R - 1 words, and a region never holds more than R words.
 
 A frame is held until its eop word is accepted or its own accepted words reach the start level
-``min(max(TX_THRESHOLD, 1), R - 1)``, which is 63 words at N = 4 and 41 at N = 6. From then on it is sent at the
+``min(max(TX_THRESHOLD, 1), R - 1)``, which is 63 words. From then on it is sent at the
 channel's slots without a gap while its words keep arriving. The derivation is in the Isotherm-POS specification,
 section Transmit path.
 
@@ -109,10 +110,13 @@ Neighbor bus
 
 ``nb_in_valid`` and ``nb_in_data`` pass to ``nb_out_valid`` and ``nb_out_data`` through two register stages. A word
 launched onto ``nb_in`` at edge E is sampled from ``nb_out`` at edge E + 3. ``nb_out_valid`` follows ``nb_in_valid``
-at every edge. The data stages load only with a valid word, and at every edge of a core reset, so outside reset
-``nb_out_data`` holds the last valid word while ``nb_out_valid`` is 0. The bus has no back pressure and no reset, and
-carries on through every reset and BIST. After power-up ``nb_out_valid`` is defined two edges after ``nb_in_valid``
-is, so the neighbor must drive ``nb_in_valid`` during reset.
+at every edge. Outside a core reset the data stages load only with a valid word, so ``nb_out_data`` holds the last
+valid word while ``nb_out_valid`` is 0. The bus has no back pressure and carries on through every reset and BIST.
+
+A core reset opens the data stages at every edge. With edges counted as in section Resets, ``nb_out_data`` sampled from
+edge 5 of the reset to edge 3 after it carries the word launched three edges earlier, valid or not. ``nb_out_valid``
+has no reset. After power-up it is defined two edges after ``nb_in_valid`` is, so the neighbor must drive
+``nb_in_valid`` during reset.
 
 APB
 ===
@@ -250,15 +254,15 @@ Addresses are byte addresses. The registers of port I start at ``0x1000 + 0x100 
 registers follow slot s = channel s mod N.
 
 ===========  ==================  ======  =======================  ====================================================
-Address      Name                Access  Reset (N = 4 / N = 6)    Fields
+Address      Name                Access  Reset                    Fields
 ===========  ==================  ======  =======================  ====================================================
 0x0000       ``ID``              RO      0x504F5334               identifier
 0x0004       ``BIST_CTRL``       W1S     0                        bit 0 start, reads 1 while BIST runs
 0x0008       ``BIST_STATUS``     RO      0                        bit 0 running, bit 1 done, bits [27:16] fail, one
                                                                   per SRAM at bit 16 + 3 x port + k (k = 0 data0, 1
                                                                   data1, 2 tag)
-port + 0x00  ``TX_CAL0``         RW      0x08688688 / 0x1A22C688  TX slots 0 to 9, slot s in bits [3s+2:3s]
-port + 0x04  ``TX_CAL1``         RW      0x0001A21A / 0x0001A22C  TX slots 10 to 15, slot s in bits
+port + 0x00  ``TX_CAL0``         RW      0x08688688               TX slots 0 to 9, slot s in bits [3s+2:3s]
+port + 0x04  ``TX_CAL1``         RW      0x0001A21A               TX slots 10 to 15, slot s in bits
                                                                   [3(s-10)+2:3(s-10)]
 port + 0x08  ``RX_CAL0``         RW      as ``TX_CAL0``           RX slots 0 to 9
 port + 0x0C  ``RX_CAL1``         RW      as ``TX_CAL1``           RX slots 10 to 15
@@ -341,7 +345,7 @@ Software starts BIST by writing 1 to bit 0 of ``BIST_CTRL``. The sequence, in cy
 
 From quiet to the fall of ``bist_req`` takes 2,575 cycles (18.6 us). The drain before quiet depends on the traffic.
 Every word in a region fills at most three slots and the realignment buffer at most nine, so a channel stops within
-3R + 9 of its own slots of the request (201 at N = 4, 135 at N = 6), plus the pipeline.
+3R + 9 = 201 of its own slots of the request, plus the pipeline.
 
 ``mbist_ctrl`` has no timeout. A channel with an open frame and no slot in the working TX calendar never stops, so BIST
 waits until a calendar change gives the channel a slot or a core reset ends the run.

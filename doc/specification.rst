@@ -4,7 +4,7 @@ Isotherm-POS specification
 
 Isotherm-POS is the four-port channelized Packet-over-SONET framer core of an OC-192 line card, built on IHP SG13G2.
 The core clock runs at 138.24 MHz, 8/9 of the 155.52 MHz line clock, and every port moves one 72-bit word per cycle in
-each direction, which is 9.953 Gb/s. A port carries up to ``NUM_CHANNELS`` channels on a 16-slot STS-12c calendar.
+each direction, which is 9.953 Gb/s. A port carries four channels (``NUM_CHANNELS``) on a 16-slot STS-12c calendar.
 
 The port is one hardened partition (``pos_port``), placed four times as ``u_port0`` to ``u_port3`` under the top level
 (``pos_top``). The top holds the APB registers and calendars, the per-port counters, the BIST controller for all twelve
@@ -21,34 +21,38 @@ This document gives the structure, the floorplan and clocking, and the derivatio
 Levels and parameters
 =====================
 
-.. list-table::
+.. list-table:: Own cells at first synthesis, without and with the buffers that ABC inserts
    :header-rows: 1
 
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Cells
+     - Run
      - SRAMs
    * - Partition
      - ``pos_port``
      - ``u_port0`` to ``u_port3``
-     - 20,000
+     - 31,505 (39,158)
+     - r01, trial synthesis
      - 3 (256x32, 256x32, 256x16)
    * - Top
      - ``pos_top``
      - 1
-     - 9,000
+     - 10,541 (11,809)
+     - r02, first placement
      - none of its own
 
-Neither module has parameters. Sizes come from the package ``pos_pkg``. ``NUM_CHANNELS`` (N) is fixed from trial
-synthesis, from 4 to 8 with the port rate unchanged. The region size is ``REGION_WORDS = 256 / N`` rounded down (R
-below). Figures are written for a general N, and the table gives them for the two candidate settings.
+Neither module has parameters. Sizes come from the package ``pos_pkg``. ``NUM_CHANNELS`` (N) may be 4 to 8 with the
+port rate unchanged, and trial synthesis (run r01, commit ``a59f459``) fixed it at 4. The region size is
+``REGION_WORDS = 256 / N`` rounded down (R below). Figures are written for a general N. The N = 6 column is the
+alternative that r01 measured.
 
 .. list-table:: Figures that follow from NUM_CHANNELS
    :header-rows: 1
 
    * - Figure
-     - Rule
+     - Rule or run
      - N = 4
      - N = 6
    * - FIFO region R (words)
@@ -67,6 +71,18 @@ below). Figures are written for a general N, and the table gives them for the tw
      - 74 x 8 x N
      - 2,368
      - 3,552
+   * - ``pos_port`` cells without buffers (with)
+     - r01
+     - 31,505 (39,158)
+     - 36,489 (44,669)
+   * - ``pos_port`` flops
+     - r01
+     - 5,978
+     - 7,769
+
+Both settings came out far above the first estimate of 20,000 cells for the partition. Most of the excess is flops:
+the 74-byte realignment buffers and the per-channel transmit and receive contexts. Four channels come nearest, and
+neither the function nor the port rate was cut to reach it.
 
 Clocks and modes
 ================
@@ -117,7 +133,7 @@ at which the logic behind it enters reset.
 
 Data registers whose contents a valid bit qualifies have no reset. These are the SRAM capture registers, the
 realignment buffers, the receive leftover bytes and the pipeline data. ``nb_pipe`` has no reset at all, its valid bits
-included. The core reset only opens its data clock gates, so both stages load ``nb_in`` at every edge of a reset. The
+included. The core reset only opens its data clock gates, so both data stages load at every edge of a reset. The
 scrambler and descrambler states reset to 0 so that the first line bytes after a reset are repeatable. Every control
 FSM decodes unused encodings to its idle state, so it returns to idle in one cycle from any state that scan can load.
 The reset lengths are derived in the Isotherm-POS interface document, section Resets.
@@ -148,8 +164,8 @@ loaded at edge E + n, where E samples the request.
      - Work
    * - ingress
      - ``tx_ingress``
-     - traffic manager word accepted, discard-until-sop rule applied, word written into its channel's FIFO region,
-       frames released to the read side by the start rule
+     - traffic manager word accepted, discard-until-sop rule applied, lanes past a last word's byte count set to zero,
+       word written into its channel's FIFO region, frames released to the read side by the start rule
    * - S0
      - ``tx_sched``
      - slot request registered, the working calendar gives the channel
@@ -182,8 +198,10 @@ loaded at edge E + n, where E samples the request.
 A channel that holds consecutive slots turns S3 and S6 into one-cycle read-modify-write loops over its context. In
 S3 the working residue is forwarded when the next word is of the same channel, and the context is read at S2. An eop
 word's FCS is computed from zero-padded lanes and a zero-byte advance of the residue, so every CRC tree is a constant
-matrix. S5 settles the byte count of every slot a cycle ahead, so the S6 merge has no arithmetic on its loop. The S3
-loop estimate is about 6.3 ns of the 7.0 ns available at the slow corner.
+matrix. ``tx_crc`` relies on the ingress for two things: lanes past a last word's byte count are stored as zero, so
+the escape count needs no lane mask, and every word but the last carries a byte count of 9. S5 settles the byte count
+of every slot a cycle ahead, so the S6 merge has no arithmetic on its loop. At placement (run r03) the S3 loop's
+worst endpoint (``u_tx_crc.working``) has -0.024 ns of slack.
 
 The word leaves the S8 register, so the mapper samples it at edge E + 9. The limit is 12 edges, which leaves three
 stages for retiming.
@@ -274,7 +292,7 @@ The buffer depth follows from the largest level that a reading slot can find:
 
 The word read adds up to 27 bytes, so at most 56 + 27 = 83 bytes meet in the merge. The slot takes 9, and 74 bytes
 are stored, so the buffer is 74 bytes per channel (592 flops) and the merge is 83 bytes wide. The realignment buffers
-are the largest group of flops in the partition (3,552 at six channels) and the main reason they sit in the
+are the largest group of flops in the partition (2,368 of the 5,978 in r01) and the main reason they sit in the
 full-height TX column. The depth rests on this derivation alone. No RTL assertion checks it.
 
 First slot and idle slots
@@ -502,41 +520,59 @@ Floorplan
 Partition outline
 -----------------
 
-The partition is a 1.5:1 rectangle at 52% utilization, SRAMs included. Our cell estimate, with about 4,000
-scan flops at six channels and the growth from clock tree and repair, comes to 520,000 to 600,000 um2. With the
-250,000 um2 of SRAM::
+The partition is a 1.5:1 rectangle at 52% utilization, SRAMs included. The floorplan step computes it from the
+synthesized cell area without buffers. Scan adds 86,800 um2 and the clock tree and repair about 15%. With 250,100 um2
+of SRAM:
 
-   (250,000 + 548,000) / 0.52 = 1.535 mm2, width = sqrt(1.5 x 1.535) = 1.52 mm, height = 1.01 mm
+.. list-table::
+   :header-rows: 1
 
-The range of the estimate gives 1.49 to 1.57 mm by 0.99 to 1.04 mm. The realignment buffers derived above alone come
-to 3,552 flops at six channels (2,368 at four), close to the whole flop count of this estimate, so the first synthesis
-will move the outline toward the upper end or beyond. Its cell area plus the SRAM area, divided by 0.52, replaces this
-estimate, and the tap positions and the neighbor stage position follow the real width.
+   * - Run
+     - Cells without buffers
+     - Planned cell area
+     - Core
+     - Die with margins
+   * - r02, first synthesis
+     - 536,300 um2
+     - (536,300 + 86,800) x 1.15 = 716,600 um2
+     - 1669.92 x 1115.10 um
+     - 1685.28 x 1130.22 um
+   * - r03, RTL of commit ``494398b``
+     - 545,700 um2
+     - (545,700 + 86,800) x 1.15 = 727,400 um2
+     - 1679.04 x 1118.88 um
+     - 1694.40 x 1134.00 um
+
+For r03 that is (727,400 + 250,100) / 0.52 = 1.880 mm2, 1.679 mm wide and 1.119 mm high before rounding to the row
+and site grid. Placed (run r03, commit ``52e0df5``) the partition holds 46,941 standard cells, repair buffers and ties
+included, at 53% utilization.
 
 Partition placement
 -------------------
 
 The wide side runs east-west. Transmit flows from the traffic manager pins in the south to the mapper pins in the
-north, and receive the other way.
+north, and receive the other way. The floorplan below is the one placed in r03.
 
 * The three SRAMs are mirrored about the x axis (MX, DEF orientation FS) and not rotated. Every signal pin of the
   macro is on Metal2 along its bottom edge, so MX turns the pin edge north, while the Metal4 supply bars stay vertical
   for the Metal5 straps to cross.
 * We stack the macros in one column against the west edge, centered in the height, from south to north
-  ``u_ram_data0``, ``u_ram_data1`` and ``u_ram_tag``. The narrow tag macro goes at the top so that the 283 um beside
-  it join the expander area.
-* A channel of at least 80 um lies north of each macro and holds its write registers, capture registers and hold
-  buffers. A macro's pins exit only on Metal3 and Metal5 through this channel, about 100 nets before local wiring, and
-  a 40 um channel would leave those layers about 80% full. The column is 3 x 136.97 + 3 x 80 = 651 um high, which
-  leaves about 180 um north and south of it.
-* The TX column lies east of the SRAM column at full height. It holds the CRC contexts, the realignment buffers and
-  their merge shifters, the scramblers and the TX pipeline registers. It is too large for the area north of the SRAMs,
-  which at six channels needed at least 107,000 um2 before the merge shifter against about 147,000 um2 available.
-* The expander sits north of the SRAM column, between the capture registers and the TX column's north end near the
-  mapper pins.
-* A halo around each macro keeps the mux fabrics from being packed against an SRAM edge.
-* The RX column runs along the east edge. The traffic manager interface registers of both directions sit in the south
-  band.
+  ``u_ram_data0``, ``u_ram_data1`` and ``u_ram_tag``. The narrow tag macro goes at the top so that the space beside it
+  joins the expander area. Each macro has a 10 um halo free of rows.
+* An 85 um channel lies north of each macro and holds its write registers, capture registers and hold buffers. A
+  macro's pins exit only on Metal3 and Metal5 through this channel, about 100 nets before local wiring, and a 40 um
+  channel would leave those layers about 80% full. During global placement each channel takes cells at up to 40%
+  density, which keeps the pin exits open. The detailed placer treated this partial blockage as a full one and moved
+  the capture registers up to 290 um from their pins, so the channels are made soft before detailed placement.
+* Each SRAM's capture registers, the registers that its ``B_DOUT`` pins drive, are found by query and placed in the
+  row above its output pins.
+* The TX column lies east of the SRAM column at full height and fences ``tx_realign`` alone, that is the realignment
+  buffers and merge shifters, which do not fit north of the SRAMs. Fencing the ingress, CRC, scrambler and mapper
+  interface there as well stretched the S3 CRC loop from the capture registers into the column and back (r03, WNS
+  -1.53 ns against -0.082 ns).
+* The expander is fenced north of the SRAM column, near the mapper pins, and every ``rx_*`` unit in the RX column
+  along the east edge. The other units are placed freely.
+* The fences hold during global placement only. The detailed placer is run without them.
 
 .. list-table:: Partition pin sides
    :header-rows: 1
@@ -563,20 +599,46 @@ north, and receive the other way.
      - south
      - middle
 
-There are no pins on the west and east edges. The partition routes Metal2 to Metal5. Its grid has Metal1 rails,
-horizontal Metal5 straps and vertical TopMetal1 straps, which are the partition's supply pins.
+There are no pins on the west and east edges. The partition routes Metal2 to Metal5.
+
+Partition power grid
+--------------------
+
+.. list-table:: Partition grid as built (r03)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Joined to
+   * - Metal1
+     - rails in every row
+     - each TopMetal1 strap that crosses the rail, by its own via stack
+   * - Metal5
+     - straps of 1.2 um at 90.72 um pitch per net, east-west
+     - TopMetal1 only, since they run parallel to the rails
+   * - Metal5 over the SRAMs
+     - a grid across the macros' Metal4 supply bars
+     - the Metal4 bars and TopMetal1
+   * - TopMetal1
+     - straps up the die, the partition's supply pins
+     - the top's TopMetal2
+
+The Metal5 straps and TopMetal1 form a mesh. The widths rest on hand estimates of current and drop, given in
+Isotherm-POS physical flow to placement, section Power grid. No IR analysis has been run.
 
 Top outline
 -----------
 
-The four partitions sit in a row with plain channels of at most 30 um between them, above a spine of about 200 um
-along the south edge::
+The four partitions sit in a row with 24 um channels between them, above a 200 um spine along the south edge. With
+the partition of r03::
 
-   width  = 4 x 1.52 + 3 x 0.03 = 6.17 mm, about 6.2 mm with the edge margins
-   height = 1.01 + 0.20 + margins for the north and south pin rows = about 1.3 mm
+   width  = 4 x 1694.40 + 3 x 24 + edge margins = 6870.24 um
+   height = 1134.00 + 200 + edge margins = 1357.02 um
+
+The r02 partition gave a die of 6833.28 by 1353.24 um.
 
 The spine holds, west to east, the APB slave, the crossing, ``mbist_ctrl`` and ``nb_pipe`` stage one, then a
-``port_regs`` slice under each partition, with ``nb_pipe`` stage two at about 60% of the width. A height of 200 um
+``port_regs`` slice under each partition, with ``nb_pipe`` stage two at 60% of the width. A height of 200 um
 gives about 950 horizontal tracks on Metal3 and Metal5 at their 0.42 um pitch, against about 400 nets along the spine
 (the 289 bits of the neighbor bus and the register bus). The traffic manager buses cross the spine north-south.
 
@@ -612,16 +674,15 @@ Repeated Metal5 costs about 0.45 ns/mm at the slow corner.
      - small
      - 7.23 - 3.6 - 0.22 = 3.4 ns
    * - stage one to stage two
-     - 0.6 x 6.2 = 3.7 mm
-     - 1.7 ns
+     - 0.6 x 6.87 = 4.1 mm
+     - 1.9 ns
      - about 6.5 ns
    * - stage two to ``nb_out`` pins
-     - 0.4 x 6.2 = 2.5 mm
-     - 1.1 ns
+     - 0.4 x 6.87 = 2.7 mm
+     - 1.2 ns
      - about 3 ns
 
-Stage one therefore sits at the west pins. Stage two sits at about 60% of the die width, which leaves margin on both
-segments. It moves with the real die width after the first synthesis.
+Stage one therefore sits at the west pins. Stage two at 60% of the die width leaves margin on both segments.
 
 Power grid and IR drop
 ----------------------
@@ -629,54 +690,49 @@ Power grid and IR drop
 VDD and VSS each enter at six TopMetal2 taps, at 1/6, 1/2 and 5/6 of the die width on the north and south edges, fixed
 by the chip ring. TopMetal2 runs east-west, so the current also needs a north-south path. That path is the top's own
 TopMetal1 in the channels, margins and spine, and the partitions' TopMetal1 supply straps, joined from TopMetal2 by
-TopVia2. Whether the top's analysis sees the partitions' TopMetal1 as conductors decides the top grid, and is settled
-at the first full pass.
+TopVia2. The ring's taps are not yet modelled in the flow.
 
 The limit is 2% static IR drop per rail at 1.25 times the peak-workload power. IR drop scales with current, so at the
 workload's own power, which is what the workload run's activity gives, the limit is 2% / 1.25 = 1.6%. The drops of the
 two levels add, so we share it equally: 0.8% in the partition, from its supply pins to its cells, and 0.8% at the top,
-from the taps to the partition pins and the top's cells. The estimate for the partition is about 0.1% at about 50 mW.
+from the taps to the partition pins and the top's cells. Neither level has had an IR analysis.
 
 Decap and spare cells
 ---------------------
 
 Decap fills at least 8% of each level's row area. Spare-cell groups total 2% of each level's instances, with every
 point of the level's rows within 100 um of a group. A square grid of 141 um pitch meets the distance, since the
-farthest point of a grid square is 141 / sqrt(2) = 99.7 um from a corner. In the partition that is 11 x 8 grid points,
-about 70 of them on rows, so the 400 spare cells form groups of about six. At the top the rows are long strips in the
-spine, channels and margins, which need about 140 groups for about 180 cells. Decap, fill and diodes go in last and
-must not reopen timing.
+farthest point of a grid square is 141 / sqrt(2) = 99.7 um from a corner. In the partition that is 12 x 8 grid points,
+about 80 of them on rows, so the 940 spare cells (2% of the 46,941 cells of r03) form groups of about 12. At the top
+the rows are long strips in the spine, channels and margins, which need about 150 groups for about 330 cells (2% of
+the top's 16,286 placed cells). Decap, fill, spares and diodes are not yet inserted, and must not reopen timing.
 
-Figures to replace after the first synthesis
-============================================
+Timing at placement
+===================
 
-These figures rest on estimates, not on a run. Each is replaced by the run that fixes it, and the sections above
-derive the rest from them.
+The figures below are at the slow corner with scan flops, clock gates, 5% OCV and 0.22 ns of setup uncertainty, with
+ideal clocks and no routing. The top's figures rest on the placed partition's timing view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Estimate
-     - Fixed by
-   * - ``NUM_CHANNELS``
-     - 6 in the package, 4 or 6 the candidates
-     - trial synthesis of ``pos_port``
-   * - Partition cells and area
-     - 20,000 cells, 520,000 to 600,000 um2
-     - first synthesis of ``pos_port``
-   * - Partition outline
-     - 1.52 mm x 1.01 mm
-     - first synthesis of ``pos_port``
-   * - Top outline
-     - 6.2 mm x 1.3 mm
-     - partition outline
-   * - Stage two position, tap positions
-     - 60% of 6.2 mm, 1/6, 1/2 and 5/6 of 6.2 mm
-     - top outline
-   * - S3 CRC loop
-     - about 6.3 ns of 7.0 ns
-     - first synthesis and placement of ``pos_port``
-   * - Partition IR drop
-     - about 0.1% at about 50 mW
-     - first power grid analysis
+   * - Level (run r03)
+     - WNS
+     - TNS
+     - Worst path
+   * - ``pos_port``
+     - -0.082 ns
+     - -0.27 ns
+     - ``u_rx_descrambler.out_data`` to ``u_rx_delineator.cnt_rx_runts``, 40 gate levels
+   * - ``pos_top``, the flow's constraints
+     - -2.825 ns
+     - -15.27 ns
+     - scan paths into the partition view (``scan_en``, ``scan_in``)
+   * - ``pos_top``, outside the partition views
+     - -0.604 ns
+     -
+     - end of the top's ``clk`` scan chain to ``scan_out[16]``
+
+The partition's worst path has 40 gate levels in one stage, twice the 15 to 20 that the RTL aims at. Sign-off holds
+``scan_en`` by case analysis in each mode, so the top's worst path under the flow's constraints is not one that sign-off
+times. The clock tree, routing, hold repair and the fast corner are still to come.

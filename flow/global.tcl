@@ -26,8 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # SCAN CHAINS
 # Stitched once the registers have places, so that each chain runs short hops.
+if {![info exists scan_band]} {
+  set scan_band 20.0
+}
 foreach clock $scan_clocks {
-  scan_stitch $clock $scan_inputs($clock) $scan_outputs($clock)
+  scan_stitch $clock $scan_inputs($clock) $scan_outputs($clock) $scan_band
 }
 
 # CHECKS

@@ -79,11 +79,20 @@ proc scan_registers {clock} {
 # horizontal bands from south to north, cut into equal runs, the first run the southern one.
 proc scan_stitch {clock inputs outputs {band 20.0}} {
   set block [ord::get_db_block]
-  set band_dbu [expr {int($band * [$block getDbUnitsPerMicron])}]
+  set registers [scan_registers $clock]
+
+  # A band of 0 splits the registers' height in two, so the chain runs out along the lower half and
+  # back along the upper half, and ends beside its input on the same edge.
+  if {$band > 0} {
+    set band_dbu [expr {int($band * [$block getDbUnitsPerMicron])}]
+  } else {
+    set ys [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 1}]]
+    set band_dbu [expr {([lindex $ys end] - [lindex $ys 0]) / 2 + 1}]
+  }
   set keyed {}
-  foreach inst [scan_registers $clock] {
+  foreach inst $registers {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band_dbu}]
+    set row [expr {$band > 0 ? $y / $band_dbu : ($y - [lindex $ys 0]) / $band_dbu}]
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }

@@ -27,4 +27,7 @@ set scan_inputs(clk) {scan_in[16]}
 set scan_outputs(clk) {scan_out[16]}
 set scan_inputs(pclk) {scan_in[17]}
 set scan_outputs(pclk) {scan_out[17]}
+# The spine's chains run east along its lower half and back along its upper half, so each ends
+# beside its scan pins at the west end.
+set scan_band 0
 set scan_skip {{\.stage1(\\\[[0-9]+\\\])?_reg$}}
