@@ -127,16 +127,12 @@ quoted without them.
 Partition floorplan
 ===================
 
-The outline follows from the synthesized cells. Each register's scan twin adds 86,800 um2 and
-the clock tree and repair steps add about 15%, so the planned cell area is
-(536,300 + 86,800) x 1.15 = 716,600 um2. With the SRAMs at 52% utilization::
-
-   (716,600 + 250,100) / 0.52 = 1.859 mm2
-   width = sqrt(1.5 x 1.859) = 1.670 mm, height = 1.115 mm
-
-The core is 1669.92 um by 1115.10 um, on the site and row grid, inside a margin of 7.68 um by
-7.56 um. This is 10% wider and taller than the estimate in the specification, because the first
-synthesis came out above the estimated cell area.
+The outline follows from the synthesized cells, so it moves with the netlist. For the netlist of
+run r03 the floorplan script read 545,704 um2 of cells. Each register's scan twin and the clock
+tree and repair steps bring that to 727,414 um2 planned, and with the SRAMs at 52% utilization
+and a 1.5:1 aspect the core is 1679.04 um by 1118.88 um (die 1694.40 um by 1134.00 um). The first
+placement (run r02, an earlier netlist) had a core of 1669.92 um by 1115.10 um. Both are about 10%
+wider and taller than the plan's estimate, because synthesis came out above the estimated cell area.
 
 * The three SRAMs are mirrored about x (DEF FS), so their Metal2 pins face north, and stacked
   against the west edge from ``u_ram_data0`` in the south to ``u_ram_tag`` in the north, centred on
@@ -264,7 +260,7 @@ Top floorplan
 =============
 
 The four partitions sit unmirrored in one row with 24 um channels, over a 200 um spine. The die is
-6833.28 um by 1353.24 um. The spine holds, west to east, the APB slave, the crossing, the memory
+6870.24 um by 1357.02 um for the partition of run r03 (6833.28 um by 1353.24 um in run r02). The spine holds, west to east, the APB slave, the crossing, the memory
 test controller and neighbor stage one, then each port's register slice under its partition,
 with neighbor stage two at 60% of the width. Each of these is a fence sized like the partition
 columns. ``mapI_*`` pins are on the north edge above partition I and ``tmI_*`` on the south edge

@@ -56,9 +56,9 @@ def write_frames(name, frames):
 
 # RECEIVE STREAMS
 
-def rx_item_stream(rng, channel, count, lead=b""):
+def rx_item_stream(rng, channel, count, preamble=b""):
     """Line bytes of one channel and the frames that the receiver must see in them."""
-    stream = bytearray(lead) + bytearray((m.FLAG,) * rng.randrange(1, 4))
+    stream = bytearray(preamble) + bytearray((m.FLAG,) * rng.randrange(1, 4))
     expected = []
     choices = ["good"] * 4 + ["fcs", "runt", "abort", "empty", "short_abort"]
     for index in range(count):
@@ -96,9 +96,9 @@ def rx_case(rng, prefix, items_per_channel, calendar):
     streams = {}
     expected = []
     for channel in range(m.NUM_CHANNELS):
-        lead = bytes(hunt_rng.choice([b for b in range(256) if b not in (m.FLAG, m.ESCAPE)])
+        preamble = bytes(hunt_rng.choice([b for b in range(256) if b not in (m.FLAG, m.ESCAPE)])
                      for _ in range(hunt_rng.randrange(12, 21)))
-        stream, frames = rx_item_stream(rng, channel, items_per_channel, lead)
+        stream, frames = rx_item_stream(rng, channel, items_per_channel, preamble)
         streams[channel] = stream
         expected += frames
 

@@ -59,7 +59,7 @@ scan flops, clock gates, 5% OCV and 0.22 ns setup uncertainty, with ideal clocks
      - not run
      - 999,517 (53%)
    * - r04 top placement
-     - see record
+     - 5b1e860
      - pos_top
      - placement
      - +0.138 (func, estimate)
