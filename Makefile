@@ -107,9 +107,10 @@ synth floorplan pdn global place check-floorplan: %: %-$(LEVEL)
 ci-flow: build/pos_port/global.odb
 	openroad -python -exit $(FLOW_DIR)/check_floorplan.py --level pos_port --odb build/pos_port/global.odb \
 		--settings $(FLOW_DIR)/pos_port/settings.tcl
+	ODB=build/pos_port/global.odb $(OPENROAD) $(FLOW_DIR)/check_scan_inputs.tcl
 
 # Each of those checks on a good input and on a bad one from tests/cases, which must make it fail
-flow-selftest: build/pos_port/pdn.odb
+flow-selftest: build/pos_port/pdn.odb build/pos_port/global.odb
 	$(FLOW_DIR)/selftest.sh
 
 # LAYOUT PICTURE

@@ -103,5 +103,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # PARTITION SCAN INPUTS
 # The partition's timing view serves both modes, so it keeps the arcs from scan_in to its first scan
 # flops. In functional mode scan_en is 0 inside the partition and those flops load their functional
-# data, so no value on scan_in reaches a register. The same paths are timed in shift mode.
+# data, so no value on scan_in reaches a register. flow/check_scan_inputs.tcl proves it on the placed
+# partition (each scan_in load, through buffers, is an SCD pin whose SCE comes from scan_en). The
+# same paths are timed in shift mode.
 set_false_path -to [get_pins {u_port*/scan_in[*]}]

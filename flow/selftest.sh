@@ -64,6 +64,18 @@ bad_copy tests/cases/flow_sram_grid_open.patch flow/pos_port/pdn.tcl $scratch/gr
   && run sram_grid_open fail "PSM-0069" env OUT_DIR=$scratch/grid openroad -exit -no_splash $scratch/grid/pdn.tcl \
   || failures=$((failures + 1))
 
+# SCAN INPUTS
+# The stitched database of global placement, where the scan_in ports reach their first flops.
+if [ -f build/pos_port/global.odb ]; then
+  run scan_inputs_good pass "" env ODB=build/pos_port/global.odb CASE= \
+    openroad -exit -no_splash flow/check_scan_inputs.tcl
+  run scan_enable_open fail "FAIL scan inputs" env ODB=build/pos_port/global.odb CASE=tests/cases/flow_scan_enable_open.tcl \
+    openroad -exit -no_splash flow/check_scan_inputs.tcl
+else
+  echo "MISS  build/pos_port/global.odb is missing"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "flow self-test: $failures failed"
   exit 1

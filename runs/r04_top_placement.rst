@@ -12,8 +12,11 @@ gave the same -0.082 ns). Two changes followed from r03's top report:
   serves both modes. In functional mode the top then timed scan_in ports against those arcs (-2.595 ns on
   u_port3/scan_in[2]). In functional mode scan_en is 0 inside the partition, so no value on scan_in reaches a
   register; the top's functional SDC now has a false path to the partitions' scan_in pins, with that reason.
-  The paths are still timed in shift mode. The proof that scan_in has no effect with scan_en at 0 is the
-  partition's equivalence check in functional mode, which has not run yet (no final netlist).
+  The paths are still timed in shift mode. A structural check on the placed partition
+  (flow/check_scan_inputs.tcl, run by make ci-flow) proves it: every load of each scan_in port, through
+  buffers only, is the SCD pin of a scan flop whose SCE pin comes from scan_en through buffers only. The
+  check fails on a database with one SCE pin cut from scan_en (make flow-selftest). It must be run again on
+  the routed partition.
 
 make report-pos_top times each sign-off mode in a session of its own with scan_en held by the mode's case
 analysis. The flow's own report leaves scan_en free, so that shift paths get hold repair, and still shows the

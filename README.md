@@ -51,8 +51,8 @@ Open (each check that a whole sign-off run cannot pass yet is listed in `signoff
   levels. Without them no whole `signoff run` can pass, and SIGNOFF PASS has not been reached.
 - The partition's placed worst path (-0.082 ns, 40 gate levels in `rx_delineator`) is within the placement target
   but deeper than we aim for in one stage.
-- The top's functional false path to the partitions' `scan_in` pins waits for its proof, the partition's
-  equivalence check in functional mode.
+- The top's functional false path to the partitions' `scan_in` pins is proved on the placed partition by
+  `flow/check_scan_inputs.tcl`; it must be proved again on the routed partition.
 - Our own scripts for the scan shift simulation, the four-state simulation, flat timing across the hierarchy, IR
   split, decap and spare cells are not written yet.
 - Five drawn mutants survive although the mutant bars pass; `tb/README.rst` lists them.
