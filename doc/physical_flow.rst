@@ -89,7 +89,11 @@ SDC is read again once the clock tree exists.
 
 The partition budget is the top's plus 0.3 ns for the top-level route. The raw resets and the APB
 crossing are bounded by ``set_max_delay -ignore_clock_latency`` of one core period with the hold
-check removed. There are no clock groups and no other false paths.
+check removed. The top's functional SDC also has a false path to the partitions' ``scan_in`` pins. The
+partition's one timing view keeps the arcs from ``scan_in`` to its first scan flops for shift mode, but
+with ``scan_en`` at 0 no value on ``scan_in`` reaches a register. ``flow/check_scan_inputs.tcl`` proves
+this on the placed partition, and shift mode still times the paths. There are no clock groups and no
+other false paths.
 
 The flow itself leaves ``scan_en`` free, with no input delay, so that the shift paths get hold
 repair together with the functional ones. Sign-off holds it by case analysis in each mode.

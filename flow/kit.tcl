@@ -9,17 +9,37 @@ read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach cell $sram_cells {
   read_lef $kit_dir/sg13g2_sram/lef/$cell.lef
 }
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach cell $sram_cells {
-  read_liberty $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+
+# LIBERTY BY CORNER
+# Stages up to placement time the slow corner alone. A stage that sets corners to {slow fast}
+# before sourcing this file gets the fast corner as well, for hold.
+if {![info exists corners]} {
+  set corners {slow}
+}
+set stdcell_corner(slow) slow_1p08V_125C
+set stdcell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_option $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+  foreach cell $sram_cells {
+    read_liberty {*}$corner_option $kit_dir/sg13g2_sram/lib/${cell}_$sram_corner($corner).lib
+  }
 }
 
 # A hardened partition below this level
+# Its only timing view is the slow one, which serves every corner.
 foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]] {
   if {[file extension $view] eq ".lef"} {
     read_lef $view
   } elseif {$view ne ""} {
-    read_liberty $view
+    foreach corner $corners {
+      read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $view
+    }
   }
 }
 
