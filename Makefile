@@ -17,6 +17,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lef/$(sram).lef)
 TOOLS := build/flow/tools.txt
 OPENROAD := openroad -exit -no_splash
+THREADS ?= 8
 
 .PHONY: FORCE
 FORCE:
@@ -30,7 +31,7 @@ $(TOOLS): FORCE
 define run
 	@echo "== $(2) $(1)"
 	@start=$$(date +%s); \
-	LEVEL=$(2) OUT_DIR=build/$(2) FLOW_DIR=$(FLOW_DIR) PERIOD_NS=$(PERIOD_NS) \
+	LEVEL=$(2) OUT_DIR=build/$(2) FLOW_DIR=$(FLOW_DIR) PERIOD_NS=$(PERIOD_NS) THREADS=$(THREADS) \
 	BLOCK_VIEWS="$(BLOCK_VIEWS_$(2))" $(3) > build/$(2)/$(1).log 2>&1 \
 	|| { tail -n 30 build/$(2)/$(1).log; echo "$(2) $(1) failed, see build/$(2)/$(1).log"; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > build/$(2)/$(1).time; \
@@ -86,6 +87,30 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# CLOCK TREE AND ROUTING
+# The partition only. Both stages time the fast corner as well as the slow one, for hold.
+FAST_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist, \
+	$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+define closing_rules
+.PHONY: cts-$(1) route-$(1)
+cts-$(1): build/$(1)/cts.odb
+route-$(1): build/$(1)/route.odb
+
+build/$(1)/cts.hash: FORCE build/$(1)/place.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/cts.odb: build/$(1)/cts.hash
+	$$(call run,cts,$(1),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+build/$(1)/route.hash: FORCE build/$(1)/cts.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/route.odb: build/$(1)/route.hash
+	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
+endef
+
+$(eval $(call closing_rules,pos_port))
+
 # PARTITION VIEWS FOR THE TOP
 .PHONY: abstract-pos_port
 abstract-pos_port: build/pos_port/pos_port.lef
@@ -96,8 +121,8 @@ build/pos_port/pos_port.lef build/pos_port/pos_port_slow.lib &: build/pos_port/a
 
 # Stage names with LEVEL=pos_port or LEVEL=pos_top
 LEVEL ?= pos_port
-.PHONY: synth floorplan pdn global place check-floorplan
-synth floorplan pdn global place check-floorplan: %: %-$(LEVEL)
+.PHONY: synth floorplan pdn global place check-floorplan cts route
+synth floorplan pdn global place check-floorplan cts route: %: %-$(LEVEL)
 
 # CI FLOW
 # The partition through global placement, where every stage stops on an unconstrained endpoint,
@@ -128,7 +153,7 @@ picture: build/pos_port/place.odb
 # placement with its own checks and their self-test, and the early constraint checks of both levels.
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow flow-selftest ci-early
+ci: ci-signoff fourstate ci-flow flow-selftest ci-early
 
 ci-signoff:
 	signoff run signoff/pos_top.toml --only lock,design,bench,mutants --out build/signoff/ci-pos_top -j $(SIGNOFF_JOBS)
@@ -146,3 +171,10 @@ report-pos_port report-pos_top: report-%: build/%/place.odb
 		LEVEL=$* MODE=$$mode OUT_DIR=build/$* FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS="$(BLOCK_VIEWS_$*)" \
 		$(OPENROAD) $(FLOW_DIR)/report.tcl 2>&1 | tee build/$*/report_$$mode.log | grep -E "setup WNS|Error|CHECK"; \
 	done
+
+# FOUR-STATE SIMULATION
+# Icarus from an all-X start with both resets at their minimum length. FOURSTATE_REPLACE names
+# changed copies of RTL files to simulate in place of the originals.
+.PHONY: fourstate
+fourstate:
+	tests/fourstate/run.sh

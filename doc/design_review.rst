@@ -15,7 +15,7 @@ The last column names the testbench run or flow step that covers each case, or s
   Top-level testbench document, section Known weaknesses.
 * The flow steps are trial synthesis (run r01), placement (run r03) and the floorplan check, which runs on every
   placement and in CI.
-* Not run yet: the four-state Icarus run, BIST on the gate-level netlist, global route of the partition's SRAM
+* Not run yet: BIST on the gate-level netlist, global route of the partition's SRAM
   channels, IR analysis and the clock tree.
 
 .. list-table:: Figures of the workload run (commit ``494398b``)
@@ -49,7 +49,8 @@ The last column names the testbench run or flow step that covers each case, or s
        four-state simulation ``tm_rx_valid`` is unknown.
      - serious
      - Every gate's enable includes the local reset. Valid and state bits stay on the free-running clock.
-     - resets (reset in mid-traffic, then frames on every channel). The four-state Icarus run has not been run.
+     - resets (reset in mid-traffic, then frames on every channel); the four-state Icarus run (``make fourstate``), in
+       which no control output is unknown after reset on any port.
    * - R2
      - Each half of the APB crossing is reset by its own domain. After an odd number of accesses a core reset alone
        replays the last access, and ``presetn`` alone makes the core perform a phantom access at address 0.

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source $::env(FLOW_DIR)/checks.tcl
 
 # KIT

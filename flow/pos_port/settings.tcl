@@ -38,3 +38,19 @@ set scan_chains 4
 set scan_clocks {clk}
 set scan_inputs(clk) {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outputs(clk) {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# CLOCK TREE
+set clock_port clk
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size 8        ;# Liberty's fanout limit
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set hold_margin 0.05
+
+# ROUTING
+# Global routing leaves most of Metal2 and half of Metal3 to pin access and the detailed router,
+# which then takes under half the time of one flat reduction on every layer.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set route_iterations 64

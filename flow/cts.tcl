@@ -1,0 +1,161 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/$level/settings.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/place.odb
+prepare_design constraints/$level.func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own and clocks them well ahead of the registers.
+# Their clock pins leave the clock net here and join the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] eq $clock_port} {
+        dict lappend sram_clock_pins $inst $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+if {[dict size $sram_clock_pins] != 3} {
+  error "CHECK clock tree: found the clock pins of [dict size $sram_clock_pins] SRAMs, not 3"
+}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on the clock too, so leaf clusters take at most 8 sinks.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+
+# Each SRAM is clocked by a buffer of its own beside its pins, a sibling of the nearest leaf
+# buffer whose driver has room for one more load, so it sees the registers' latency.
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set drives_register 0
+    foreach sink [[$output getNet] getITerms] {
+      set sink_inst [$sink getInst]
+      if {[$sink isInputSignal] && ![[$sink_inst getMaster] isBlock] && ![string match clk* [$sink_inst getName]]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {$drives_register && [llength [[$input getNet] getITerms]] < 8} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+foreach {inst pins} $sram_clock_pins {
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [$pin_box yMax]
+  set best NULL
+  set best_distance 0
+  foreach leaf [leaf_buffers] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "CHECK clock tree: no leaf buffer can take the clock of [$inst getName]"
+  }
+  set name clkbuf_sram_[string map {. _ \[ _ \] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $pin_x [expr {$pin_y + round(2 * $sram_halo * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked by %s, a sibling of %s %.1f um away" [$inst getName] $name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+global_connect
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+check_placement -verbose
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays follow the mean clock arrival only once the tree exists, so the SDC is read again.
+set ::clock_tree_built 1
+prepare_design constraints/$level.func.sdc
+estimate_parasitics -placement
+
+set report $out/cts_timing.rpt
+report_clock_skew -setup -digits 3 > $report
+report_clock_skew -hold -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# TIMING REPAIR
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_last_gasp -skip_buffering -max_passes 4
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+# Hold is repaired at both corners with a margin, since sign-off reads it on extracted wires.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# CHECKS
+global_connect
+check_supplies
+check_macros $macro_orientation
+check_endpoints
+
+write_db $out/cts.odb
+
+# REPORTS
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 3 >> $report
+}
+report_clock_skew -setup -digits 3 >> $report
+report_clock_skew -hold -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_skew -setup -digits 3
+report_design_area

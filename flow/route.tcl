@@ -1,0 +1,73 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/$level/settings.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/cts.odb
+set ::clock_tree_built 1
+prepare_design constraints/$level.func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# GLOBAL ROUTING
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -variable global_route_log {global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose}
+if {![regexp -line {^Total\s.*\s([0-9]+)\s*$} $global_route_log -> overflow]} {
+  error "CHECK global route: no overflow total in the router's report"
+}
+puts "global route overflow $overflow"
+
+estimate_parasitics -global_routing
+set report $out/route_timing.rpt
+puts "global route: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+
+# Detailed routing on an overflowing global route only hides the cause, so the stage stops here.
+if {$overflow > 0} {
+  write_db $out/route_failed.odb
+  error "CHECK global route: overflow $overflow, see $out/congestion.rpt"
+}
+
+# ANTENNAS BEFORE DETAILED ROUTING
+repair_antennas $antenna_diode -iterations 3
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTING
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
+
+# ANTENNAS AFTER DETAILED ROUTING
+# A net left over the ratio gets a diode and a second detailed route.
+check_antennas -report_file $out/antenna.rpt
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas $antenna_diode -iterations 3
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
+  check_antennas -report_file $out/antenna.rpt
+}
+set antenna_violations [ant::antenna_violation_count]
+set drc_violations [drt::detailed_route_num_drvs]
+
+# CHECKS
+global_connect
+check_supplies
+check_macros $macro_orientation
+
+write_db $out/route.odb
+write_def $out/route.def
+
+# REPORTS
+estimate_parasitics -global_routing
+puts "route: overflow $overflow, DRC $drc_violations, antenna violations $antenna_violations"
+puts "route: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+if {$drc_violations > 0 || $antenna_violations > 0} {
+  error "CHECK route: $drc_violations DRC violations and $antenna_violations antenna violations left, see $out/route_drc.rpt and $out/antenna.rpt"
+}

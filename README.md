@@ -53,7 +53,7 @@ Open (each check that a whole sign-off run cannot pass yet is listed in `signoff
   but deeper than we aim for in one stage.
 - The top's functional false path to the partitions' `scan_in` pins is proved on the placed partition by
   `flow/check_scan_inputs.tcl`; it must be proved again on the routed partition.
-- Our own scripts for the scan shift simulation, the four-state simulation, flat timing across the hierarchy, IR
+- Our own scripts for the scan shift simulation, flat timing across the hierarchy, IR
   split, decap and spare cells are not written yet.
 - Five drawn mutants survive although the mutant bars pass; `tb/README.rst` lists them.
 - Coverage is not yet part of CI; it passes when run by hand.
@@ -65,9 +65,10 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command: lock, design, bench and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels, and the floorplan check |
 | `make place-pos_port`, `make place-pos_top` | the flow to placement (synthesis, floorplan, power grid, placement), each stage rerun only when its inputs change |
 | `make check-floorplan-pos_port` | holds the placed partition to the floorplan and scan targets |
+| `make fourstate` | the four-state Icarus run of the RTL from all-unknown registers: no control output unknown after reset |
 | `make picture` | the layout picture of the placed partition |
 | `python3 model/gen_cases.py` | regenerates the testbench's case files in `tests/cases/` from the reference model |
 
