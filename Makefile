@@ -99,12 +99,12 @@ cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
 
 build/$(1)/cts.hash: FORCE build/$(1)/place.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	$$(call run,cts,$(1),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 build/$(1)/route.hash: FORCE build/$(1)/cts.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/route.odb: build/$(1)/route.hash
 	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
 endef

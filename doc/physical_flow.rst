@@ -34,6 +34,13 @@ Stages and commands
    * - ``make abstract-pos_port``
      - ``flow/abstract.tcl``
      - ``pos_port.lef``, ``pos_port_slow.lib``
+   * - ``make cts-pos_port``
+     - ``flow/cts.tcl``, ``flow/clock_arrivals.tcl``
+     - ``cts.odb``, ``cts_timing.rpt``
+   * - ``make route-pos_port``
+     - ``flow/route.tcl``, ``flow/clock_arrivals.tcl``
+     - ``route.odb``, ``route.def``, ``route_timing.rpt``, ``congestion.rpt``, ``route_drc.rpt``,
+       ``antenna.rpt``
    * - ``make check-floorplan-LEVEL``
      - ``flow/check_floorplan.py``
      - none
@@ -49,7 +56,7 @@ content of one of its inputs changes (scripts, settings, SDC, RTL in the design 
 kit views, the tool versions and the previous checkpoint). ``flow/stamp.sh`` keeps the hash of
 those inputs in ``build/LEVEL/STAGE.hash`` and rewrites it only when the hash moves, so touching a
 file without changing it reruns nothing. Each stage leaves its log and its run time beside the
-checkpoint. OpenROAD runs with 8 threads.
+checkpoint. OpenROAD runs with 8 threads, or with ``THREADS=N`` on the make command line.
 
 Settings live by stage in ``flow/LEVEL/settings.tcl``. The floorplan check reads the same file.
 
@@ -413,6 +420,78 @@ serpentine so that its last band runs toward the output pin cured that but moved
 of the same chain onto ``u_port_regs3.rx_bytes[22]_reg`` at -0.96 ns, so the stitching is left
 as it was and the top's chain order is still open.
 
+Clock tree
+==========
+
+``flow/cts.tcl`` builds the partition's tree on ``place.odb``, reads the SDC again on the built
+tree, repairs setup and hold, and legalizes. From this stage on the flow times two corners in one
+session, the slow one and the fast one (1.32 V, -40 C, with the SRAMs' fast views at -55 C), so
+that hold is repaired where it is worst. Stages up to placement still read the slow corner alone.
+
+* Liberty limits every net to a fanout of 8, the clock included, so leaf clusters hold at most 8
+  sinks within 60 um, and buffers stand at most 100 um apart on the trunk.
+* The SRAMs' clock pins (``A_CLK``, ``B_CLK`` and their BIST twins) are taken off ``clk`` before
+  the tree is built. Left on it, the tree builder gives them a macro tree of their own, which
+  clocks them well ahead of the registers. Each SRAM then gets a buffer beside its pins, driven
+  from the same net as the nearest leaf buffer with room for one more load, so it sees the
+  registers' latency.
+* The clock gates stay on ``clk`` and are balanced by the tree builder against the free
+  registers.
+* After the tree, ``::clock_tree_built`` is set and the SDC is read again, so the port delays
+  count from the mean register arrival. Setup is repaired without buffering, as at placement,
+  and hold at both corners with a margin of 0.05 ns.
+
+``report_clock_skew`` counts a clock gate's clock pin as a register's and reads about 1.6 ns at
+the slow corner. ``flow/clock_arrivals.tcl`` reports the arrivals at the register clock pins
+alone, late at the slow corner and early at the fast one, and each SRAM's clock pins apart.
+
+.. list-table:: Clock tree of run r05 (``make cts-pos_port``), placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - register clock arrival, min to max
+     - 2.187 to 2.651 ns
+     - 0.907 to 1.189 ns
+   * - register clock arrival, mean
+     - 2.429 ns
+     - 1.050 ns
+   * - SRAM clock arrival
+     - 2.183 to 2.277 ns
+     - 0.912 to 0.973 ns
+   * - setup WNS, TNS
+     - -0.081 ns, -0.29 ns
+     -
+   * - hold WNS
+     - +0.046 ns
+     - +0.038 ns
+
+Hold repair added 755 buffers, and the partition holds 49,847 standard cells at 56% utilization.
+
+Routing
+=======
+
+``flow/route.tcl`` runs global routing on ``cts.odb`` with the layer adjustments below and stops
+with ``CHECK global route`` on any overflow, before antenna repair and detailed routing. Detailed
+routing, antenna repair with ``sg13g2_antennanp`` and a second detailed route where a ratio is
+still over, ``route.odb`` and ``route.def`` follow only on a clean global route.
+
+.. list-table:: Global-route adjustments
+   :header-rows: 1
+
+   * - Layer
+     - Adjustment
+   * - Metal2
+     - 0.65
+   * - Metal3
+     - 0.50
+   * - Metal4, Metal5
+     - 0.15
+
+Metal2 and Metal3 are kept mostly for pin access and the detailed router, which takes about half
+the time that way. Tracks are those of the floorplan (0.48 um in x, 0.42 um in y).
+
 Stage checks
 ============
 
@@ -492,9 +571,12 @@ exit code 1, and a missing database fails it with exit code 2.
 Not done
 ========
 
-* No clock tree, routing or extraction: all figures have ideal clocks and placement estimates.
+* The partition has a clock tree (run r05) but no detailed routing: its global route overflows
+  and misses setup by about 4 ns, so ``make route-pos_port`` stops (see the record of run r05).
+  No extraction has been run.
+* The top has no clock tree or routing.
 * The partition's IR drop rests on the hand estimate above. The top's grid with the ring's taps
   is not analysed.
-* Only the slow corner is read. Hold repair waits for the clock tree.
+* Stages up to placement read the slow corner alone.
 * Global placement ends on its snapshot at 19% overflow (GPL-0998) in every run.
 * ``signoff run --early`` was not run on either level.

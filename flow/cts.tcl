@@ -1,5 +1,6 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/clock_arrivals.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -34,6 +35,7 @@ if {[dict size $sram_clock_pins] != 3} {
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock too, so leaf clusters take at most 8 sinks.
+# The tree gets no non-default rule, because repair_timing after the tree can stop on one (ODB-0445).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -112,12 +114,8 @@ set ::clock_tree_built 1
 prepare_design constraints/$level.func.sdc
 estimate_parasitics -placement
 
-set report $out/cts_timing.rpt
-report_clock_skew -setup -digits 3 > $report
-report_clock_skew -hold -digits 3 >> $report
-report_clock_latency -digits 3 >> $report
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
+report_register_arrivals
+puts "before repair: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 
 # TIMING REPAIR
 if {[sta::worst_slack_cmd max] < 0} {
@@ -142,20 +140,22 @@ check_endpoints
 write_db $out/cts.odb
 
 # REPORTS
+set report $out/cts_timing.rpt
+report_worst_slack -max -digits 3 > $report
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
 foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 3 >> $report
 }
-report_clock_skew -setup -digits 3 >> $report
-report_clock_skew -hold -digits 3 >> $report
-report_clock_latency -digits 3 >> $report
-report_worst_slack -max -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
+foreach corner $corners {
+  report_clock_skew -setup -scenes $corner -digits 3 >> $report
+  report_clock_skew -hold -scenes $corner -digits 3 >> $report
+  report_clock_latency -scenes $corner -digits 3 >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_clock_skew -setup -digits 3
+report_register_arrivals
+puts "cts: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+foreach corner $corners {
+  report_clock_skew -setup -scenes $corner -digits 3
+}
 report_design_area

@@ -1,5 +1,6 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/clock_arrivals.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -13,7 +14,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable global_route_log {global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose}
+tee -variable global_route_log [list global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose]
 if {![regexp -line {^Total\s.*\s([0-9]+)\s*$} $global_route_log -> overflow]} {
   error "CHECK global route: no overflow total in the router's report"
 }
@@ -26,6 +27,12 @@ report_worst_slack -max -digits 3 > $report
 report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout net} -digits 3 >> $report
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_register_arrivals
 
 # Detailed routing on an overflowing global route only hides the cause, so the stage stops here.
 if {$overflow > 0} {

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something; its record is beside this file. Timing is at the slow corner with
-scan flops, clock gates, 5% OCV and 0.22 ns setup uncertainty, with ideal clocks and placement parasitics
-(no routing yet, so overflow and DRC are not measured). Hold is before hold repair. Area is cells and macros.
+scan flops, clock gates, 5% OCV and 0.22 ns setup uncertainty. Up to r04 clocks are ideal, parasitics come from
+placement, and hold is before hold repair. From r05 clocks are propagated, hold is the worse of the slow and fast
+corners after hold repair, and the routing rows use global-route parasitics. Area is cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,26 @@ scan flops, clock gates, 5% OCV and 0.22 ns setup uncertainty, with ideal clocks
      - not run
      - not run
      - 7,981,183 (87%)
+   * - r05 clock tree and global route
+     - 4d38750
+     - pos_port
+     - clock tree
+     - -0.081
+     - -0.29
+     - +0.038
+     - not run
+     - not run
+     - 1,061,165 (56%)
+   * - r05 clock tree and global route
+     - 4d38750
+     - pos_port
+     - global route (stopped on overflow)
+     - -4.066
+     - -2510.21
+     - -0.615
+     - 1072
+     - not run
+     - 1,061,165 (56%)
 
 Each run has a short record beside this table, named after it. The picture of the placed partition is that of
 r03, drawn by ``make picture``.

@@ -47,8 +47,12 @@ Closed:
 - The flow through placement at both levels, and the floorplan and scan check.
 
 Open (each check that a whole sign-off run cannot pass yet is listed in `signoff/pending` with its reason):
-- Clock trees, routing, antenna repair, decap, spare cells, fill, GDS and the partition's routed views, at both
-  levels. Without them no whole `signoff run` can pass, and SIGNOFF PASS has not been reached.
+- Routing, antenna repair, decap, spare cells, fill, GDS and the partition's routed views, at both levels.
+  Without them no whole `signoff run` can pass, and SIGNOFF PASS has not been reached. The partition's clock
+  tree builds (`make cts-pos_port`, run r05: setup -0.081 ns, hold +0.046 ns slow and +0.038 ns fast), but
+  its global route overflows (1072, mostly grid cells over the SRAMs, where Metal2 to Metal4 are blocked) and
+  setup falls to -4.07 ns on nets that detour round the SRAMs, so `make route-pos_port` stops before detailed
+  routing. The SRAM channels' contents are the next change.
 - The partition's placed worst path (-0.082 ns, 40 gate levels in `rx_delineator`) is within the placement target
   but deeper than we aim for in one stage.
 - The top's functional false path to the partitions' `scan_in` pins is proved on the placed partition by
@@ -67,6 +71,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels, and the floorplan check |
 | `make place-pos_port`, `make place-pos_top` | the flow to placement (synthesis, floorplan, power grid, placement), each stage rerun only when its inputs change |
+| `make cts-pos_port`, `make route-pos_port` | the partition's clock tree, then global routing, which stops on any overflow before detailed routing |
 | `make check-floorplan-pos_port` | holds the placed partition to the floorplan and scan targets |
 | `make fourstate` | the four-state Icarus run of the RTL from all-unknown registers: no control output unknown after reset |
 | `make picture` | the layout picture of the placed partition |
