@@ -144,7 +144,6 @@ module rx_delineator
   logic             first_runt;
   logic [2:0]       abort_count;
   logic [2:0]       inner_count;
-  logic [2:0]       runt_count;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -161,7 +160,6 @@ module rx_delineator
       abort_count += 3'(abort[i]);
       inner_count += 3'(inner_runt[i]);
     end
-    runt_count = inner_count + 3'(first_runt);
   end
 
   // STATE UPDATE
@@ -184,15 +182,24 @@ module rx_delineator
   end
 
   // OUTPUT REGISTERS
+  // The two runt terms are registered apart and added a cycle later, because the first flag's runt
+  // hangs off the channel's carried length and the sum behind it was the partition's deepest path.
+  logic [2:0] inner_count_q;
+  logic       first_runt_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       cnt_rx_aborts <= '0;
       cnt_rx_runts <= '0;
+      inner_count_q <= '0;
+      first_runt_q <= 1'b0;
     end else begin
       out_valid <= in_valid;
       cnt_rx_aborts <= in_valid ? abort_count : 3'd0;
-      cnt_rx_runts <= in_valid ? runt_count : 3'd0;
+      inner_count_q <= in_valid ? inner_count : 3'd0;
+      first_runt_q <= in_valid && first_runt;
+      cnt_rx_runts <= inner_count_q + 3'(first_runt_q);
     end
   end
 
