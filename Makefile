@@ -9,7 +9,8 @@ DESIGN_JSON_pos_top ?= design.json
 BLACKBOXES_pos_port :=
 BLACKBOXES_pos_top := pos_port
 BLOCK_VIEWS_pos_port :=
-BLOCK_VIEWS_pos_top := build/pos_port/pos_port.lef build/pos_port/pos_port_slow.lib
+BLOCK_VIEWS_pos_top := build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib \
+	build/pos_port/final_fast.lib
 
 KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -76,7 +77,7 @@ build/$(1)/global.odb: build/$(1)/global.hash
 	$$(call run,global,$(1),$(OPENROAD) $(FLOW_DIR)/global.tcl)
 
 build/$(1)/place.hash: FORCE build/$(1)/global.odb $(BLOCK_VIEWS_$(1))
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/global.odb $(FLOW_DIR)/place.tcl $$($(1)_COMMON)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/global.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $$($(1)_COMMON)
 build/$(1)/place.odb: build/$(1)/place.hash
 	$$(call run,place,$(1),$(OPENROAD) $(FLOW_DIR)/place.tcl)
 
@@ -94,9 +95,11 @@ FAST_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 define closing_rules
-.PHONY: cts-$(1) route-$(1)
+.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1)
 cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
+finish-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: FORCE build/$(1)/place.odb
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
@@ -107,22 +110,45 @@ build/$(1)/route.hash: FORCE build/$(1)/cts.odb
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/route.odb: build/$(1)/route.hash
 	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+# Fill, the final database and netlist, extraction and the timing of the filled block
+build/$(1)/finish.hash: FORCE build/$(1)/route.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/finish.hash
+	$$(call run,finish,$(1),$(OPENROAD) $(FLOW_DIR)/finish.tcl)
+
+build/$(1)/gds.hash: FORCE build/$(1)/final.def $(BLOCK_GDS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/final.def $(FLOW_DIR)/stream.py $(STREAM_LEFS) $(STREAM_GDS) $(BLOCK_VIEWS_$(1)) $(BLOCK_GDS_$(1))
+build/$(1)/final.gds: build/$(1)/gds.hash
+	$$(call run,gds,$(1),klayout -zz -r $(FLOW_DIR)/stream.py -rd def=build/$(1)/final.def -rd top=$(1) \
+		-rd lefs="$(STREAM_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$(1)))" -rd gds="$(STREAM_GDS) $(BLOCK_GDS_$(1))" -rd out=$$@)
 endef
 
-$(eval $(call closing_rules,pos_port))
+STREAM_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(sram).lef)
+STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/gds/$(sram).gds)
+BLOCK_GDS_pos_port :=
+BLOCK_GDS_pos_top := build/pos_port/final.gds
+
+$(foreach level,$(LEVELS),$(eval $(call closing_rules,$(level))))
 
 # PARTITION VIEWS FOR THE TOP
-.PHONY: abstract-pos_port
-abstract-pos_port: build/pos_port/pos_port.lef
-build/pos_port/abstract.hash: FORCE build/pos_port/place.odb
-	@$(FLOW_DIR)/stamp.sh $@ build/pos_port/place.odb $(FLOW_DIR)/abstract.tcl $(pos_port_COMMON)
-build/pos_port/pos_port.lef build/pos_port/pos_port_slow.lib &: build/pos_port/abstract.hash
-	$(call run,abstract,pos_port,$(OPENROAD) $(FLOW_DIR)/abstract.tcl)
+# The abstract, and a timing view for each corner written in a session of its own, from the
+# routed partition and its extracted wires.
+.PHONY: views-pos_port
+views-pos_port: build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
+build/pos_port/views.hash: FORCE build/pos_port/final.odb build/pos_port/final.spef
+	@$(FLOW_DIR)/stamp.sh $@ build/pos_port/final.odb build/pos_port/final.spef $(FLOW_DIR)/abstract.tcl $(pos_port_COMMON)
+build/pos_port/final.lef build/pos_port/final_slow.lib &: build/pos_port/views.hash
+	$(call run,view_slow,pos_port,CORNER=slow $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
+build/pos_port/final_%.lib: build/pos_port/views.hash
+	$(call run,view_$*,pos_port,CORNER=$* $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
 
 # Stage names with LEVEL=pos_port or LEVEL=pos_top
 LEVEL ?= pos_port
-.PHONY: synth floorplan pdn global place check-floorplan cts route
-synth floorplan pdn global place check-floorplan cts route: %: %-$(LEVEL)
+.PHONY: synth floorplan pdn global place check-floorplan cts route finish gds
+synth floorplan pdn global place check-floorplan cts route finish gds: %: %-$(LEVEL)
 
 # CI FLOW
 # The partition through global placement, where every stage stops on an unconstrained endpoint,
@@ -178,3 +204,16 @@ report-pos_port report-pos_top: report-%: build/%/place.odb
 .PHONY: fourstate
 fourstate:
 	tests/fourstate/run.sh
+
+# TARGETS THAT SIGN-OFF DOES NOT JUDGE
+# The IR split reads both levels' sign-off reports, so this runs after their whole runs.
+.PHONY: check-targets targets-selftest
+check-targets: build/pos_port/final.odb build/pos_top/final.odb
+	status=0; \
+	openroad -python -exit $(FLOW_DIR)/check_targets.py --level pos_port --odb build/pos_port/final.odb || status=1; \
+	openroad -python -exit $(FLOW_DIR)/check_targets.py --level pos_top --odb build/pos_top/final.odb \
+		--reports build/signoff/pos_port/report.json build/signoff/pos_top/report.json || status=1; \
+	exit $$status
+
+targets-selftest: build/pos_port/place.odb build/pos_top/place.odb
+	$(FLOW_DIR)/targets_selftest.sh

@@ -145,51 +145,32 @@ and a 1.5:1 aspect the core is 1679.04 um by 1118.88 um (die 1694.40 um by 1134.
 placement (run r02, an earlier netlist) had a core of 1669.92 um by 1115.10 um. Both are about 10%
 wider and taller than the plan's estimate, because synthesis came out above the estimated cell area.
 
-* The three SRAMs are mirrored about x (DEF FS), so their Metal2 pins face north, and stacked
-  against the west edge from ``u_ram_data0`` in the south to ``u_ram_tag`` in the north, centred on
-  the height. Each has an 85 um channel north of it.
-* A 10 um halo around each SRAM is kept free of rows. Each channel carries a partial blockage
-  that allows 40% of cells, which leaves the macro pins' Metal3 and Metal5 exits open. The
-  detailed placer reads a partial blockage as a full one and moved every cell out of the
-  channels, capture registers included, so the blockages are made soft once global placement has
-  spread the cells by them.
+* The two data SRAMs lie side by side against the north edge from the west corner, unrotated
+  (DEF N), so their Metal2 pins face south into the core. The tag SRAM lies against the south edge
+  at the west corner, mirrored about x (DEF FS), so its pins face north. In front of every pin
+  edge there are at least 85 um of open core and no macro.
+* A 10 um halo around each SRAM is kept free of rows.
 * Each SRAM's read capture registers (the registers that its ``B_DOUT`` pins drive, found by
-  query) are placed in the first row above its pin edge, each as near its pin as the row allows,
-  and held fixed through global placement.
-* The TX column lies east of the SRAM column at full height and the RX column along the east
-  edge. The expander sits north of the SRAM column. Only registers keep their RTL names, so a
-  unit's logic is found as the fan-in cones of its registers, and a cell shared by two units
-  joins neither. Each column is as wide as its cells need at 70% density, the TX column sized
-  for every transmit unit east of the SRAMs.
-* The TX column fences only ``tx_realign`` (the realignment buffers and merge shifters), the RX
-  column every ``rx_*`` unit and the expander region ``tx_expander``. The ingress, CRC,
-  scrambler and map interface, ``tx_sched``, ``tx_fifo`` and ``sram_bist`` are placed freely.
-  With the ingress, CRC, scrambler and map interface fenced in the TX column as well, the CRC
-  loop ran from the capture registers west of the column into it and the partition lost 1.45 ns
-  (runs P6 and P7 below).
-* These regions are fences for global placement only. The detailed placer in this OpenROAD
-  release crashes or gives up on grouped cells, and repair buffers join no group, so the regions
-  are released after global placement and their boxes are kept on the block for the checks.
-* Pins follow the pin table in the Isotherm-POS specification, section Partition placement. ``clk`` sits in the middle of the
-  south edge, the mapper pins on Metal4 over their columns, and nothing on the west and east edges.
+  query) are placed in the first full row in front of its pin edge, each as near its pin as the
+  row allows, and held fixed through global placement.
+* No unit is fenced. Fenced in a full-height column along the east edge (the plan's RX column),
+  the receive units stretched over 700 um of height and ``rx_realign`` lost 1.1 ns at placement;
+  placed freely, the worst placed path was 0.5 ns short on the same netlist, and 0.17 ns once the
+  runt count was split (run r06). The RX column's box is still computed, because it sets the span
+  of the ``tm_rx_*`` pins.
+* Pins follow the pin table in the Isotherm-POS specification, section Partition placement. The
+  mapper pins are on Metal4 on the north edge east of the north SRAMs, the traffic-manager and
+  spine-facing pins on the south edge east of the tag SRAM, ``clk`` in the middle of the south
+  edge, and nothing on the west and east edges.
 * Routing tracks use 0.48 um in x and 0.42 um in y on Metal1 to Metal5, on the cells' own grid.
   Signals route Metal2 to Metal5.
 
-.. list-table:: Partition columns (run P7 below)
-   :header-rows: 1
-
-   * - Region
-     - Box (um)
-     - Fenced cells
-   * - TX column
-     - 720.5 to 1205.8 in x, full height
-     - 9,796 (41% of the box)
-   * - RX column
-     - 1400.2 to 1686.7 in x, full height
-     - 10,031 (61%)
-   * - expander
-     - 7.7 to 710.5 in x, from 869.0 north
-     - 4,999 (37%)
+The plan stacked the three SRAMs in a column against the west edge, each with an 85 um pin
+channel north of it. Run r05 took that floorplan to global routing, which overflowed in 990
+gcells, 675 of them over the SRAMs, with setup 4 ns short: cells of one cone sat in two channels,
+and every wire estimate before global routing ran straight across the SRAM between them, while the
+router had to go round its east end. With every pin edge facing the open core, the same netlist
+routed globally with no overflow (run r06).
 
 Power grid
 ==========

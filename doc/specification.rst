@@ -550,29 +550,21 @@ included, at 53% utilization.
 Partition placement
 -------------------
 
-The wide side runs east-west. Transmit flows from the traffic manager pins in the south to the mapper pins in the
-north, and receive the other way. The floorplan below is the one placed in r03.
+The wide side runs east-west. The SRAMs lie on the core's north and south edges with their pins facing the open
+core, and the logic is placed freely between them. The floorplan below is the one routed in r06.
 
-* The three SRAMs are mirrored about the x axis (MX, DEF orientation FS) and not rotated. Every signal pin of the
-  macro is on Metal2 along its bottom edge, so MX turns the pin edge north, while the Metal4 supply bars stay vertical
-  for the Metal5 straps to cross.
-* We stack the macros in one column against the west edge, centered in the height, from south to north
-  ``u_ram_data0``, ``u_ram_data1`` and ``u_ram_tag``. The narrow tag macro goes at the top so that the space beside it
-  joins the expander area. Each macro has a 10 um halo free of rows.
-* An 85 um channel lies north of each macro and holds its write registers, capture registers and hold buffers. A
-  macro's pins exit only on Metal3 and Metal5 through this channel, about 100 nets before local wiring, and a 40 um
-  channel would leave those layers about 80% full. During global placement each channel takes cells at up to 40%
-  density, which keeps the pin exits open. The detailed placer treated this partial blockage as a full one and moved
-  the capture registers up to 290 um from their pins, so the channels are made soft before detailed placement.
+* Every signal pin of the macro is on Metal2 along its bottom edge. ``u_ram_data0`` and ``u_ram_data1`` sit side by
+  side against the north edge from the west corner, unrotated (R0, DEF orientation N), so their pins face south.
+  ``u_ram_tag`` sits against the south edge at the west corner, mirrored about the x axis (MX, DEF orientation FS), so
+  its pins face north. Both orientations keep the Metal4 supply bars vertical for the Metal5 straps to cross.
+* At least 85 um of open core lies in front of each macro's pin edge, and no macro stands in it. Each macro has a
+  10 um halo free of rows.
 * Each SRAM's capture registers, the registers that its ``B_DOUT`` pins drive, are found by query and placed in the
-  row above its output pins.
-* The TX column lies east of the SRAM column at full height and fences ``tx_realign`` alone, that is the realignment
-  buffers and merge shifters, which do not fit north of the SRAMs. Fencing the ingress, CRC, scrambler and mapper
-  interface there as well stretched the S3 CRC loop from the capture registers into the column and back (r03, WNS
-  -1.53 ns against -0.082 ns).
-* The expander is fenced north of the SRAM column, near the mapper pins, and every ``rx_*`` unit in the RX column
-  along the east edge. The other units are placed freely.
-* The fences hold during global placement only. The detailed placer is run without them.
+  first full row in front of its output pins.
+* No unit is fenced. The first floorplan stacked the SRAMs in a column against the west edge with an 85 um channel
+  north of each. Cells of one cone then sat in two channels, every estimate before global routing crossed the SRAMs,
+  and the global route overflowed with setup 4 ns short (r05). Fencing the receive units in a full-height column on
+  the east edge stretched ``rx_realign`` over 700 um of height and cost 1.1 ns at placement.
 
 .. list-table:: Partition pin sides
    :header-rows: 1
@@ -582,19 +574,19 @@ north, and receive the other way. The floorplan below is the one placed in r03.
      - Position
    * - ``map_tx_*``
      - north
-     - over the TX column
+     - east of the north SRAMs, west half of the free span
    * - ``map_rx_*``
      - north
-     - over the RX column
+     - east of the north SRAMs, east half of the free span
    * - ``tm_tx_*``
      - south
-     - under the TX column
+     - from the middle to the east part
    * - ``tm_rx_*``
      - south
-     - under the RX column
+     - east part, east of ``tm_tx_*``
    * - ``cfg_*``, ``cnt_*``, ``bist_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - west part, under the SRAM column
+     - between the tag SRAM and the middle
    * - ``clk``
      - south
      - middle

@@ -1,17 +1,29 @@
+# One corner a session: with several loaded, the fast view gets the slow corner's clock-to-output
+# and hides hold misses at the top.
+set corners [list $::env(CORNER)]
 source $::env(FLOW_DIR)/kit.tcl
 set level $::env(LEVEL)
 set out $::env(OUT_DIR)
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
 
-read_db $out/place.odb
+read_db $out/$source.odb
 # The timing view leaves out the clock port's driving cell, which write_timing_model would
 # count into every arc.
 set ::env(VIEW_WITHOUT_CLOCK_DRIVER) 1
+set ::clock_tree_built [expr {$source eq "final"}]
 prepare_design constraints/$level.func.sdc
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $out/$level.lef
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$source.lef
+}
 
-# The timing view comes from the placed block with ideal clocks at the slow corner, so the top's
-# figures that use it are estimates until the block's routed views replace it.
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow -cell_name $level $out/${level}_slow.lib
+# TIMING VIEW
+# From the routed block with its extracted wires and built tree; a placed block gives only an
+# estimate with ideal clocks.
+if {$source eq "final"} {
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $out/${source}_$::env(CORNER).lib

@@ -30,7 +30,7 @@ def read_settings(path):
     pattern = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
     with open(path) as handle:
         for line in handle:
-            match = pattern.match(line.strip())
+            match = pattern.match(line.split(";#")[0].strip())
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
@@ -89,39 +89,43 @@ def check_outline(block, settings, level):
 
 
 def check_srams(block, settings):
+    """SRAMs flush with the core's north or south edge, pins facing the core, nothing in front."""
     core = block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("RM_IHPSG13")]
     check(len(srams) == 3, f"three SRAMs ({len(srams)} found)")
-    check(setting(settings, "sram_orientation") == SRAM_ORIENTATION,
-          f"SRAM orientation setting {setting(settings, 'sram_orientation')} is {SRAM_ORIENTATION} (DEF FS)")
-    check(float(setting(settings, "sram_channel")) >= MIN_SRAM_CHANNEL_UM,
-          f"SRAM channel setting {setting(settings, 'sram_channel')} um is at least {MIN_SRAM_CHANNEL_UM:.0f}")
+    wanted = {"north": setting(settings, "sram_orientation_north"), "south": setting(settings, "sram_orientation_south")}
+    check(wanted == {"north": "R0", "south": SRAM_ORIENTATION},
+          f"SRAM orientation settings {wanted} are R0 on the north edge and {SRAM_ORIENTATION} (DEF FS) on the south")
+    depth = float(setting(settings, "sram_channel"))
+    check(depth >= MIN_SRAM_CHANNEL_UM, f"SRAM pin channel setting {depth} um is at least {MIN_SRAM_CHANNEL_UM:.0f}")
     check(float(setting(settings, "sram_halo")) > 0, f"SRAM halo setting {setting(settings, 'sram_halo')} um")
-    boxes = []
-    for inst in srams:
-        box = inst.getBBox()
-        boxes.append((box, inst))
-        check(inst.getOrient() == SRAM_ORIENTATION, f"{inst.getName()} orientation {inst.getOrient()} is {SRAM_ORIENTATION}")
-        check(box.xMin() - core.xMin() <= block.getDbUnitsPerMicron(),
-              f"{inst.getName()} against the west edge ({microns(block, box.xMin() - core.xMin()):.2f} um off)")
-        pin_ys = []
-        for iterm in inst.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND"):
-                continue
-            pin_box = iterm.getBBox()
-            pin_ys.append((pin_box.yMin() + pin_box.yMax()) / 2)
-        north = bool(pin_ys) and min(pin_ys) >= box.yMax() - block.getDbUnitsPerMicron()
-        check(north, f"{inst.getName()} signal pins on its north edge")
-    boxes.sort(key=lambda item: item[0].yMin())
-    for index, (box, inst) in enumerate(boxes):
-        limit = boxes[index + 1][0].yMin() if index + 1 < len(boxes) else core.yMax()
-        channel = microns(block, limit - box.yMax())
-        check(channel >= MIN_SRAM_CHANNEL_UM, f"{inst.getName()} has {channel:.1f} um north of it")
-    if boxes:
-        middle = (boxes[0][0].yMin() + boxes[-1][0].yMax()) / 2
-        off = microns(block, abs(middle - (core.yMin() + core.yMax()) / 2))
-        check(off <= 0.05 * microns(block, core.dy()), f"SRAM column {off:.1f} um from the middle of the height")
-    return [item[0] for item in boxes]
+    boxes = [inst.getBBox() for inst in srams]
+    for inst, box in zip(srams, boxes):
+        name = inst.getName()
+        if core.yMax() - box.yMax() <= dbu:
+            edge = "north"
+        elif box.yMin() - core.yMin() <= dbu:
+            edge = "south"
+        else:
+            check(False, f"{name} against the north or south edge of the core")
+            continue
+        check(inst.getOrient() == wanted[edge], f"{name} on the {edge} edge is {inst.getOrient()}, wants {wanted[edge]}")
+        pin_ys = [(iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2 for iterm in inst.getITerms()
+                  if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getBBox() is not None]
+        if edge == "north":
+            facing = bool(pin_ys) and max(pin_ys) <= box.yMin() + dbu
+            front = (box.yMin() - round(depth * dbu), box.yMin())
+        else:
+            facing = bool(pin_ys) and min(pin_ys) >= box.yMax() - dbu
+            front = (box.yMax(), box.yMax() + round(depth * dbu))
+        check(facing, f"{name} signal pins face the core ({'south' if edge == 'north' else 'north'})")
+        blocking = [other.getName() for other, other_box in zip(srams, boxes) if other is not inst
+                    and other_box.xMin() < box.xMax() and other_box.xMax() > box.xMin()
+                    and other_box.yMin() < front[1] and other_box.yMax() > front[0]]
+        check(not blocking and front[0] >= core.yMin() and front[1] <= core.yMax(),
+              f"{name} has {depth:.0f} um of open core in front of its pins ({', '.join(blocking) or 'clear'})")
+    return boxes
 
 
 def check_keepouts(block, settings, sram_boxes):
@@ -134,32 +138,20 @@ def check_keepouts(block, settings, sram_boxes):
                     and row_box.yMin() < box.yMax() + halo - 1 and row_box.yMax() > box.yMin() - halo + 1):
                 crowded += 1
     check(crowded == 0, f"no row within the SRAM halo ({crowded} rows)")
-    for box in sram_boxes:
-        covered = [blockage for blockage in block.getBlockages()
-                   if blockage.getMaxDensity() > 0 and blockage.getBBox().yMin() >= box.yMax()
-                   and blockage.getBBox().yMin() <= box.yMax() + halo + block.getDbUnitsPerMicron()
-                   and blockage.getBBox().xMin() <= box.xMin() + halo]
-        check(bool(covered), f"partial blockage over the channel north of the SRAM at y {microns(block, box.yMax()):.1f}")
-
-
-def regions(block):
-    """Unit regions that the placement kept on the block after global placement, in database units."""
-    found = {}
-    for prop in odb.dbProperty_getProperties(block):
-        if prop.getName().startswith("region "):
-            text = odb.dbStringProperty.find(block, prop.getName()).getValue()
-            found[prop.getName().split()[1]] = [round(float(value) * block.getDbUnitsPerMicron()) for value in text.split()]
-    return found
 
 
 def check_port_pins(block, sram_boxes):
-    column_east = max((box.xMax() for box in sram_boxes), default=block.getCoreArea().xMin())
-    columns = regions(block)
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    middle = (die.xMin() + die.xMax()) / 2
+    north_east = max((box.xMax() for box in sram_boxes if box.yMax() >= core.yMax() - 1), default=core.xMin())
+    south_east = max((box.xMax() for box in sram_boxes if box.yMin() <= core.yMin() + 1), default=core.xMin())
     rules = [
         ("map_tx_", "north"), ("map_rx_", "north"), ("tm_", "south"), ("cfg_", "south"), ("cnt_", "south"),
         ("bist_", "south"), ("rst_n", "south"), ("scan_", "south"), ("clk", "south"),
     ]
     misses = []
+    spans = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -169,29 +161,24 @@ def check_port_pins(block, sram_boxes):
         if side is None or side != expected:
             misses.append(f"{name} on {side}, wants {expected}")
             continue
+        group = next(prefix for prefix in ("map_tx_", "map_rx_", "tm_tx_", "tm_rx_", "") if name.startswith(prefix))
+        spans.setdefault(group, []).append(along)
+        if side == "north" and along <= north_east:
+            misses.append(f"{name} over the north SRAMs")
+        if side == "south" and name != "clk" and along <= south_east:
+            misses.append(f"{name} under the south SRAM")
         spine = name.startswith(("cfg_", "cnt_", "bist_", "rst_n", "scan_"))
-        if spine and along > column_east:
-            misses.append(f"{name} east of the SRAM column")
-        if name.startswith(("map_tx_", "tm_tx_")) and "tx_column" in columns:
-            column = columns["tx_column"]
-            if not column[0] <= along <= column[2]:
-                misses.append(f"{name} outside the TX column")
-        if name.startswith(("map_rx_", "tm_rx_")) and "rx_column" in columns:
-            column = columns["rx_column"]
-            if not column[0] <= along <= column[2]:
-                misses.append(f"{name} outside the RX column")
+        if spine and along > middle:
+            misses.append(f"{name} east of the middle of the south edge")
+        if name.startswith("tm_") and along < middle:
+            misses.append(f"{name} west of the middle of the south edge")
+    if spans.get("map_tx_") and spans.get("map_rx_") and max(spans["map_tx_"]) > min(spans["map_rx_"]):
+        misses.append("map_tx pins reach east of the map_rx pins")
+    if spans.get("tm_tx_") and spans.get("tm_rx_") and max(spans["tm_tx_"]) > min(spans["tm_rx_"]):
+        misses.append("tm_tx pins reach east of the tm_rx pins")
     check(not misses, f"pin sides and spans ({len(misses)} misses{': ' + '; '.join(misses[:5]) if misses else ''})")
     sides = {pin_side(block, bterm)[0] for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
     check(not sides & {"west", "east", "inside", None}, "no signal pins on the west and east edges")
-    for name in ("tx_column", "rx_column", "expander"):
-        check(name in columns, f"region {name} present")
-    if "tx_column" in columns and "rx_column" in columns:
-        core = block.getCoreArea()
-        tx, rx = columns["tx_column"], columns["rx_column"]
-        check(tx[0] >= column_east and tx[1] <= core.yMin() and tx[3] >= core.yMax(),
-              "TX column east of the SRAMs at full height")
-        check(rx[2] >= core.xMax() and rx[1] <= core.yMin() and rx[3] >= core.yMax(),
-              "RX column on the east edge at full height")
 
 
 def check_partition_row(block, settings):

@@ -53,7 +53,8 @@ proc check_endpoints {} {
 
 # MACROS
 # Every macro is placed and fixed, in its orientation, inside the core, on the manufacturing
-# grid, and clear of every other macro.
+# grid, and clear of every other macro. The orientation is one for every macro, or a dictionary
+# from instance name to orientation.
 proc check_macros {orientation} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -70,8 +71,10 @@ proc check_macros {orientation} {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       lappend faults "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$inst getOrient] ne $orientation} {
-      lappend faults "$name is [$inst getOrient], not $orientation"
+    set wanted [expr {[llength $orientation] == 1 ? $orientation
+                      : ([dict exists $orientation $name] ? [dict get $orientation $name] : "none given")}]
+    if {[$inst getOrient] ne $wanted} {
+      lappend faults "$name is [$inst getOrient], not $wanted"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend faults [format "%s at (%.3f %.3f) leaves the core" $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]

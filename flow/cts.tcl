@@ -12,13 +12,13 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own and clocks them well ahead of the registers.
-# Their clock pins leave the clock net here and join the register tree once it is built.
+# SRAM clock pins leave the clock net here and join the register tree once it is built. A
+# hardened partition stays on the net, since the tree builder allows for the insertion delay
+# that its timing view gives.
 set block [ord::get_db_block]
 set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+set srams [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+foreach inst $srams {
   foreach iterm [$inst getITerms] {
     if {[string match *CLK [[$iterm getMTerm] getName]]} {
       set net [$iterm getNet]
@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[dict size $sram_clock_pins] != 3} {
-  error "CHECK clock tree: found the clock pins of [dict size $sram_clock_pins] SRAMs, not 3"
+if {[dict size $sram_clock_pins] != [llength $srams]} {
+  error "CHECK clock tree: found the clock pins of [dict size $sram_clock_pins] SRAMs of [llength $srams]"
 }
 
 # CLOCK TREE

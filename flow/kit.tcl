@@ -17,8 +17,10 @@ if {![info exists corners]} {
   set corners {slow}
 }
 set stdcell_corner(slow) slow_1p08V_125C
+set stdcell_corner(typ) typ_1p20V_25C
 set stdcell_corner(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 if {[llength $corners] > 1} {
   define_corners {*}$corners
@@ -32,14 +34,22 @@ foreach corner $corners {
 }
 
 # A hardened partition below this level
-# Its only timing view is the slow one, which serves every corner.
-foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]] {
+# Its LEF, and a timing view for each corner named NAME_CORNER.lib; a view written before the
+# routed ones (NAME_slow.lib alone) serves every corner.
+set block_views [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]]
+foreach view $block_views {
   if {[file extension $view] eq ".lef"} {
     read_lef $view
-  } elseif {$view ne ""} {
-    foreach corner $corners {
-      read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $view
-    }
+  }
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set views [lsearch -all -inline -glob $block_views *_$corner.lib]
+  if {![llength $views]} {
+    set views [lsearch -all -inline -glob $block_views *_slow.lib]
+  }
+  foreach view $views {
+    read_liberty {*}$corner_option $view
   }
 }
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -13,6 +14,11 @@ repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# SPARE CELLS
+# Sized for the instance count that the clock tree and hold repair will bring.
+set instances [llength [[ord::get_db_block] getInsts]]
+insert_spares $spare_pitch $spare_reach $spare_recipe [expr {int(ceil($spare_fraction * $instances * $growth))}]
 
 # DETAILED PLACEMENT
 # The detailed placer takes a partial blockage for a full one and would empty the SRAM pin

@@ -10,6 +10,49 @@ set ::clock_tree_built 1
 prepare_design constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# DIODES AT HARDENED BLOCKS
+# A block's abstract has no antenna values, so check_antennas cannot see the gates behind its
+# inputs or the drivers of its outputs. Each input of a block gets a diode beside its pin, and
+# each gate that a block drives gets one beside it.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
+      continue
+    }
+    set places {}
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend places [[$load getInst] getLocation]
+        }
+      }
+    }
+    foreach place $places {
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master block_diode_$diodes]
+      $diode setLocation {*}$place
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  puts "block pins: $diodes diodes"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 # GLOBAL ROUTING
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -39,6 +82,20 @@ if {$overflow > 0} {
   write_db $out/route_failed.odb
   error "CHECK global route: overflow $overflow, see $out/congestion.rpt"
 }
+
+# DECAP
+# Placed before detailed routing, which then routes round them, in the free sites nearest the
+# worst static drop. The cells' areas stand in for their capacitance, so the target is an area:
+# a share of the rows.
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
+}
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap [expr {$decap_share * $row_area}] -cells {sg13g2_decap_8 12.7008 sg13g2_decap_4 7.2576}
+global_connect
+check_placement -verbose
 
 # ANTENNAS BEFORE DETAILED ROUTING
 repair_antennas $antenna_diode -iterations 3

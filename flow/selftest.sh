@@ -64,6 +64,22 @@ bad_copy tests/cases/flow_sram_grid_open.patch flow/pos_port/pdn.tcl $scratch/gr
   && run sram_grid_open fail "PSM-0069" env OUT_DIR=$scratch/grid openroad -exit -no_splash $scratch/grid/pdn.tcl \
   || failures=$((failures + 1))
 
+# FLOORPLAN TARGETS
+# The globally placed database against the settings, and against settings that turn the north
+# SRAMs' pins away from the core.
+if [ -f build/pos_port/global.odb ]; then
+  run floorplan_good pass "" openroad -python -exit flow/check_floorplan.py --level pos_port \
+    --odb build/pos_port/global.odb --settings flow/pos_port/settings.tcl
+  bad_copy tests/cases/flow_sram_facing_away.patch flow/pos_port/settings.tcl $scratch/settings_facing_away.tcl \
+    && run floorplan_sram_facing_away fail "MISS  u_tx_fifo.u_ram_data0.u_macro on the north edge" \
+      openroad -python -exit flow/check_floorplan.py --level pos_port --odb build/pos_port/global.odb \
+        --settings $scratch/settings_facing_away.tcl \
+    || failures=$((failures + 1))
+else
+  echo "MISS  build/pos_port/global.odb is missing"
+  failures=$((failures + 1))
+fi
+
 # SCAN INPUTS
 # The stitched database of global placement, where the scan_in ports reach their first flops.
 if [ -f build/pos_port/global.odb ]; then

@@ -62,85 +62,85 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# SRAM COLUMN
-# Mirrored about x (DEF FS), which turns the Metal2 pin edge north and keeps the Metal4
-# supply bars upright. Stacked from south to north in name order, each with its pin channel
-# north of it, and the stack centred on the height.
-set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
-set column_height [expr {-$sram_channel}]
-set column_width 0.0
-foreach inst $macros {
-  set master [$inst getMaster]
-  set column_height [expr {$column_height + [$master getHeight] / double($dbu) + $sram_channel}]
-  set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
+# SRAMS ON THE EDGES
+# The two data SRAMs lie side by side against the north edge from the west corner, pins south,
+# and the tag SRAM against the south edge at the west corner, pins north. A column of SRAMs with
+# pin channels between them trapped logic in the channels and overflowed the global route (run
+# r05); on the edges every pin faces the open core.
+set core_east [expr {$margin_x + $core_width}]
+set core_north [expr {$margin_y + $core_height}]
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
-if {$column_height + 2 * $sram_channel > $core_height || $column_width > $core_width / 2.0} {
-  error "the SRAM column ($column_width x $column_height um) does not fit the core ($core_width x $core_height um)"
+if {[llength $macros] != [llength $sram_north] + [llength $sram_south]} {
+  error "the settings place [expr {[llength $sram_north] + [llength $sram_south]}] SRAMs, the netlist has [llength $macros]"
 }
-set y [expr {$margin_y + $row_height * round(($core_height - $column_height) / 2.0 / $row_height)}]
 set sram_boxes {}
-foreach inst $macros {
-  set master [$inst getMaster]
-  set height [expr {[$master getHeight] / double($dbu)}]
-  place_macro -macro_name [$inst getName] -location [list $margin_x $y] -orientation $sram_orientation
-  $inst setPlacementStatus FIRM
-  lappend sram_boxes [list $margin_x $y [expr {$margin_x + [$master getWidth] / double($dbu)}] [expr {$y + $height}]]
-  set y [expr {$y + $row_height * ceil(($height + $sram_channel) / $row_height)}]
+set x $margin_x
+foreach name $sram_north {
+  lassign [macro_size $name] width height
+  set y [expr {$core_north - $height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $sram_orientation_north
+  [$block findInst $name] setPlacementStatus FIRM
+  dict set sram_boxes $name [list $x $y [expr {$x + $width}] $core_north]
+  set x [expr {$site_width * ceil(($x + $width + $sram_gap) / $site_width)}]
 }
-check_macros $sram_orientation
-set column_top [lindex $sram_boxes end 3]
-set column_east [expr {$margin_x + $column_width}]
+set north_east [expr {$x - $sram_gap}]
+set x $margin_x
+foreach name $sram_south {
+  lassign [macro_size $name] width height
+  place_macro -macro_name $name -location [list $x $margin_y] -orientation $sram_orientation_south
+  [$block findInst $name] setPlacementStatus FIRM
+  dict set sram_boxes $name [list $x $margin_y [expr {$x + $width}] [expr {$margin_y + $height}]]
+  set x [expr {$site_width * ceil(($x + $width + $sram_gap) / $site_width)}]
+}
+set south_east [expr {$x - $sram_gap}]
+if {$north_east > $core_east - 200.0 || $south_east > $core_east / 2.0} {
+  error "the SRAMs (north to $north_east, south to $south_east um) leave no room for the pins at $core_east um"
+}
+check_macros $macro_orientation
 
 # KEEP-OUTS
-# A 10 um halo keeps wide mux fabric off the SRAM edges. The pin channels take at most 40%
-# of cells, which leaves their Metal3 and Metal5 exits for the macro nets.
+# A 10 um halo keeps wide mux fabric off the SRAM edges.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
-foreach box $sram_boxes {
-  lassign $box x1 y1 x2 y2
-  create_blockage -region [list $x1 [expr {$y2 + $sram_halo}] $x2 [expr {$y2 + $sram_channel - $sram_halo}]] -max_density $channel_density
-}
 
 # SCAN
 # Every register takes its scan twin now: scan_replace fails once the grid is built.
 scan_swap {}
 
 # READ CAPTURE REGISTERS
-# Each SRAM's read capture registers are placed and fixed in the first row above its pin edge,
-# each as near its B_DOUT pin as the row allows, so that B_DOUT sees only the short wire that
-# the read path's budget allows.
-foreach inst $macros box $sram_boxes {
+# Each SRAM's read capture registers are placed and fixed in the first full row in front of its
+# pin edge, each as near its B_DOUT pin as the row allows, so that B_DOUT sees only the short wire
+# that the read path's budget allows.
+dict for {name box} $sram_boxes {
   lassign $box x1 y1 x2 y2
-  set band_south [expr {round(($y2 + $sram_halo) * $dbu)}]
+  set north_facing [expr {[lsearch -exact $sram_south $name] >= 0}]
   set rows [lmap row [$block getRows] {
     lassign [$row getOrigin] row_x row_y
-    expr {$row_y >= $band_south && $row_x <= round($x1 * $dbu) ? $row : [continue]}
+    set row_top [[$row getBBox] yMax]
+    set in_front [expr {$north_facing ? $row_y >= round(($y2 + $sram_halo) * $dbu)
+                                      : $row_top <= round(($y1 - $sram_halo) * $dbu)}]
+    expr {$in_front && $row_x <= round($x1 * $dbu) && [[$row getBBox] xMax] >= round($x2 * $dbu) ? $row : [continue]}
   }]
-  set row [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rows] 0]
-  place_in_row $row [capture_registers $inst B_DOUT*]
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rows]
+  set row [expr {$north_facing ? [lindex $sorted 0] : [lindex $sorted end]}]
+  place_in_row $row [capture_registers [$block findInst $name] B_DOUT*]
 }
 
-# COLUMNS
-# The TX column east of the SRAMs and the RX column on the east edge at full height, and the
-# expander north of the SRAMs. Each column's width holds its units' cells, grown as the outline
-# is, at the column density. The TX column is sized for every transmit unit east of the SRAMs,
-# although the settings fence only the realignment logic in it.
-set tx_units {u_tx_ingress* u_tx_crc* u_tx_realign* u_tx_scrambler* u_tx_map_if*}
+# RX COLUMN
+# The receive units in a column on the east edge at full height, sized for their cells grown as
+# the outline is, at the column density.
 set rx_units {u_rx_*}
-set core_east [expr {$margin_x + $core_width}]
-set core_north [expr {$margin_y + $core_height}]
-set tx_west [expr {$column_east + $sram_halo}]
-set tx_width [expr {$site_width * ceil([unit_area $tx_units] * $growth / $column_density / $core_height / $site_width)}]
 set rx_width [expr {$site_width * ceil([unit_area $rx_units] * $growth / $column_density / $core_height / $site_width)}]
-set tx_east [expr {$tx_west + $tx_width}]
 set rx_west [expr {$core_east - $rx_width}]
-if {$tx_width == 0 || $rx_width == 0 || $tx_east > $rx_west} {
-  error "the TX column ($tx_west to $tx_east) and the RX column (from $rx_west) do not fit side by side"
+# Its north-west corner may reach under the east end of the north SRAMs, which the placer then
+# keeps clear; more than half its width there would starve it.
+if {$rx_width == 0 || $rx_west < $north_east + $sram_halo - $rx_width / 2.0} {
+  error "the RX column (from $rx_west um) lies half under the north SRAMs (to $north_east um)"
 }
-set expander_south [expr {$column_top + $sram_halo}]
-set column_boxes [dict create \
-  tx_column [list $tx_west $margin_y $tx_east $core_north] \
-  rx_column [list $rx_west $margin_y $core_east $core_north] \
-  expander [list $margin_x $expander_south $column_east $core_north]]
+set column_boxes [dict create rx_column [list $rx_west $margin_y $core_east $core_north]]
 
 # FENCES
 # Only the units that the settings name are fenced, each in its column. Every column's box stays
@@ -151,9 +151,10 @@ dict for {name box} $column_boxes {
 fence_units [lmap {name units} $fences {list $name $units {*}[dict get $column_boxes $name]}]
 
 # PINS
-# Mapper pins on the north edge over their columns, traffic-manager pins on the south edge
-# under them, spine-facing pins on the west part of the south edge, and none on the sides.
-# The clock pin takes the middle of the south edge after the others are placed around it.
+# Mapper pins on the north edge east of the SRAMs, TX west of RX; traffic-manager pins on the
+# south edge, RX under the RX column and TX west of it; spine-facing pins on the south edge
+# between the tag SRAM and the middle; none on the sides. The clock pin takes the middle of the
+# south edge after the others are placed around it.
 proc ports {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -163,14 +164,18 @@ proc ports {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [ports {map_tx_*}] -region top:$tx_west-$tx_east
-set_io_pin_constraint -pin_names [ports {map_rx_*}] -region top:$rx_west-$core_east
-set_io_pin_constraint -pin_names [ports {tm_tx_*}] -region bottom:$tx_west-$tx_east
-set_io_pin_constraint -pin_names [ports {tm_rx_*}] -region bottom:$rx_west-$core_east
-set_io_pin_constraint -pin_names [ports {cfg_* cnt_* bist_* rst_n scan_*}] -region bottom:$margin_x-$column_east
 set middle [expr {$site_width * round($die_width / 2.0 / $site_width)}]
+set map_west [expr {$north_east + $sram_halo}]
+set map_split [expr {$site_width * round(($map_west + $core_east) / 2.0 / $site_width)}]
+set_io_pin_constraint -pin_names [ports {map_tx_*}] -region top:$map_west-$map_split
+set_io_pin_constraint -pin_names [ports {map_rx_*}] -region top:$map_split-$core_east
+set_io_pin_constraint -pin_names [ports {tm_tx_*}] -region bottom:[expr {$middle + 10.0}]-$rx_west
+set_io_pin_constraint -pin_names [ports {tm_rx_*}] -region bottom:$rx_west-$core_east
+set_io_pin_constraint -pin_names [ports {cfg_* cnt_* bist_* rst_n scan_*}] \
+  -region bottom:[expr {$south_east + $sram_halo}]-[expr {$middle - 10.0}]
 place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 0.96 -exclude left:* -exclude right:* \
-  -exclude bottom:[expr {$middle - 5.0}]-[expr {$middle + 5.0}]
+  -exclude bottom:[expr {$middle - 5.0}]-[expr {$middle + 5.0}] \
+  -exclude top:0-$map_west -exclude bottom:0-[expr {$south_east + $sram_halo}]
 place_pin -pin_name clk -layer $pin_layer -location [list $middle 0.0] -pin_size {0.2 0.6}
 
 # ROUTING LAYERS

@@ -41,6 +41,6 @@ add_pdn_connect -grid sram -layers [list $strap_layer $pin_strap_layer]
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
-check_macros $sram_orientation
+check_macros $macro_orientation
 
 write_db $out/pdn.odb

@@ -2,20 +2,24 @@
 set utilization 0.52
 set aspect 1.5
 set growth 1.15
-set sram_orientation MX
-set macro_orientation $sram_orientation
-set sram_channel 85.05
+# SRAMs on the core's north and south edges, each with its Metal2 pin edge facing the logic and
+# its Metal4 supply bars upright: the two data SRAMs side by side in the north-west corner
+# unmirrored (R0, DEF N, pins south), the tag SRAM in the south-west corner mirrored about x
+# (MX, DEF FS, pins north). Nothing stands between an SRAM's pins and the open core.
+set sram_north {u_tx_fifo.u_ram_data0.u_macro u_tx_fifo.u_ram_data1.u_macro}
+set sram_south {u_tx_fifo.u_ram_tag.u_macro}
+set sram_orientation_north R0
+set sram_orientation_south MX
+set macro_orientation [concat {*}[lmap name $sram_north {list $name $sram_orientation_north}] \
+  {*}[lmap name $sram_south {list $name $sram_orientation_south}]]
+set sram_gap 4.8                ;# between the two north SRAMs, no rows
+set sram_channel 85.05          ;# depth kept clear of other macros in front of each pin edge
 set sram_halo 10.0
-set channel_density 40
 set column_density 0.70
-# Units fenced in each column during global placement. The TX column holds only the realignment
-# buffers and merge shifters: with the ingress, CRC and scrambler fenced there as well, the CRC
-# loop stretched from the SRAM capture registers to the column and lost 1.5 ns.
-set fences {
-  tx_column {u_tx_realign*}
-  rx_column {u_rx_*}
-  expander {u_tx_expander*}
-}
+# Units fenced during global placement, none at present. Fenced in a full-height column on the east
+# edge, the receive units stretched over 700 um and lost 1.1 ns at placement, against 0.5 ns with
+# every unit placed freely.
+set fences {}
 set pin_layer Metal4
 
 # POWER GRID
@@ -27,6 +31,18 @@ set core_strap_width 1.2
 set core_strap_pitch 90.72
 set core_strap_offset 39.09
 set core_strap_separation 41.58
+
+# SPARE CELLS
+# Two percent of the instances at the end of the flow, in groups on a grid, each row point within
+# 90 um of a group where the target is 100 um, since legalization moves the cells a little.
+set spare_fraction 0.022
+set spare_pitch 110.0
+set spare_reach 90.0
+set spare_recipe {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1}
+
+# DECAP
+# Eight percent of the row area is the target; the rest is margin for cells that an ECO removes.
+set decap_share 0.09
 
 # PLACEMENT AND ROUTING
 set min_routing_layer Metal2

@@ -15,6 +15,18 @@ set rail_layer Metal1
 set strap_layer TopMetal1
 set supply_layer TopMetal2
 
+# SPARE CELLS
+# Two percent of the instances at the end of the flow, in groups on a grid, each row point within
+# 90 um of a group where the target is 100 um, since legalization moves the cells a little.
+set spare_fraction 0.022
+set spare_pitch 110.0
+set spare_reach 90.0
+set spare_recipe {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1}
+
+# DECAP
+# Eight percent of the row area is the target; the rest is margin for cells that an ECO removes.
+set decap_share 0.09
+
 # PLACEMENT AND ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
@@ -31,3 +43,17 @@ set scan_outputs(pclk) {scan_out[17]}
 # beside its scan pins at the west end.
 set scan_band 0
 set scan_skip {{\.stage1(\\\[[0-9]+\\\])?_reg$}}
+
+# CLOCK TREE
+set clock_port clk
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size 8        ;# Liberty's fanout limit
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set hold_margin 0.05
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set route_iterations 64

@@ -1,0 +1,48 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/clock_arrivals.tcl
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/$level/settings.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+prepare_design constraints/$level.func.sdc
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+check_macros $macro_orientation
+
+# FINAL DATABASE
+# Written ahead of extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $out/final.v
+
+# EXTRACTION
+# One rule set, the kit's nominal one, serves both corners.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $out/final.spef
+
+# TIMING WITH FILL, DIODES AND DECAP
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+set_propagated_clock [all_clocks]
+set report $out/final_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_register_arrivals
+report_design_area
+puts "final: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
