@@ -23,6 +23,9 @@ THREADS ?= 8
 .PHONY: FORCE
 FORCE:
 
+# A stage that fails leaves no output behind that would pass for a good one.
+.DELETE_ON_ERROR:
+
 $(TOOLS): FORCE
 	@mkdir -p $(dir $@)
 	@{ yosys -V; openroad -version; } > $@.new
@@ -95,26 +98,34 @@ FAST_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 define closing_rules
-.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) gds-$(1)
 cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
 finish-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 
-build/$(1)/cts.hash: FORCE build/$(1)/place.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/cts.hash: FORCE build/$(1)/place.odb $(BLOCK_LATENCY_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_arrivals.tcl \
+		$(wildcard $(FLOW_DIR)/$(1)/clock_hook.tcl) $(BLOCK_LATENCY_$(1)) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/cts.odb: build/$(1)/cts.hash
-	$$(call run,cts,$(1),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+	$$(call run,cts,$(1),BLOCK_LATENCY=$(BLOCK_LATENCY_$(1)) $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
-build/$(1)/route.hash: FORCE build/$(1)/cts.odb
+# Global route, diodes at blocks, decap and antenna repair; the stage stops on any overflow
+build/$(1)/grt.hash: FORCE build/$(1)/cts.odb
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/grt.odb: build/$(1)/grt.hash
+	$$(call run,grt,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+build/$(1)/route.hash: FORCE build/$(1)/grt.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/grt.odb $(FLOW_DIR)/droute.tcl $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/route.odb: build/$(1)/route.hash
-	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
+	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/droute.tcl)
 
 # Fill, the final database and netlist, extraction and the timing of the filled block
 build/$(1)/finish.hash: FORCE build/$(1)/route.odb
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/finish.hash
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_latency.txt &: build/$(1)/finish.hash
 	$$(call run,finish,$(1),$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 build/$(1)/gds.hash: FORCE build/$(1)/final.def $(BLOCK_GDS_$(1))
@@ -130,6 +141,8 @@ STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/gds/$(sram).gds)
 BLOCK_GDS_pos_port :=
 BLOCK_GDS_pos_top := build/pos_port/final.gds
+BLOCK_LATENCY_pos_port :=
+BLOCK_LATENCY_pos_top := build/pos_port/final_latency.txt
 
 $(foreach level,$(LEVELS),$(eval $(call closing_rules,$(level))))
 
@@ -147,8 +160,8 @@ build/pos_port/final_%.lib: build/pos_port/views.hash
 
 # Stage names with LEVEL=pos_port or LEVEL=pos_top
 LEVEL ?= pos_port
-.PHONY: synth floorplan pdn global place check-floorplan cts route finish gds
-synth floorplan pdn global place check-floorplan cts route finish gds: %: %-$(LEVEL)
+.PHONY: synth floorplan pdn global place check-floorplan cts grt route finish gds
+synth floorplan pdn global place check-floorplan cts grt route finish gds: %: %-$(LEVEL)
 
 # CI FLOW
 # The partition through global placement, where every stage stops on an unconstrained endpoint,
@@ -182,8 +195,8 @@ SIGNOFF_JOBS ?= 8
 ci: ci-signoff fourstate ci-flow flow-selftest ci-early
 
 ci-signoff:
-	signoff run signoff/pos_top.toml --only lock,design,bench,mutants --out build/signoff/ci-pos_top -j $(SIGNOFF_JOBS)
-	signoff run signoff/pos_port.toml --only lock,design,bench,mutants --out build/signoff/ci-pos_port -j $(SIGNOFF_JOBS)
+	signoff run signoff/pos_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-pos_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/pos_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-pos_port -j $(SIGNOFF_JOBS)
 
 ci-early: build/pos_port/global.odb build/pos_top/synth.v
 	signoff run signoff/pos_port.toml --early build/pos_port/global.odb --out build/signoff/ci-pos_port-early -j $(SIGNOFF_JOBS)
@@ -217,3 +230,49 @@ check-targets: build/pos_port/final.odb build/pos_top/final.odb
 
 targets-selftest: build/pos_port/place.odb build/pos_top/place.odb
 	$(FLOW_DIR)/targets_selftest.sh
+
+# FLAT TIMING AND CLOCK TREE
+# Both levels flat, and the partition alone, in one sta session for each corner and mode. One
+# extraction of each level serves every corner.
+FLAT_CORNERS := slow typ fast
+FLAT_INPUTS := build/pos_top/final.v build/pos_port/final.v build/pos_top/final.spef build/pos_port/final.spef
+define flat_run
+	@mkdir -p build/flat; status=0; \
+	for level in flat pos_port; do for corner in $(FLAT_CORNERS); do for mode in func shift; do \
+	  log=build/flat/$(1)_$${level}_$${mode}_$$corner.log; \
+	  LEVEL=$$level CORNER=$$corner MODE=$$mode FAIL_ON_VIOLATION=1 \
+	  TOP_SPEF=build/pos_top/final.spef PORT_SPEF=build/pos_port/final.spef \
+	  sta -no_splash -exit $(FLOW_DIR)/$(1).tcl > $$log 2>&1 \
+	    || { grep -h FAIL $$log; status=1; }; \
+	  grep -h '^SUMMARY' $$log || true; \
+	done; done; done; exit $$status
+endef
+.PHONY: flat-timing clock-tree flat-selftest
+flat-timing: $(FLAT_INPUTS)
+	$(call flat_run,flat_timing)
+clock-tree: $(FLAT_INPUTS)
+	$(call flat_run,clock_tree_report)
+flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.odb
+	$(FLOW_DIR)/flat_selftest.sh
+
+# SIGN-OFF
+# Both levels rebuilt where their inputs changed, the sign-off command's whole run at each level,
+# and the project's own checks on the final netlists and databases. Every part runs, and the
+# target fails if any part failed.
+SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist flat-timing clock-tree check-targets
+.PHONY: signoff $(SIGNOFF_PARTS)
+signoff:
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== signoff part $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed parts:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+signoff-pos_port: build/pos_port/final.odb build/pos_port/final.gds
+	signoff run signoff/pos_port.toml -j $(SIGNOFF_JOBS)
+
+signoff-pos_top: build/pos_top/final.odb build/pos_top/final.gds build/pos_port/final.gds \
+		build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
+	signoff run signoff/pos_top.toml -j $(SIGNOFF_JOBS)

@@ -117,7 +117,7 @@ foreach pin $clock_network {
     if {[dict exists $clock_slew_limits $name]} {
       set limit [expr {[dict get $clock_slew_limits $name] * 1e9}]
       if {$slew > $limit} {
-        lappend over [format "%s %.3f ns over the %s limit of %.3f ns" [get_full_name $pin] $slew $name $limit]
+        lappend over [list $slew [format "%s %.3f ns over the %s limit of %.3f ns" [get_full_name $pin] $slew $name $limit]]
         break
       }
     }
@@ -149,6 +149,7 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $slowest] 0 9] {
 if {[llength $over]} {
   puts $channel ""
   puts $channel "Clock pins over the limit"
+  set over [lmap entry [lsort -real -decreasing -index 0 $over] {lindex $entry 1}]
   puts $channel [join $over \n]
 }
 puts $channel ""

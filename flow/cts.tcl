@@ -108,6 +108,12 @@ repair_clock_nets
 detailed_placement
 check_placement -verbose
 
+# LEVEL HOOK
+# A level whose blocks need their clock pins handled apart does it here, ahead of timing repair.
+if {[file exists $::env(FLOW_DIR)/$level/clock_hook.tcl]} {
+  source $::env(FLOW_DIR)/$level/clock_hook.tcl
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays follow the mean clock arrival only once the tree exists, so the SDC is read again.
 set ::clock_tree_built 1

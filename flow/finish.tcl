@@ -45,4 +45,22 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_register_arrivals
 report_design_area
+
+# BLOCK LATENCY
+# The mean register clock arrival at each corner, which the level above balances its tree against.
+# Late arrivals at the slow corner and early ones at the fast corner, as the timing view uses them.
+set latency [open $out/final_latency.txt w]
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin $property]}]
+    incr count
+  }
+  puts $latency [format "%s %.4f" $corner [expr {$sum / $count}]]
+}
+close $latency
 puts "final: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"

@@ -40,13 +40,13 @@ if {$level eq "flat"} {
   set top pos_top
   set partitions {u_port0 u_port1 u_port2 u_port3}
   lappend netlists [setting TOP_NETLIST build/pos_top/final.v]
-  set spefs [list top [setting TOP_SPEF build/pos_top/final_$corner.spef]]
+  set spefs [list $top [setting TOP_SPEF build/pos_top/final_$corner.spef]]
   foreach partition $partitions {
     lappend spefs $partition $port_spef
   }
 } else {
   set top pos_port
-  set spefs [list top $port_spef]
+  set spefs [list $top $port_spef]
 }
 set sdc [setting SDC constraints/$top.$mode.sdc]
 
@@ -89,7 +89,7 @@ if {$estimate} {
   set parasitics SPEF
   foreach {path file} $spefs {
     sta::redirect_string_begin
-    set status [catch {read_spef {*}[expr {$path eq "top" ? {} : [list -path $path]}] $file} result]
+    set status [catch {read_spef {*}[expr {$path eq $top ? {} : [list -path $path]}] $file} result]
     set log [sta::redirect_string_end]
     puts -nonewline $log
     if {$status || [regexp -line {^Warning.*$} $log warning]} {
@@ -222,7 +222,7 @@ if {!$ideal && [llength $treeless]} {
 proc fed_from_scan_in {pin} {
   for {set stage 0} {$stage < 8} {incr stage} {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
       return 0
     }
     if {[regexp {^u_port[0-3]/scan_in\[[0-9]+\]$} [get_full_name $net]]} {
@@ -311,7 +311,7 @@ sta::set_report_path_format full_clock_expanded
 foreach {check side} {setup max hold min} {
   set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
   set channel [open $report a]
-  puts $channel "Ten worst $check paths of [llength $ends] found"
+  puts $channel "Ten worst $check paths"
   puts $channel ""
   close $channel
   sta::redirect_file_append_begin $report

@@ -98,40 +98,13 @@ global_connect
 check_placement -verbose
 
 # ANTENNAS BEFORE DETAILED ROUTING
-repair_antennas $antenna_diode -iterations 3
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
-
-# DETAILED ROUTING
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
-
-# ANTENNAS AFTER DETAILED ROUTING
-# A net left over the ratio gets a diode and a second detailed route.
-check_antennas -report_file $out/antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas $antenna_diode -iterations 3
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
-  check_antennas -report_file $out/antenna.rpt
-}
-set antenna_violations [ant::antenna_violation_count]
-set drc_violations [drt::detailed_route_num_drvs]
 
 # CHECKS
 global_connect
 check_supplies
 check_macros $macro_orientation
 
-write_db $out/route.odb
-write_def $out/route.def
-
-# REPORTS
-estimate_parasitics -global_routing
-puts "route: overflow $overflow, DRC $drc_violations, antenna violations $antenna_violations"
-puts "route: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
-if {$drc_violations > 0 || $antenna_violations > 0} {
-  error "CHECK route: $drc_violations DRC violations and $antenna_violations antenna violations left, see $out/route_drc.rpt and $out/antenna.rpt"
-}
+write_db $out/grt.odb

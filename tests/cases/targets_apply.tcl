@@ -1,0 +1,3 @@
+read_db $::env(IN)
+source $::env(CASE)
+write_db $::env(OUT)
