@@ -107,7 +107,8 @@ gds-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: FORCE build/$(1)/place.odb $(BLOCK_LATENCY_$(1))
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_arrivals.tcl \
-		$(wildcard $(FLOW_DIR)/$(1)/clock_hook.tcl) $(BLOCK_LATENCY_$(1)) $$($(1)_COMMON) $(FAST_VIEWS)
+		$(wildcard $(FLOW_DIR)/$(1)/clock_prepare.tcl $(FLOW_DIR)/$(1)/clock_hook.tcl) $(BLOCK_LATENCY_$(1)) \
+		$$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	$$(call run,cts,$(1),BLOCK_LATENCY=$(BLOCK_LATENCY_$(1)) $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
@@ -152,7 +153,8 @@ $(foreach level,$(LEVELS),$(eval $(call closing_rules,$(level))))
 .PHONY: views-pos_port
 views-pos_port: build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
 build/pos_port/views.hash: FORCE build/pos_port/final.odb build/pos_port/final.spef
-	@$(FLOW_DIR)/stamp.sh $@ build/pos_port/final.odb build/pos_port/final.spef $(FLOW_DIR)/abstract.tcl $(pos_port_COMMON)
+	@$(FLOW_DIR)/stamp.sh $@ build/pos_port/final.odb build/pos_port/final.spef $(FLOW_DIR)/abstract.tcl \
+		$(FLOW_DIR)/lef_supply_pins.py $(pos_port_COMMON)
 build/pos_port/final.lef build/pos_port/final_slow.lib &: build/pos_port/views.hash
 	$(call run,view_slow,pos_port,CORNER=slow $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
 build/pos_port/final_%.lib: build/pos_port/views.hash
@@ -276,3 +278,20 @@ signoff-pos_port: build/pos_port/final.odb build/pos_port/final.gds
 signoff-pos_top: build/pos_top/final.odb build/pos_top/final.gds build/pos_port/final.gds \
 		build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
 	signoff run signoff/pos_top.toml -j $(SIGNOFF_JOBS)
+
+# SCAN SHIFT SIMULATION
+# A flush through every chain of each level's final netlist, the partition alone and the top with
+# the partition's netlist in each of its four places.
+.PHONY: scan-sim scan-selftest
+scan-sim: build/pos_port/final.v build/pos_top/final.v
+	tests/scan/run.sh pos_port build/pos_port/final.v
+	tests/scan/run.sh pos_top build/pos_top/final.v build/pos_port/final.v
+scan-selftest: build/pos_port/final.v
+	tests/scan/run.sh --selftest build/pos_port/final.v
+
+# GATE-LEVEL MEMORY TEST
+# The memory test through the APB registers on the final netlists of both levels, all twelve
+# SRAMs passing, and a stuck read bit found in the one SRAM that has it.
+.PHONY: gate-bist
+gate-bist: build/pos_top/final.v build/pos_port/final.v
+	tests/gatebist/run.sh --top build/pos_top/final.v --port build/pos_port/final.v

@@ -14,8 +14,12 @@ set ::clock_tree_built [expr {$source eq "final"}]
 prepare_design constraints/$level.func.sdc
 
 # ABSTRACT
+# The supply straps' nested end pieces are dropped and TopMetal1 is opened round each strap: the
+# top's IR analysis would join the end pieces into an ideal path along every strap.
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$source.lef
+  write_abstract_lef -bloat_occupied_layers $out/${source}_raw.lef
+  puts [exec python3 $::env(FLOW_DIR)/lef_supply_pins.py --tech $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $out/${source}_raw.lef $out/$source.lef]
 }
 
 # TIMING VIEW

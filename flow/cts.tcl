@@ -33,6 +33,12 @@ if {[dict size $sram_clock_pins] != [llength $srams]} {
   error "CHECK clock tree: found the clock pins of [dict size $sram_clock_pins] SRAMs of [llength $srams]"
 }
 
+# LEVEL PREPARATION
+# A level whose hardened blocks take their clock apart from the tree builder detaches them here.
+if {[file exists $::env(FLOW_DIR)/$level/clock_prepare.tcl]} {
+  source $::env(FLOW_DIR)/$level/clock_prepare.tcl
+}
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock too, so leaf clusters take at most 8 sinks.
 # The tree gets no non-default rule, because repair_timing after the tree can stop on one (ODB-0445).
@@ -42,7 +48,33 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
 # Each SRAM is clocked by a buffer of its own beside its pins, a sibling of the nearest leaf
-# buffer whose driver has room for one more load, so it sees the registers' latency.
+# buffer whose driver has room for one more load, so it sees the registers' latency. The leaf must
+# hang off the free-running tree: a sibling behind a clock gate clocked u_ram_data1 only while the
+# gate was open, and the workload failed on the routed netlist (run r06).
+proc on_free_tree {inst} {
+  set port_net [[[ord::get_db_block] findBTerm $::clock_port] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,7 +94,7 @@ proc leaf_buffers {} {
         break
       }
     }
-    if {$drives_register && [llength [[$input getNet] getITerms]] < 8} {
+    if {$drives_register && [llength [[$input getNet] getITerms]] < 8 && [on_free_tree $inst]} {
       lappend leaves $inst
     }
   }

@@ -15,7 +15,7 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
 # ANTENNAS AFTER DETAILED ROUTING
 # A net still over the ratio gets a diode and the router runs again, at most twice.
 for {set round 0} {$round < 2 && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
-  repair_antennas $antenna_diode -iterations 3
+  repair_antennas $antenna_diode -iterations 1
   check_placement -verbose
   global_connect
   detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1

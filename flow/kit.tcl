@@ -76,10 +76,12 @@ proc prepare_design {sdc} {
 
   read_constraints $sdc
   # The flow leaves scan_en free, so that the shift paths get hold repair with the functional ones.
-  # Sign-off holds it by case analysis in each mode. It settles a shift cycle ahead of any capture
-  # edge, so it counts from the clock edge here and its own spread is not a setup target.
+  # Sign-off holds it by case analysis in each mode, so no sign-off mode has a path from it, and
+  # the flow drops its own paths to the scan enables and clock-gate test inputs alike. Timed from
+  # the clock edge, they took about 2,700 hold buffers at the top, whose tree is 3.5 ns deep.
   unset_case_analysis [get_ports scan_en]
   set_input_delay -clock clk 0.0 [get_ports scan_en]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
   check_endpoints
 }

@@ -91,6 +91,8 @@ def process(lines, spacing):
 
     # Second pass: drop supply rectangles that lie inside another of the same pin and layer, and
     # clear the obstruction on a supply layer around the supply rectangles by the layer's spacing.
+    # OpenROAD's IR analysis joins the centre of every pin rectangle to one node of the instance,
+    # so a nested end piece would join the two ends of a strap with no resistance.
     output = []
     pin = None
     use = None

@@ -8,6 +8,11 @@ read_db $out/global.odb
 prepare_design constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# PORT BUFFERS
+# Every data port meets a buffer of its own at the pin, so that the level above sees one known
+# load and drive.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # Every register without a reset ties RESET_B high, and gets its own tie cell beside it.
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]

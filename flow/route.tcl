@@ -83,6 +83,22 @@ if {$overflow > 0} {
   error "CHECK global route: overflow $overflow, see $out/congestion.rpt"
 }
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Slew, load, setup and hold are repaired on the routed wires' estimates, and the changed nets are
+# routed again incrementally. Placement estimates missed heavy loads on small gates by up to 0.6 ns
+# at setup (run r06, extracted), which sizing alone did not recover: buffering is allowed here.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -max_passes 4
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "global route repaired: setup WNS [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns, hold WNS [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
 # DECAP
 # Placed before detailed routing, which then routes round them, in the free sites nearest the
 # worst static drop. The cells' areas stand in for their capacitance, so the target is an area:

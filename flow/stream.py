@@ -5,8 +5,8 @@ import pya
 
 # INPUTS
 # klayout -zz -r flow/stream.py -rd def=... -rd top=... -rd lefs="..." -rd gds="..." -rd out=...
-# The LEF files are given with absolute paths: the technology file would look for them beside
-# the DEF, and a layout streamed without them loses its vias with only a warning.
+# The LEF files and the layer map are given with absolute paths: the technology file would look
+# for them beside the DEF, and a layout streamed without them loses its vias with only a warning.
 arguments = {name: globals().get(name, "") for name in ("def", "top", "lefs", "gds", "out")}
 missing = [name for name, value in arguments.items() if not value]
 if missing:
@@ -23,6 +23,7 @@ for path in [arguments["def"]] + lefs + libraries:
 technology = pya.Technology()
 technology.load(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt"))
 options = technology.load_layout_options
+options.lefdef_config.map_file = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map")
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
@@ -35,9 +36,11 @@ if top is None:
 # CELL LAYOUTS
 # The DEF reader leaves each cell as its LEF outline: those are emptied and the libraries'
 # own layouts read over them.
+cleared = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cleared.add(cell.name)
 for path in libraries:
     layout.read(path)
 
@@ -46,8 +49,10 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(arguments["top"]).copy_tree(top)
 errors = 0
+# A cell that the DEF places must have come back from a library; cells inside a library's own
+# layouts may be empty there.
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in cleared:
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
     if cell.name != arguments["top"] and cell.parent_cells() == 0:

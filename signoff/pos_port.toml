@@ -1,10 +1,14 @@
 include = "signoff/pos_port.limits.toml"
 design = "designs/pos_port.json"
 
+# The build folder; a copy of a finished build elsewhere can be judged with -D build=FOLDER.
+[vars]
+build = "build/pos_port"
+
 [files]
-synth = "build/pos_port/synth.v"
-odb = "build/pos_port/final.odb"
-gds = "build/pos_port/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -37,3 +37,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# The chip ring feeds each rail at three TopMetal2 taps on the north edge and three on the south,
+# at 1/6, 1/2 and 5/6 of the die width, VDD 20 um west and VSS 20 um east of each position.
+[power]
+sources.VDD = [["TopMetal2", 1125.04, 5.67], ["TopMetal2", 3415.12, 5.67], ["TopMetal2", 5705.2, 5.67], ["TopMetal2", 1125.04, 1351.35], ["TopMetal2", 3415.12, 1351.35], ["TopMetal2", 5705.2, 1351.35]]
+sources.VSS = [["TopMetal2", 1165.04, 5.67], ["TopMetal2", 3455.12, 5.67], ["TopMetal2", 5745.2, 5.67], ["TopMetal2", 1165.04, 1351.35], ["TopMetal2", 3455.12, 1351.35], ["TopMetal2", 5745.2, 1351.35]]

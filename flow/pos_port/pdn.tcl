@@ -26,8 +26,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $pin_strap_layer
 add_pdn_stripe -grid core -layer $rail_layer -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $core_strap_width -pitch $core_strap_pitch \
   -offset $core_strap_offset -spacing [expr {$core_strap_separation - $core_strap_width}]
-add_pdn_stripe -grid core -layer $pin_strap_layer -width 4.0 -pitch 50.0 -offset 12.5 -extend_to_boundary
-add_pdn_connect -grid core -layers [list $rail_layer $pin_strap_layer]
+add_pdn_stripe -grid core -layer $pin_strap_layer -width $pin_strap_width -pitch $pin_strap_pitch \
+  -offset $pin_strap_offset -extend_to_boundary
+# The rail stacks stay 4 um wide under the wider straps, to leave Metal2 to Metal5 tracks free.
+add_pdn_connect -grid core -layers [list $rail_layer $pin_strap_layer] -max_columns 10
 add_pdn_connect -grid core -layers [list $strap_layer $pin_strap_layer]
 
 # SRAM GRID

@@ -31,6 +31,12 @@ set core_strap_width 1.2
 set core_strap_pitch 90.72
 set core_strap_offset 39.09
 set core_strap_separation 41.58
+# TopMetal1 straps up the die, the partition's supply pins, VSS and VDD in turn at 25 um. At 8 um
+# they carry the top's north-south current within its share of the drop; 4 um straps left the
+# top at 0.83% at 100 mW a partition.
+set pin_strap_width 8.0
+set pin_strap_pitch 50.0
+set pin_strap_offset 12.5
 
 # SPARE CELLS
 # Two percent of the instances at the end of the flow, in groups on a grid, each row point within

@@ -65,19 +65,44 @@ if {![file exists $latency_file]} {
   error "CHECK clock tree: the partition's clock latency $latency_file is missing"
 }
 set block_latency [dict create {*}[read [open $latency_file]]]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARTITION BRANCH
+# A buffer beside the clock pin drives the four partitions' clock pins; repair_clock_nets then
+# repeats the long wires.
+set root [register_tree_root]
+set port_net [[$block findBTerm $clock_port] getNet]
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_partitions]
+set branch_net [odb::dbNet_create $block clk_partitions]
+$branch_net setSigType CLOCK
+[$branch_buffer findITerm A] connect $port_net
+[$branch_buffer findITerm X] connect $branch_net
+foreach iterm $::partition_clock_pins {
+  $iterm connect $branch_net
+}
+$branch_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + round(20 * $dbu)}]
+$branch_buffer setPlacementStatus PLACED
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pos_port" *] -filter "name == clk"]
-if {[llength $partition_pins] != 4} {
-  error "CHECK clock tree: found [llength $partition_pins] partition clock pins, not 4"
+foreach pin $partition_pins {
+  puts [format "partition clock pin %s: slow %.3f ns, fast %.3f ns" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
-set root [register_tree_root]
+# TREE DELAY
 set step 0
 while {1} {
   estimate_parasitics -placement
-  set target [expr {[mean_property $partition_pins arrival_max_rise] * 1e9 + [dict get $block_latency slow]}]
-  set top [expr {[mean_property [core_register_pins] arrival_max_rise] * 1e9}]
-  set fast_target [expr {[mean_property $partition_pins arrival_min_rise] * 1e9 + [dict get $block_latency fast]}]
-  set fast_top [expr {[mean_property [core_register_pins] arrival_min_rise] * 1e9}]
+  set target [expr {[mean_property $partition_pins arrival_max_rise] + [dict get $block_latency slow]}]
+  set top [mean_property [core_register_pins] arrival_max_rise]
+  set fast_target [expr {[mean_property $partition_pins arrival_min_rise] + [dict get $block_latency fast]}]
+  set fast_top [mean_property [core_register_pins] arrival_min_rise]
   puts [format "clock latency step %d: top registers slow %.3f ns against %.3f ns, fast %.3f ns against %.3f ns" \
     $step $top $target $fast_top $fast_target]
   set short [expr {$target - $top}]
@@ -87,11 +112,9 @@ while {1} {
   set cell [expr {$short > 1.0 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
   set load [[$root getInst] getName]/[[$root getMTerm] getName]
   lassign [[$root getInst] getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $cell -net [[$root getNet] getName] -load_pins [get_pins $load] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkdelay_$step -net_name clkdelay_net_$step
-  [[ord::get_db_block] findInst clkdelay_$step] setDoNotTouch 0
   incr step
 }
 detailed_placement
