@@ -125,7 +125,8 @@ build/$(1)/route.odb: build/$(1)/route.hash
 
 # Fill, the final database and netlist, extraction and the timing of the filled block
 build/$(1)/finish.hash: FORCE build/$(1)/route.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/clock_arrivals.tcl \
+		$$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_latency.txt &: build/$(1)/finish.hash
 	$$(call run,finish,$(1),$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
@@ -261,7 +262,8 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # Both levels rebuilt where their inputs changed, the sign-off command's whole run at each level,
 # and the project's own checks on the final netlists and databases. Every part runs, and the
 # target fails if any part failed.
-SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist flat-timing clock-tree check-targets
+SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist flat-timing clock-tree check-targets \
+	scan-inputs stream-selftest
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
 	@failed=""; \
@@ -295,3 +297,18 @@ scan-selftest: build/pos_port/final.v
 .PHONY: gate-bist
 gate-bist: build/pos_top/final.v build/pos_port/final.v
 	tests/gatebist/run.sh --top build/pos_top/final.v --port build/pos_port/final.v
+
+# OWN CHECKS ON THE FINAL PARTITION
+# The top's false path to the partitions' scan inputs, proved again on the routed partition, and
+# the stream-out's own check, which must stop on a layout streamed without the SRAMs' GDS.
+.PHONY: scan-inputs stream-selftest
+scan-inputs: build/pos_port/final.odb
+	ODB=build/pos_port/final.odb $(OPENROAD) $(FLOW_DIR)/check_scan_inputs.tcl
+
+stream-selftest: build/pos_port/final.def
+	mkdir -p build/flow/stream
+	klayout -zz -r $(FLOW_DIR)/stream.py -rd def=build/pos_port/final.def -rd top=pos_port -rd lefs="$(STREAM_LEFS)" \
+		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds" -rd out=build/flow/stream/missing_srams.gds \
+		> build/flow/stream/missing_srams.log 2>&1 \
+		&& { echo "MISS  stream-out passed without the SRAMs' GDS"; exit 1; } \
+		|| grep -m1 "has no layout" build/flow/stream/missing_srams.log

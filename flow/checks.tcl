@@ -14,6 +14,28 @@ proc read_constraints {sdc} {
 
 # UNCONSTRAINED ENDPOINTS
 # A scan data input with no net is left out, since it waits for its chain.
+# Whether a net is the scan_en port's, directly or through buffers
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc check_endpoints {} {
   tee -quiet -variable ::setup_log {check_setup -verbose -unconstrained_endpoints}
   set lines [lsearch -all -inline -not -exact [split $::setup_log \n] {}]
@@ -42,6 +64,10 @@ proc check_endpoints {} {
       }
     }
     if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SCD" && [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # Scan enables, and a partition's scan_en pin, whose paths from scan_en the flow drops
+    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] in {SCE scan_en} && [from_scan_enable [$iterm getNet]]} {
       continue
     }
     lappend missing $name

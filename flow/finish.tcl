@@ -10,8 +10,14 @@ set ::clock_tree_built 1
 prepare_design constraints/$level.func.sdc
 
 # FILL
+# Filler cells in the rows, then floating metal fill on every routing and top layer for the
+# kit's density rules (35% on Metal1 to Metal5, 25% on the top metals, 25% in any 800 um window).
+# The fill blocks in flow/fill.json keep to the kit's filler rules: at least 1 um wide and 0.42 um
+# apart on Metal1 to Metal5, 5 um wide and 3 um apart on the top metals, 1 um and 5 um from other
+# metal.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
+density_fill -rules $::env(FLOW_DIR)/fill.json
 global_connect
 check_supplies
 check_macros $macro_orientation

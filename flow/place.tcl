@@ -10,8 +10,26 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 # PORT BUFFERS
 # Every data port meets a buffer of its own at the pin, so that the level above sees one known
-# load and drive.
+# load and drive. A port that meets only a hardened block's pins keeps its plain wire: the block
+# buffers its own ports, and the top has no rows beside the pins over the partitions.
+set block_only {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] && [llength [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]] == 0} {
+    lappend block_only [$net getName]
+  }
+}
+if {[llength $block_only]} {
+  set_dont_touch [get_nets $block_only]
+}
 buffer_ports -inputs -outputs
+if {[llength $block_only]} {
+  unset_dont_touch [get_nets $block_only]
+}
 
 # ELECTRICAL REPAIR
 # Every register without a reset ties RESET_B high, and gets its own tie cell beside it.

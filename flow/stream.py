@@ -35,12 +35,13 @@ if top is None:
 
 # CELL LAYOUTS
 # The DEF reader leaves each cell as its LEF outline: those are emptied and the libraries'
-# own layouts read over them.
+# own layouts read over them. Vias and the DEF's metal fill are the DEF's own.
 cleared = set()
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
-        cell.clear()
-        cleared.add(cell.name)
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
+        continue
+    cell.clear()
+    cleared.add(cell.name)
 for path in libraries:
     layout.read(path)
 

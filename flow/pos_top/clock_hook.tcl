@@ -21,45 +21,6 @@ proc core_register_pins {} {
   return $pins
 }
 
-proc register_tree_root {} {
-  # The load of the clock port's net whose fan-out reaches the top's registers but no partition
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set queue [list [$iterm getInst]]
-    set reaches_register 0
-    set reaches_partition 0
-    for {set index 0} {$index < [llength $queue] && $index < 20000} {incr index} {
-      set inst [lindex $queue $index]
-      set master [[$inst getMaster] getName]
-      if {$master eq "pos_port"} {
-        set reaches_partition 1
-        continue
-      }
-      if {[string match sg13g2_sdf* $master]} {
-        set reaches_register 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal]} {
-              lappend queue [$load getInst]
-            }
-          }
-        }
-      }
-    }
-    if {$reaches_register && !$reaches_partition} {
-      return $iterm
-    }
-  }
-  error "CHECK clock tree: no branch of the clock port reaches the top's registers alone"
-}
-
 set latency_file $::env(BLOCK_LATENCY)
 if {![file exists $latency_file]} {
   error "CHECK clock tree: the partition's clock latency $latency_file is missing"
@@ -71,7 +32,6 @@ set dbu [$block getDbUnitsPerMicron]
 # PARTITION BRANCH
 # A buffer beside the clock pin drives the four partitions' clock pins; repair_clock_nets then
 # repeats the long wires.
-set root [register_tree_root]
 set port_net [[$block findBTerm $clock_port] getNet]
 set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_partitions]
@@ -89,13 +49,140 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# The inner partitions sit nearer the clock pin than the outer ones. Each early pin gets buffers
+# ahead of it until it is within 0.05 ns of the latest at the slow corner.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pos_port" *] -filter "name == clk"]
+estimate_parasitics -placement
+set latest 0.0
+foreach pin $partition_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set pin_step 0
+foreach pin $partition_pins {
+  set name [get_full_name $pin]
+  set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+  for {set count 0} {$count < 20} {incr count} {
+    estimate_parasitics -placement
+    set early [expr {$latest - [get_property $pin arrival_max_rise]}]
+    if {$early < 0.05} {
+      break
+    }
+    set cell [expr {$early > 1.3 ? "sg13g2_dlygate4sd3_1" : ($early > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
+    set iterm [$inst findITerm clk]
+    set pin_box [$iterm getBBox]
+    insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
+      -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 10.0}]] \
+      -buffer_name clkpin_$pin_step -net_name clkpin_net_$pin_step
+    incr pin_step
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 foreach pin $partition_pins {
   puts [format "partition clock pin %s: slow %.3f ns, fast %.3f ns" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
+# GATED BRANCHES
+# The tree builder clocked the neighbor-bus registers behind their gates 1.85 ns after the rest of
+# the spine, which broke hold on every scan hop between the two. Each gate's clock input moves up
+# its own branch of the tree to the net whose arrival leaves its registers nearest the spine's.
+proc gate_sinks {gate} {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    if {[lindex $queue $index] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[lindex $queue $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        lappend found [get_pins [$inst getName]/CLK]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc branch_nets {iterm} {
+  # The clock nets from a pin up to the clock port, nearest first, each with its arrival
+  set nets {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend nets [list $net [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set clock_iterm [$gate findITerm CLK]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set sinks [gate_sinks $gate]
+    set others [lmap pin [core_register_pins] {expr {[lsearch -exact $sinks $pin] >= 0 ? [continue] : $pin}}]
+    if {![llength $sinks] || ![llength $others]} {
+      break
+    }
+    set late [expr {[mean_property $sinks arrival_max_rise] - [mean_property $others arrival_max_rise]}]
+    puts [format "gate %s: %d registers %.3f ns after the rest" [$gate getName] [llength $sinks] $late]
+    if {$late < 0.15} {
+      break
+    }
+    set wanted [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $late}]
+    set best NULL
+    set best_error 0
+    foreach entry [branch_nets $clock_iterm] {
+      lassign $entry net arrival
+      set error [expr {abs($arrival - $wanted)}]
+      if {$best eq "NULL" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq "NULL" || $best eq [$clock_iterm getNet]} {
+      break
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+  }
+}
+
 # TREE DELAY
+# Every load of the clock port's net but the partitions' branch moves behind one chain of delay
+# cells and buffers, which grows until the top's registers meet the partitions' registers.
+set tree_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $branch_buffer} {
+    lappend tree_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {![llength $tree_pins]} {
+  error "CHECK clock tree: the clock port drives no tree besides the partitions' branch"
+}
+set tree_net [$port_net getName]
 set step 0
 while {1} {
   estimate_parasitics -placement
@@ -105,17 +192,36 @@ while {1} {
   set fast_top [mean_property [core_register_pins] arrival_min_rise]
   puts [format "clock latency step %d: top registers slow %.3f ns against %.3f ns, fast %.3f ns against %.3f ns" \
     $step $top $target $fast_top $fast_target]
-  set short [expr {$target - $top}]
-  if {$short < 0.15 || $step >= 40} {
+  # The top's registers may lag the partitions' a little at either corner, never lead them: a
+  # lead breaks hold at every partition input wired straight from a top port.
+  set short [expr {max($target - $top, ($fast_target - $fast_top) * [dict get $block_latency slow] / [dict get $block_latency fast])}]
+  if {$short < 0.02 || $step >= 40} {
     break
   }
-  set cell [expr {$short > 1.0 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-  set load [[$root getInst] getName]/[[$root getMTerm] getName]
-  lassign [[$root getInst] getLocation] x y
-  insert_buffer -buffer_cell $cell -net [[$root getNet] getName] -load_pins [get_pins $load] \
+  set cell [expr {$short > 1.3 ? "sg13g2_dlygate4sd3_1" : ($short > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
+  set first [$block findInst [get_name [get_cells -of_objects [lindex $tree_pins 0]]]]
+  lassign [$first getLocation] x y
+  insert_buffer -buffer_cell $cell -net $tree_net -load_pins $tree_pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkdelay_$step -net_name clkdelay_net_$step
+  # The buffer takes the name given with a number appended, so its net is found from a load.
+  set tree_net [get_name [get_nets -of_objects [lindex $tree_pins 0]]]
   incr step
 }
 detailed_placement
 check_placement -verbose
+
+
+# PORTS OF THE PARTITIONS
+# A top port wired straight to a partition pin has no row beside it on the north edge, and its
+# hold is the partition's own, which the balanced clocks keep: repair leaves these nets alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] && ![llength [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]]} {
+    $net setDoNotTouch 1
+  }
+}
