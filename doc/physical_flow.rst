@@ -1,11 +1,12 @@
-=======================================
-Isotherm-POS physical flow to placement
-=======================================
+===========================
+Isotherm-POS physical flow
+===========================
 
 The physical flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by the
 Makefile at the repository root. Each stage reads the previous stage's checkpoint and writes its
-own under ``build/LEVEL/``. The partition (``pos_port``) is built first. The top (``pos_top``) then
-places the four partitions as macros from the placed partition's abstract.
+own under ``build/LEVEL/``. The partition (``pos_port``) is built first, to a filled GDS and a
+timing view for each corner. The top (``pos_top``) then places the four partitions as macros from
+those views, and its GDS takes the partition's.
 
 Stages and commands
 ===================
@@ -29,18 +30,28 @@ Stages and commands
      - ``flow/global.tcl``
      - ``global.odb``
    * - ``make place-LEVEL``
-     - ``flow/place.tcl``
+     - ``flow/place.tcl``, ``flow/spares.tcl``
      - ``place.odb``, ``place.v``, ``place_timing.rpt``
-   * - ``make abstract-pos_port``
-     - ``flow/abstract.tcl``
-     - ``pos_port.lef``, ``pos_port_slow.lib``
-   * - ``make cts-pos_port``
-     - ``flow/cts.tcl``, ``flow/clock_arrivals.tcl``
+   * - ``make cts-LEVEL``
+     - ``flow/cts.tcl``, ``flow/clock_arrivals.tcl``, at the top ``flow/pos_top/clock_prepare.tcl``
+       and ``flow/pos_top/clock_hook.tcl``
      - ``cts.odb``, ``cts_timing.rpt``
-   * - ``make route-pos_port``
-     - ``flow/route.tcl``, ``flow/clock_arrivals.tcl``
-     - ``route.odb``, ``route.def``, ``route_timing.rpt``, ``congestion.rpt``, ``route_drc.rpt``,
-       ``antenna.rpt``
+   * - ``make grt-LEVEL``
+     - ``flow/route.tcl``
+     - ``grt.odb``, ``route_timing.rpt``, ``congestion.rpt``
+   * - ``make route-LEVEL``
+     - ``flow/droute.tcl``
+     - ``route.odb``, ``route.def``, ``route_drc.rpt``, ``antenna.rpt``
+   * - ``make finish-LEVEL``
+     - ``flow/finish.tcl``, ``flow/fill.json``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final_latency.txt``,
+       ``final_timing.rpt``
+   * - ``make gds-LEVEL``
+     - ``flow/stream.py``
+     - ``final.gds``
+   * - ``make views-pos_port``
+     - ``flow/abstract.tcl``, ``flow/lef_supply_pins.py``
+     - ``final.lef``, ``final_slow.lib``, ``final_typ.lib``, ``final_fast.lib``
    * - ``make check-floorplan-LEVEL``
      - ``flow/check_floorplan.py``
      - none
@@ -50,6 +61,9 @@ Stages and commands
    * - ``make flow-selftest``
      - ``flow/selftest.sh``, ``flow/selftest.tcl``
      - logs in ``build/flow/selftest/``
+   * - ``make signoff``
+     - both levels' whole sign-off runs and the project's own checks (below)
+     - ``build/signoff/LEVEL/report.json``, logs under ``build/``
 
 ``make place LEVEL=pos_top`` is the same as ``make place-pos_top``. A stage reruns only when the
 content of one of its inputs changes (scripts, settings, SDC, RTL in the design file's order, the

@@ -205,8 +205,12 @@ def check_top_pins(block):
             continue
         name = bterm.getName()
         side, along = pin_side(block, bterm)
+        scan = re.match(r"scan_(?:in|out)\[(\d+)\]$", name)
+        partition_scan = scan is not None and int(scan.group(1)) < 16
         if re.match(r"map\d_", name):
             expected = "north"
+        elif partition_scan:
+            expected = "south"
         elif re.match(r"tm\d_", name) or name == "clk":
             expected = "south"
         elif name.startswith("nb_in_"):
@@ -218,8 +222,8 @@ def check_top_pins(block):
         if side != expected:
             misses.append(f"{name} on {side}, wants {expected}")
         match = re.match(r"(?:map|tm)(\d)_", name)
-        if match and side == expected:
-            port = int(match.group(1))
+        port = int(match.group(1)) if match else (int(scan.group(1)) // 4 if partition_scan else None)
+        if port is not None and side == expected:
             if not port * die.dx() / 4 <= along <= (port + 1) * die.dx() / 4:
                 misses.append(f"{name} outside partition {port}'s quarter")
     check(not misses, f"pin sides ({len(misses)} misses{': ' + '; '.join(misses[:5]) if misses else ''})")

@@ -8,8 +8,10 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
 }
 
+# Buffers and the hold repair's delay cells, whose Liberty function is Y = A
 proc is_buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
 }
 
 # The net driven from a port through buffers only, or an empty string
@@ -52,7 +54,14 @@ foreach bterm [$block getBTerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {[is_buffer $inst]} {
-        lappend queue [[$inst findITerm X] getNet]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+        lappend queue [$output getNet]
+      } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        # A diode is no load of the logic
+        continue
       } elseif {$pin eq "SCD" && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
         incr checked
         set enable [[$inst findITerm SCE] getNet]

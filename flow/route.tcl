@@ -26,6 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
       continue
     }
+    # A net from a block pin straight to a top port is only the margin's width of wire, and
+    # has no row beside it on the north edge.
+    if {[llength [$net getBTerms]] && ![llength [lmap other [$net getITerms] {expr {[[[$other getInst] getMaster] isBlock] ? [continue] : $other}}]]} {
+      continue
+    }
     set places {}
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]

@@ -89,6 +89,38 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 1072
      - not run
      - 1,061,165 (56%)
+   * - r06 edge floorplan, first pass
+     - ea06386
+     - pos_port
+     - filled, extracted (sign-off: -1.287 / -0.045)
+     - -0.774
+     - -22.83
+     - -0.130
+     - 0
+     - 0 routing markers; density rules missed
+     - 1,057,545 (56%)
+   * - r07 port buffers, SRAM clock fix, repair at global route
+     - 77cc756
+     - pos_port
+     - filled, extracted (sign-off: -1.194 / -0.049)
+     - -0.711
+     - -6.56
+     - -0.092
+     - 0
+     - 0 routing markers; density rules missed
+     - 1,050,743 (56%)
+   * - r08 setup margin at global route
+     - b380566
+     - pos_port
+     - filled, extracted
+     - -0.605
+     - -4.13
+     - -0.081
+     - 0
+     - 0 routing markers
+     - 1,053,053 (56%)
 
-Each run has a short record beside this table, named after it. The picture of the placed partition is that of
-r03, drawn by ``make picture``.
+Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
+stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
+whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
+placed partition is that of r03, drawn by ``make picture``.

@@ -39,7 +39,8 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # The chip ring feeds each rail at three TopMetal2 taps on the north edge and three on the south,
-# at 1/6, 1/2 and 5/6 of the die width, VDD 20 um west and VSS 20 um east of each position.
+# at 1/6, 1/2 and 5/6 of the die width, VDD 20 um west and VSS 20 um east of each position. The
+# points are the tap pins' centres that flow/pos_top/pdn.tcl prints for the 6885.12 x 1421.28 um die.
 [power]
-sources.VDD = [["TopMetal2", 1125.04, 5.67], ["TopMetal2", 3415.12, 5.67], ["TopMetal2", 5705.2, 5.67], ["TopMetal2", 1125.04, 1351.35], ["TopMetal2", 3415.12, 1351.35], ["TopMetal2", 5705.2, 1351.35]]
-sources.VSS = [["TopMetal2", 1165.04, 5.67], ["TopMetal2", 3455.12, 5.67], ["TopMetal2", 5745.2, 5.67], ["TopMetal2", 1165.04, 1351.35], ["TopMetal2", 3455.12, 1351.35], ["TopMetal2", 5745.2, 1351.35]]
+sources.VDD = [["TopMetal2", 1127.52, 5.67], ["TopMetal2", 3422.56, 5.67], ["TopMetal2", 5717.6, 5.67], ["TopMetal2", 1127.52, 1415.61], ["TopMetal2", 3422.56, 1415.61], ["TopMetal2", 5717.6, 1415.61]]
+sources.VSS = [["TopMetal2", 1167.52, 5.67], ["TopMetal2", 3462.56, 5.67], ["TopMetal2", 5757.6, 5.67], ["TopMetal2", 1167.52, 1415.61], ["TopMetal2", 3462.56, 1415.61], ["TopMetal2", 5757.6, 1415.61]]

@@ -81,7 +81,9 @@ fence_units $units
 # PINS
 # Each port's mapper pins on the north edge above its partition and its traffic-manager pins on
 # the south edge below it. The neighbor bus enters on the west and leaves on the east at the
-# spine's height; APB, its clock and reset, the core reset and scan sit at the west end.
+# spine's height; APB, its clock and reset, the core reset, the scan enable and the top's own
+# chains sit at the west end beside the spine, each partition's chains under it. Above the spine
+# their wires had only the 10 um margin west of the first partition, and overflowed there.
 proc ports {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -96,10 +98,18 @@ for {set port 0} {$port < 4} {incr port} {
   set x2 [expr {$x1 + $partition_width}]
   set_io_pin_constraint -pin_names [ports [list map${port}_*]] -region top:$x1-$x2
   set_io_pin_constraint -pin_names [ports [list tm${port}_*]] -region bottom:$x1-$x2
+  # The partition's own scan pins sit under it too: from the west end, its scan outputs missed the
+  # functional mode's port budget by 2 ns on 6 mm of wire.
+  set scan_bits {}
+  for {set bit [expr {4 * $port}]} {$bit < 4 * $port + 4} {incr bit} {
+    lappend scan_bits "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+  }
+  set_io_pin_constraint -pin_names [ports $scan_bits] -region bottom:$x1-$x2
 }
 set_io_pin_constraint -pin_names [ports {nb_in_*}] -region left:$margin_y-$spine_top
 set_io_pin_constraint -pin_names [ports {nb_out_*}] -region right:$margin_y-$spine_top
-set_io_pin_constraint -pin_names [ports {apb_* pclk presetn rst_n scan_*}] -region left:$spine_top-[expr {$die_height - $margin_y}]
+set_io_pin_constraint -pin_names [ports {apb_* pclk presetn rst_n scan_en scan_in\[1[67]\] scan_out\[1[67]\]}] \
+  -region left:$margin_y-$spine_top
 set middle [expr {$site_width * round($die_width / 2.0 / $site_width)}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.84 \
   -exclude bottom:[expr {$middle - 5.0}]-[expr {$middle + 5.0}]

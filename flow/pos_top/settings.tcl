@@ -1,7 +1,7 @@
 # FLOORPLAN
 set partition_channel 24.0
 set macro_orientation R0
-set spine_height 200.0
+set spine_height 260.0            ;# 200 um overflowed the east-west routing
 set margin_x 10.08
 set margin_y 11.34
 set stage_two_fraction 0.6
@@ -67,6 +67,9 @@ set clock_buffer_distance 100
 set hold_margin 0.05
 
 # ROUTING
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top routes east-west in the spine alone, since the partitions block Metal2 to Metal5, so it
+# keeps more of Metal2 and Metal3 for the global router than the partition does: with the
+# partition's 0.65 and 0.50, Metal3 was 98.5% used and overflowed in 42,802 gcells.
+set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set route_iterations 64
