@@ -119,6 +119,26 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers
      - 1,053,053 (56%)
+   * - r09 top global route
+     - b380566 with the block-pin diode change of 2035ffe
+     - pos_top
+     - global route (stopped on overflow)
+     - -43.707
+     - not recorded
+     - not recorded
+     - 76765
+     - not run
+     - not recorded
+   * - r10 top, pins beside the spine
+     - 2035ffe
+     - pos_top
+     - global route, repair stopped in legalization
+     - -2.817
+     - not recorded
+     - -2.756
+     - 0
+     - not run
+     - not recorded
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

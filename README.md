@@ -8,59 +8,72 @@ calendars, the per-port counters, the March C- controller for all twelve SRAMs a
 
 ![Placed partition, cells coloured by unit](runs/pos_port_place.png)
 
-The placed partition (run r03, commit 52e0df5): SRAM column on the west edge with its pin channels, expander (olive) north of it,
-transmit column (realignment red, CRC orange, ingress pink, scrambler purple, scheduler brown) east of it, and the
-receive column (blue) on the east edge.
+The placed partition of run r08 (flow of commit b380566): data SRAMs against the north edge and the tag SRAM in the
+south-west corner, each with its pins facing the open core; realignment red, expander olive, CRC orange, scheduler
+brown, ingress pink, scrambler and map interface purple, receive units blue.
 
 ## Status
 
-This is the trial netlist: full-size RTL, testbench, constraints and the flow through placement at both levels.
-Nothing is routed and nothing is signed off. SIGNOFF PASS has not been reached on either level.
+RTL freeze: the RTL is frozen at commit f9cd1d0 (the last RTL change, the two-cycle runt count of `rx_delineator`).
+Later fixes to the frozen design are made on the layout, as scripted stages.
 
-Figures come from the runs recorded in `runs/` and from the sign-off command's reports; each names its run and the
-commit whose files produced it. Placement figures use ideal clocks and placement parasitics, and the top's rest on
-the partition's placed timing view, so they are estimates, not sign-off results.
+The partition is built to a routed, filled GDS with timing views for each corner, and its whole `signoff run` has
+been made (run r08). It is not signed off: the run misses the kit's metal density rules, setup and hold, four slew
+pins, and the run record. The top is floorplanned, placed and clock-balanced on the routed partition's views; its
+global route overflowed twice (runs r09 and r10, see `runs/`), and it has no routed database, GDS or whole sign-off
+run yet. SIGNOFF PASS has not been reached at either level.
 
-| target | specification | measured | run, commit |
+Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
+sign-off run of r08 unless marked.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 at sign-off | partition -0.082 ns, top +0.138 ns (func mode, placed) | r03 52e0df5, r04 5b1e860 |
-| scan shift | 50 ns | partition +27.8 ns, top +5.44 ns (shift mode, placed) | r03 52e0df5, r04 5b1e860 |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | bench, 494398b |
-| slot request to transmit word | at most 12 cycles | 9 | bench, 494398b |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | bench, 494398b |
-| mutants caught | 85% of 30 and 70% of 20 more | pass at both levels | sign-off mutants, 494398b |
-| RTL line and branch coverage | 90% | pass at both levels | sign-off coverage, 494398b |
-| partition cells | estimate 20,000, limit 40,000 | 31,505 without buffers at four channels | r01 a59f459 |
-| top cells of its own | estimate 9,000, limit 18,000 | 10,541 without buffers | r02 8b58c3a |
-| partition outline | 1.5:1 at 52% utilization | core 1679.04 x 1118.88 um, 53% placed | r03 52e0df5 |
-| channels between partitions | at most 30 um | 24 um | r04 5b1e860 |
-| static IR drop per level | 0.8% of the supply | not measured | none |
-| decap | 8% of row area | not inserted | none |
-| spare-cell groups | 2% of instances, 100 um reach | not inserted | none |
-| antenna, DRC, LVS | clean on the filled, merged GDS | not run (no GDS) | none |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition -1.056 ns (90 endpoints, worst in `tx_expander`) | r08 sign-off |
+| hold, every corner | slack >= 0 | partition -0.047 ns (fast, 6 SRAM address pins) | r08 sign-off |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r08 sign-off, bench |
+| slot request to transmit word | at most 12 cycles | 9 | r08 sign-off, bench |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r08 sign-off, bench |
+| mutants caught | 85% of 30 and 70% of 20 more | pass; the run names three survivors (in `tx_ingress` and `tx_expander`) | r08 sign-off |
+| RTL line and branch coverage | 90% | pass | r08 sign-off |
+| partition outline | 1.5:1 at 52% utilization | die 1698.24 x 1137.78 um, core 1682.88 x 1122.66 um (1.499:1), 55.7% (63.4% with decap) | r08 |
+| partition cells | limit 40,000 | 33,160 logic cells (49,845 placed with tree, repair, ties, spares) | r08 sign-off |
+| static IR drop, partition share | 0.8% | 0.049% (fed over its TopMetal1 pins, 60.66 mW) | r08 sign-off |
+| static IR drop, top share | 0.8% | not measured on a routed top | none |
+| decap | 8% of row area | partition 9.00% | r08, `flow/check_targets.py` |
+| spare-cell groups | 2% of instances, 100 um reach | partition 2.64%, 164 groups, worst point 79.4 um | r08, `flow/check_targets.py` |
+| channels between partitions | at most 30 um | 24 um | r10 floorplan |
+| antenna, routing, LVS | clean | partition clean | r08 sign-off |
+| DRC | clean | partition: Metal1 to Metal5 density (35% global, 25% per 800 um window) missed | r08 sign-off |
+| scan shift through every chain | every chain flushes | partition: 4 chains of 1496 and 1497 pass | r08, `tests/scan/run.sh` |
 
 Closed:
-- RTL of every unit at full size, one module per file; NUM_CHANNELS fixed at 4 by trial synthesis.
-- Self-checking top-level testbench (ten runs, about 3 s under Verilator) passing `signoff run --only lock,design,bench`
-  at both levels, and coverage passing at the top.
-- Constraints for the func and shift modes of both levels pass `signoff run --early`.
-- The flow through placement at both levels, and the floorplan and scan check.
+- RTL of every unit at full size; RTL freeze at f9cd1d0.
+- Partition: floorplan with the SRAMs on the core edges, clock tree with the SRAMs on the free-running tree,
+  global route with repair, decap, diodes, detailed route with no marker, spare cells, fill cells, GDS, abstract
+  and a timing view per corner written one corner a session. Its whole sign-off run passes every check except
+  drc, slack, electrical and record.
+- The top's false path to the partitions' `scan_in` pins is proved again on the routed partition
+  (`make scan-inputs`).
+- Coverage runs in CI (`make ci-signoff` includes it at both levels).
 
-Open (each check that a whole sign-off run cannot pass yet is listed in `signoff/pending` with its reason):
-- Routing, antenna repair, decap, spare cells, fill, GDS and the partition's routed views, at both levels.
-  Without them no whole `signoff run` can pass, and SIGNOFF PASS has not been reached. The partition's clock
-  tree builds (`make cts-pos_port`, run r05: setup -0.081 ns, hold +0.046 ns slow and +0.038 ns fast), but
-  its global route overflows (1072, mostly grid cells over the SRAMs, where Metal2 to Metal4 are blocked) and
-  setup falls to -4.07 ns on nets that detour round the SRAMs, so `make route-pos_port` stops before detailed
-  routing. The SRAM channels' contents are the next change.
-- The partition's placed worst path (-0.082 ns, 40 gate levels in `rx_delineator`) is within the placement target
-  but deeper than we aim for in one stage.
-- The top's functional false path to the partitions' `scan_in` pins is proved on the placed partition by
-  `flow/check_scan_inputs.tcl`; it must be proved again on the routed partition.
-- Our own scripts for the scan shift simulation, flat timing across the hierarchy, IR
-  split, decap and spare cells are not written yet.
-- Five drawn mutants survive although the mutant bars pass; `tb/README.rst` lists them.
-- Coverage is not yet part of CI; it passes when run by hand.
+Open (each whole-run miss is listed in `signoff/pending` with its figure):
+- Top: global route overflow, then detailed route, fill, GDS merged with the partition's, and its whole sign-off
+  run. The top's power grid, clock balancing against the partitions' views and power sources are built
+  (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
+- Partition setup: every miss ends in `tx_expander`'s scatter into `s6_line` (13 sources fan out to 27 bytes);
+  no post-route repair stage exists yet. Hold misses by up to 0.047 ns on SRAM address pins.
+- Metal density: OpenROAD's `density_fill` does not fill over cells, so Metal1 to Metal5 stay under the kit's
+  density rules; a fill of our own on the GDS (`flow/metal_fill.py`) is being written and is not in the flow.
+- Partition utilization is 55.7%, over the 52% target by more than the 3 points that `flow/check_targets.py`
+  allows: the clock tree, repair, port buffers, ties and spares grew the cells after the outline was sized.
+- Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
+  gate-level memory test (`make gate-bist`), the top's scan flush and target checks; they need the top's final
+  database.
+- The runs record (`runs/signoff.csv`) is not written: it needs a whole run with `--record` on a passing database.
+- Drawn mutants survive although the mutant bars pass: r08's run names three (`tx_ingress` lines 150 and 160,
+  `tx_expander` line 120); `tb/README.rst` lists those of the earlier draw. No better test was written for them yet.
+- Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
+  X only reaches an if or case.
 
 ## Using it
 
@@ -69,11 +82,13 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels, and the floorplan check |
-| `make place-pos_port`, `make place-pos_top` | the flow to placement (synthesis, floorplan, power grid, placement), each stage rerun only when its inputs change |
-| `make cts-pos_port`, `make route-pos_port` | the partition's clock tree, then global routing, which stops on any overflow before detailed routing |
-| `make check-floorplan-pos_port` | holds the placed partition to the floorplan and scan targets |
-| `make fourstate` | the four-state Icarus run of the RTL from all-unknown registers: no control output unknown after reset |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
+| `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
+| `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
+| `make signoff` | both levels' whole sign-off runs and our own checks (four-state run, scan flush, gate-level memory test, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails |
+| `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, finish, gds |
+| `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
+| `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
 | `make picture` | the layout picture of the placed partition |
 | `python3 model/gen_cases.py` | regenerates the testbench's case files in `tests/cases/` from the reference model |
 
