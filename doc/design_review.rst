@@ -4,8 +4,9 @@ Isotherm-POS design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and
 recomputing its budgets. The design review of the architecture found R1 to R13. The plan was fixed, and a second
-review of the plan found S1 to S4 in the fixed plan. The specification and the interface document describe the design
-with every fix below in place.
+review of the plan found S1 to S4 in the fixed plan. Layout runs later changed the plan's floorplan and top pins (L1,
+L2), each with its failing case. The specification and the interface document describe the design with every fix
+below in place.
 
 The last column names the testbench run or flow step that covers each case, or says that it has not been run.
 
@@ -15,8 +16,9 @@ The last column names the testbench run or flow step that covers each case, or s
   Top-level testbench document, section Known weaknesses.
 * The flow steps are trial synthesis (run r01), placement (run r03) and the floorplan check, which runs on every
   placement and in CI.
-* Not run yet: BIST on the gate-level netlist, global route of the partition's SRAM
-  channels, IR analysis and the clock tree.
+* The routed partition's whole sign-off run (r08) runs every bench run on the final netlist (gatesim) and passes
+  it, including bist and bist_fault on the partition's three SRAMs. Not run yet: BIST on the final netlists of
+  both levels together (``make gate-bist``), which needs the top's final netlist, and the top's IR analysis.
 
 .. list-table:: Figures of the workload run (commit ``494398b``)
    :header-rows: 1
@@ -133,8 +135,8 @@ The last column names the testbench run or flow step that covers each case, or s
      - A 40 um channel between stacked macros exits only east on Metal3 and Metal5, about 128 usable tracks for about
        100 nets before local wiring and hold buffers.
      - moderate
-     - Channels of at least 80 um north of every macro.
-     - not run yet (global route of the SRAM channels)
+     - Channels of at least 80 um north of every macro. Superseded by L1.
+     - global route of the column floorplan (run r05) overflowed in 990 gcells; see L1
    * - S1
      - In the fix of R2 a side in reset copies the other side's synchronized toggle. With ``presetn`` alone while an
        acknowledge is still crossing, the APB side copies the old acknowledge and the core takes it as a new request
@@ -168,6 +170,22 @@ The last column names the testbench run or flow step that covers each case, or s
        also the full level. A frame is released when its eop is accepted or its own words reach the clamped
        threshold, so a frame longer than its region is released at the latest when ready falls.
      - long_frames (threshold above and at the region size)
+   * - L1
+     - Layout change to the plan's floorplan. With the SRAMs stacked against the west edge, cells of one cone sit in
+       two pin channels, every estimate before global routing runs straight across the SRAM between them, and the
+       router must go round its east end: the global route overflowed in 990 gcells and setup fell 4 ns short.
+     - serious
+     - The two data SRAMs against the north edge, unrotated (pins south), and the tag SRAM against the south edge,
+       mirrored about x (pins north), each with at least 85 um of open core in front of its pins. R12's orientation
+       rule becomes "pins face the core".
+     - floorplan check (edge, orientation and open depth per SRAM) in CI; global route of run r06 with no overflow
+   * - L2
+     - Layout change to the plan's top pins. From the west end, a partition's ``scan_out`` crosses up to 6 mm and
+       misses the functional port budget by 2 ns; the APB, reset and scan pins above the spine route through the
+       10 um margin beside the first partition and overflow there.
+     - moderate
+     - Each partition's scan pins on the south edge under it; the west pins beside the spine.
+     - top floorplan check (pin sides and quarters); top global route of run r10 with no overflow
 
 Departures of the RTL from the plan
 ===================================

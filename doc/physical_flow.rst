@@ -429,7 +429,8 @@ that hold is repaired where it is worst. Stages up to placement still read the s
   the tree is built. Left on it, the tree builder gives them a macro tree of their own, which
   clocks them well ahead of the registers. Each SRAM then gets a buffer beside its pins, driven
   from the same net as the nearest leaf buffer with room for one more load, so it sees the
-  registers' latency.
+  registers' latency. That leaf must trace to the clock port through buffers only: a sibling
+  behind a clock gate clocked ``u_ram_data1`` only while the gate was open (run r06).
 * The clock gates stay on ``clk`` and are balanced by the tree builder against the free
   registers.
 * After the tree, ``::clock_tree_built`` is set and the SDC is read again, so the port delays
@@ -464,28 +465,148 @@ alone, late at the slow corner and early at the fast one, and each SRAM's clock 
 
 Hold repair added 755 buffers, and the partition holds 49,847 standard cells at 56% utilization.
 
+Top clock
+=========
+
+The partitions' registers are clocked their own tree's insertion delay after their clock pin
+(2.23 ns at the slow corner and 0.86 ns at the fast one in r08, written by the finish stage to
+``final_latency.txt``), and their views' port arcs count from there. Left on the clock net, the
+tree builder hung the partitions and the neighbor bus's two clock gates on one macro tree balanced
+to the partitions' ``max_clock_tree_path``, and clocked the gated registers 1.85 ns after the rest
+of the spine. So at the top:
+
+* ``flow/pos_top/clock_prepare.tcl`` takes the partitions' clock pins off ``clk`` before the tree.
+* ``flow/pos_top/clock_hook.tcl`` gives them a branch of their own from a buffer beside the clock
+  pin, repeated by ``repair_clock_nets``, and buffers each early pin until all four are within
+  0.05 ns. It checks each clock gate's registers against the rest of the spine and moves a late
+  gate up its branch. It then puts delay cells and buffers ahead of every other load of the clock
+  port until the top's registers lag the partitions' registers at both corners, never lead them,
+  since a lead breaks hold at every partition input wired straight from a top port.
+* Top ports wired only to a partition pin are left to the partition's own hold (they are
+  ``dont_touch`` for repair), and take no diode: their top wire is the 10 um margin.
+
+The flow leaves ``scan_en`` free so that shift paths get hold repair, and drops its own paths
+(``set_false_path -from scan_en`` in the flow only). Every sign-off mode holds it by case
+analysis, so no sign-off path starts there; timed from the clock edge, those paths took about
+2,700 hold buffers at the top.
+
 Routing
 =======
 
-``flow/route.tcl`` runs global routing on ``cts.odb`` with the layer adjustments below and stops
-with ``CHECK global route`` on any overflow, before antenna repair and detailed routing. Detailed
-routing, antenna repair with ``sg13g2_antennanp`` and a second detailed route where a ratio is
-still over, ``route.odb`` and ``route.def`` follow only on a clean global route.
+``flow/route.tcl`` (stage ``grt``) runs global routing on ``cts.odb`` and stops with ``CHECK
+global route`` on any overflow. On a clean route it repairs slew, load, setup (with a 0.4 ns
+margin and buffering) and hold on global-route parasitics inside an incremental global route,
+puts diodes beside hardened blocks' inputs and the gates they drive (their abstracts carry no
+antenna values), inserts decap in 9% of the row area before detailed routing, and repairs
+antennas with a 30% ratio margin. ``flow/droute.tcl`` (stage ``route``) routes in detail, then
+repairs any antenna left with a diode and routes again, at most twice, and writes ``route.odb``
+only with no marker and no antenna violation.
 
 .. list-table:: Global-route adjustments
    :header-rows: 1
 
    * - Layer
-     - Adjustment
+     - Partition
+     - Top
    * - Metal2
      - 0.65
+     - 0.30
    * - Metal3
      - 0.50
-   * - Metal4, Metal5
+     - 0.25
+   * - Metal4, Metal5, TopMetal1
+     - 0.15
      - 0.15
 
-Metal2 and Metal3 are kept mostly for pin access and the detailed router, which takes about half
-the time that way. Tracks are those of the floorplan (0.48 um in x, 0.42 um in y).
+The partition keeps Metal2 and Metal3 for pin access and the detailed router, which takes about
+half the time that way. The top routes east-west only in its spine, since the partitions block
+Metal2 to Metal5, and with the partition's adjustments its Metal3 was 98.5% used (run r09).
+
+Finish, GDS and views
+=====================
+
+``flow/finish.tcl`` places filler cells and OpenROAD's metal fill (``density_fill`` with
+``flow/fill.json``: 2 x 4 um blocks on Metal1 to Metal5, 10 x 10 um on the top metals, at the
+kit's filler widths and spaces), writes ``final.odb``, ``final.def`` and ``final.v`` (fill and
+decap left out of the netlist), extracts with the kit's nominal OpenRCX rules, and times the
+filled block at both corners on that extraction. ``density_fill`` does not fill over cells, so
+Metal1 to Metal5 stay under the kit's density rules (sign-off of r08).
+
+``flow/stream.py`` streams the DEF with KLayout, with the LEF files and the layer map given by
+absolute path, and fails if a cell that the DEF places comes back without a layout;
+``make stream-selftest`` shows it failing on a layout streamed without the SRAMs' GDS. At the top
+the partition's GDS is read in with the kit's.
+
+``flow/abstract.tcl`` writes the partition's views, one corner a session: with several loaded,
+the fast view gets the slow clock-to-output. The views come from the routed block with its tree
+and extracted wires and without the clock port's driving cell. ``flow/lef_supply_pins.py`` drops
+the supply straps' nested end pieces from the abstract and opens TopMetal1 around each strap:
+the top's IR analysis joins the centre of every pin rectangle to one node, and the end pieces
+would make each strap an ideal wire.
+
+Top power grid
+==============
+
+The supply enters at six TopMetal2 taps per rail, at 1/6, 1/2 and 5/6 of the die width on the
+north and south edges. TopMetal2 runs east-west, so all north-south current flows in TopMetal1:
+the partitions' own pin straps (8 um, 25 um apart, alternating VSS and VDD), which the top
+continues through the spine with 12 um straps, and one strap pair in each channel.
+
+* TopMetal2: rows 28 um wide, VDD and VSS in turn, flush with the core, one column of TopVia2 cuts
+  at every crossing with a strap.
+* Taps: 30 um stubs, VDD 20 um west and VSS 20 um east of each position, ending in the nets' only
+  pins. VDD is outermost in the south and VSS in the north; the inner rail's stub passes the
+  outer row through a 40 um gap. ``signoff/pos_top.toml`` gives the pins' centres as power
+  sources.
+* The grid study (scratch, on the trial placement with 20 mW of top power spread by cell area)
+  read 0.61% on VDD and 0.64% on VSS at 100 mW a partition with 8 um straps, against 0.76% and
+  0.83% with 4 um straps. The analysis draws each partition's current at its strap midpoints,
+  which is pessimistic. The partition's whole run reads 60.66 mW and 0.049% of its own, so the
+  top's share is expected well inside 0.8%; no analysis of the routed top has been made.
+
+Own checks at sign-off
+======================
+
+``make signoff`` runs both levels' whole sign-off runs and these, and fails if any fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Checks
+   * - ``scan-sim``
+     - ``tests/scan/run.sh``
+     - a flush through every chain of each level's final netlist in Verilator, the top with the
+       partition in its four places; traced length equals measured latency
+   * - ``gate-bist``
+     - ``tests/gatebist/run.sh``
+     - the memory test through the APB registers in Icarus on both final netlists: all twelve
+       SRAMs pass, and a stuck read bit is found in the one SRAM that has it
+   * - ``flat-timing``, ``clock-tree``
+     - ``flow/flat_timing.tcl``, ``flow/clock_tree_report.tcl``
+     - both levels flat in sta with ``read_spef -path`` per partition, each mode and corner; clock
+       arrival and spread at every register and SRAM clock pin of both levels, and clock-tree slew
+       against any ``set_max_transition -clock_path`` (none is set)
+   * - ``check-targets``
+     - ``flow/check_targets.py``
+     - outline, channels, decap, spare cells and the IR split across the levels' reports
+   * - ``scan-inputs``
+     - ``flow/check_scan_inputs.tcl``
+     - the top's false path to the partitions' ``scan_in``, on the routed partition
+   * - ``stream-selftest``
+     - ``flow/stream.py``
+     - stream-out stops on a missing cell layout
+   * - ``fourstate``
+     - ``tests/fourstate/run.sh``
+     - no control output unknown after reset, from all-unknown registers
+
+Each has a self-test on bad inputs (``make scan-selftest``, the gate-level fault run,
+``make flat-selftest``, ``make targets-selftest``, ``make flow-selftest``). On r08 the
+partition's scan flush passes (four chains of 1496 and 1497), the scan-input proof passes, and
+the targets check passes decap (9.00%), spares (2.64%, 164 groups, worst point 79.4 um) and
+aspect (1.499:1) and misses utilization (55.7% against 52% within 3 points). The checks that
+need the top's final database have not run.
 
 Stage checks
 ============
@@ -556,22 +677,27 @@ Floorplan check
 
 ``flow/check_floorplan.py`` reads the placed database through ``openroad -python`` and the
 level's settings, and fails on any miss or on an input that it cannot read. It checks the
-outline's aspect and utilization (52% within 5 points at placement), SRAM orientation, pin edge,
-column and channels, the halo and channel blockages, the regions, pin sides and spans, the
+outline's aspect and utilization (52% within 5 points at placement), each SRAM against the north
+or south edge of the core in its orientation (R0 on the north, MX on the south) with its pins
+facing the core and 85 um of open core in front of them, the halo, pin sides and spans, the
 routing layers, and the scan chains (count, one clock each, every scan register on a chain, no
-synchronizer first stage). It passes on both placed levels. A copy of the partition settings with
-``sram_orientation R0`` fails it with ``MISS SRAM orientation setting R0 is MX (DEF FS)`` and
-exit code 1, and a missing database fails it with exit code 2.
+synchronizer first stage). At the top it checks each partition's mapper, traffic-manager and scan
+pins in its quarter. ``make flow-selftest`` runs it on the partition's global placement with the
+settings and with a copy that turns the north SRAMs to MX, which must fail it with
+``MISS  u_tx_fifo.u_ram_data0.u_macro on the north edge is R0, wants MX``.
 
 Not done
 ========
 
-* The partition has a clock tree (run r05) but no detailed routing: its global route overflows
-  and misses setup by about 4 ns, so ``make route-pos_port`` stops (see the record of run r05).
-  No extraction has been run.
-* The top has no clock tree or routing.
-* The partition's IR drop rests on the hand estimate above. The top's grid with the ring's taps
-  is not analysed.
-* Stages up to placement read the slow corner alone.
+* The top stops in the repair after its global route: six repeaters that ``repair_design`` puts
+  on nets crossing a partition fail to legalize (run r10). No top detailed route, fill, GDS or
+  whole sign-off run exists.
+* The partition misses setup by 1.056 ns and hold by 0.047 ns at sign-off (r08). There is no
+  post-route timing repair stage yet.
+* ``density_fill`` does not fill over cells, so the kit's Metal1 to Metal5 density rules are
+  missed; a fill on the GDS of our own is not in the flow yet.
+* The partition's utilization came out at 55.7%, over the 52% target: the outline is sized at
+  synthesis with 15% growth for the tree and repair, and port buffers, ties and spares came on top.
+* Metal fill is in the DEF and the GDS, but the extraction that times the filled block does not
+  model it as grounded or floating metal.
 * Global placement ends on its snapshot at 19% overflow (GPL-0998) in every run.
-* ``signoff run --early`` was not run on either level.

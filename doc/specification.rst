@@ -728,3 +728,9 @@ ideal clocks and no routing. The top's figures rest on the placed partition's ti
 The partition's worst path has 40 gate levels in one stage, twice the 15 to 20 that the RTL aims at. Sign-off holds
 ``scan_en`` by case analysis in each mode, so the top's worst path under the flow's constraints is not one that sign-off
 times. The clock tree, routing, hold repair and the fast corner are still to come.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f9cd1d0, whose last change split the runt count of ``rx_delineator`` over two cycles.
+Later fixes to the frozen design are made on the layout, as scripted stages on the routed database.

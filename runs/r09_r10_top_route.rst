@@ -53,7 +53,9 @@ In r10a the APB, reset and top scan pins stood on the west edge above the spine,
 their nets squeezed through the 10 um margin west of partition 0. In r10 they share the spine's
 height with the neighbor bus.
 
-The repair after the global route then stopped in legalization (DPL-0036): its repeaters on nets
-that cross a partition land over the partition, far from any row. The legalizer is now allowed to
-move them up to 1,200 um. The top's detailed route, fill, GDS and whole sign-off run had not been
-reached when this record was written.
+The repair after the global route then stopped in legalization (DPL-0036) on six repeaters
+(``wire10813`` and others) that ``repair_design`` put on nets crossing a partition, where no row
+is near. A scratch run that allowed the legalizer 1,200 um of displacement failed on the same
+six, so that change was not kept. The top's detailed route, fill, GDS and whole sign-off run were
+not reached. Next: keep repair's repeaters off the partitions (placement blockages over them
+during the repair, or repair_design with the crossing nets left alone), then route in detail.

@@ -19,9 +19,9 @@ Later fixes to the frozen design are made on the layout, as scripted stages.
 
 The partition is built to a routed, filled GDS with timing views for each corner, and its whole `signoff run` has
 been made (run r08). It is not signed off: the run misses the kit's metal density rules, setup and hold, four slew
-pins, and the run record. The top is floorplanned, placed and clock-balanced on the routed partition's views; its
-global route overflowed twice (runs r09 and r10, see `runs/`), and it has no routed database, GDS or whole sign-off
-run yet. SIGNOFF PASS has not been reached at either level.
+pins, and the run record. The top is floorplanned, placed and clock-balanced on the routed partition's views, and its
+global route is clean (run r10), but the repair after the global route stops in legalization on six repeaters
+that land over the partitions; it has no routed database, GDS or whole sign-off run yet. SIGNOFF PASS has not been reached at either level.
 
 Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
 sign-off run of r08 unless marked.
@@ -57,8 +57,9 @@ Closed:
 - Coverage runs in CI (`make ci-signoff` includes it at both levels).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
-- Top: global route overflow, then detailed route, fill, GDS merged with the partition's, and its whole sign-off
-  run. The top's power grid, clock balancing against the partitions' views and power sources are built
+- Top: the repair after the global route (six repeaters over the partitions fail to legalize), then detailed route,
+  fill, GDS merged with the partition's, and its whole sign-off run. At global route (r10) setup is -2.817 ns and
+  hold -2.756 ns before that repair. The top's power grid, clock balancing against the partitions' views and power sources are built
   (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
 - Partition setup: every miss ends in `tx_expander`'s scatter into `s6_line` (13 sources fan out to 27 bytes);
   no post-route repair stage exists yet. Hold misses by up to 0.047 ns on SRAM address pins.
