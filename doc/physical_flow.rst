@@ -626,11 +626,12 @@ levels. The procedures are in ``flow/checks.tcl``.
    * - ``check_endpoints``
      - every SDC read
      - an endpoint that ``check_setup -unconstrained_endpoints`` reports, except a scan data
-       input with no net before the chains are stitched
+       input with no net before the chains are stitched, and a scan enable (or a partition's
+       ``scan_en`` pin) fed from ``scan_en``, whose paths the flow drops
    * - ``check_macros``
      - floorplan, grid, global placement, placement
-     - a macro that is not fixed, not in its orientation (MX for the SRAMs, R0 for the
-       partitions), outside the core, off the 5 nm manufacturing grid, or overlapping another
+     - a macro that is not fixed, not in its orientation (R0 for the north SRAMs and the
+       partitions, MX for the tag SRAM), outside the core, off the 5 nm manufacturing grid, or overlapping another
    * - ``check_supplies``
      - grid, global placement, placement, each after ``global_connect``
      - a supply pin with no net, or on a net of the other kind

@@ -42,6 +42,7 @@ sign-off run of r08 unless marked.
 | decap | 8% of row area | partition 9.00% | r08, `flow/check_targets.py` |
 | spare-cell groups | 2% of instances, 100 um reach | partition 2.64%, 164 groups, worst point 79.4 um | r08, `flow/check_targets.py` |
 | channels between partitions | at most 30 um | 24 um | r10 floorplan |
+| top outline | none given | die 6885.12 x 1421.28 um, core 6864.96 x 1398.60 um, 84% with the partitions (placed) | r10 |
 | antenna, routing, LVS | clean | partition clean | r08 sign-off |
 | DRC | clean | partition: Metal1 to Metal5 density (35% global, 25% per 800 um window) missed | r08 sign-off |
 | scan shift through every chain | every chain flushes | partition: 4 chains of 1496 and 1497 pass | r08, `tests/scan/run.sh` |
@@ -64,7 +65,7 @@ Open (each whole-run miss is listed in `signoff/pending` with its figure):
 - Partition setup: every miss ends in `tx_expander`'s scatter into `s6_line` (13 sources fan out to 27 bytes);
   no post-route repair stage exists yet. Hold misses by up to 0.047 ns on SRAM address pins.
 - Metal density: OpenROAD's `density_fill` does not fill over cells, so Metal1 to Metal5 stay under the kit's
-  density rules; a fill of our own on the GDS (`flow/metal_fill.py`) is being written and is not in the flow.
+  density rules; a fill of our own on the GDS is not in the flow yet.
 - Partition utilization is 55.7%, over the 52% target by more than the 3 points that `flow/check_targets.py`
   allows: the clock tree, repair, port buffers, ties and spares grew the cells after the outline was sized.
 - Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
