@@ -54,16 +54,14 @@ their nets squeezed through the 10 um margin west of partition 0. In r10 they sh
 height with the neighbor bus.
 
 The repair after the global route then stopped in legalization (DPL-0036) inside
-``repair_design`` on six repeaters (``wire10813`` and others), with 0 buffers added by the repair
-itself. Two scratch runs on r10's ``cts.odb`` narrowed it down:
+``repair_design`` on six of its own long-wire repeaters (``wire10813`` and others, absent from
+``cts.odb``), which land over a partition, far from any row. Two scratch runs on r10's
+``cts.odb``:
 
-* ``repair_design -max_wire_length 3000`` failed on the same six cells, so they are not the
-  repair's own repeaters.
-* ``detailed_placement -max_displacement {3000 1200}`` ahead of the repair legalized all of
-  them (0 failures), but the repair's own legalization then failed on six cells again.
+* ``repair_design -max_wire_length 3000`` failed on six such repeaters again.
+* ``detailed_placement -max_displacement {3000 1200}`` ahead of the repair legalized every cell
+  already there (0 failures); the repair's own legalization then failed on its six new ones.
 
-The ``wire`` repeaters come from ``repair_clock_nets`` on the partitions' clock branch in
-``flow/pos_top/clock_hook.tcl``, which places them along the branch's straight line over the
-partitions. Next: place the branch's repeaters in the spine by hand (or give the branch its
-route through the spine), then route in detail. The top's detailed route, fill, GDS and whole
-sign-off run were not reached.
+Next: keep the repair's repeaters off the partitions (placement blockages over them during the
+repair, or those nets left to a buffer tree of our own in the spine), then route in detail. The
+top's detailed route, fill, GDS and whole sign-off run were not reached.

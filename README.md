@@ -58,8 +58,8 @@ Closed:
 - Coverage runs in CI (`make ci-signoff` includes it at both levels).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
-- Top: the repair after the global route (six repeaters of the partitions' clock branch, placed over the partitions,
-  fail to legalize; see the record of r09 and r10), then detailed route,
+- Top: the repair after the global route (six of `repair_design`'s repeaters land over the partitions and fail to
+  legalize; see the record of r09 and r10), then detailed route,
   fill, GDS merged with the partition's, and its whole sign-off run. At global route (r10) setup is -2.817 ns and
   hold -2.756 ns before that repair. The top's power grid, clock balancing against the partitions' views and power sources are built
   (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
