@@ -131,16 +131,22 @@ build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sp
 	$$(call run,finish,$(1),$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 build/$(1)/gds.hash: FORCE build/$(1)/final.def $(BLOCK_GDS_$(1))
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/final.def $(FLOW_DIR)/stream.py $(STREAM_LEFS) $(STREAM_GDS) $(BLOCK_VIEWS_$(1)) $(BLOCK_GDS_$(1))
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/final.def $(FLOW_DIR)/stream.py $(FLOW_DIR)/metal_fill.py $(STREAM_LEFS) $(STREAM_GDS) \
+		$(BLOCK_VIEWS_$(1)) $(BLOCK_GDS_$(1))
 build/$(1)/final.gds: build/$(1)/gds.hash
 	$$(call run,gds,$(1),klayout -zz -r $(FLOW_DIR)/stream.py -rd def=build/$(1)/final.def -rd top=$(1) \
-		-rd lefs="$(STREAM_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$(1)))" -rd gds="$(STREAM_GDS) $(BLOCK_GDS_$(1))" -rd out=$$@)
+		-rd lefs="$(STREAM_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$(1)))" -rd gds="$(STREAM_GDS) $(BLOCK_GDS_$(1))" -rd out=build/$(1)/stream.gds)
+	$$(call run,fill,$(1),klayout -zz -r $(FLOW_DIR)/metal_fill.py -rd input=build/$(1)/stream.gds -rd top=$(1) \
+		-rd blocks="$(FILL_BLOCKS_$(1))" -rd threads=2 -rd output=$$@)
 endef
 
 STREAM_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(sram).lef)
 STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(KIT)/sg13g2_sram/gds/$(sram).gds)
+# Blocks that keep the GDS fill out of their outline on the layers they draw on
+FILL_BLOCKS_pos_port := RM_IHPSG13_2P_*
+FILL_BLOCKS_pos_top := pos_port
 BLOCK_GDS_pos_port :=
 BLOCK_GDS_pos_top := build/pos_port/final.gds
 BLOCK_LATENCY_pos_port :=

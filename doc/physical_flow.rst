@@ -47,8 +47,8 @@ Stages and commands
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final_latency.txt``,
        ``final_timing.rpt``
    * - ``make gds-LEVEL``
-     - ``flow/stream.py``
-     - ``final.gds``
+     - ``flow/stream.py``, ``flow/metal_fill.py``
+     - ``stream.gds``, ``final.gds``
    * - ``make views-pos_port``
      - ``flow/abstract.tcl``, ``flow/lef_supply_pins.py``
      - ``final.lef``, ``final_slow.lib``, ``final_typ.lib``, ``final_fast.lib``
@@ -532,6 +532,16 @@ decap left out of the netlist), extracts with the kit's nominal OpenRCX rules, a
 filled block at both corners on that extraction. ``density_fill`` does not fill over cells, so
 Metal1 to Metal5 stay under the kit's density rules (sign-off of r08).
 
+The gds stage streams the DEF to ``stream.gds`` and then fills it with ``flow/metal_fill.py`` to
+``final.gds``. The KLayout script fills what ``density_fill`` leaves of each layer, after every
+shape of that layer is grown by 0.42 um (3 um on the top metals), with blocks of at most 5 um,
+0.6 um apart, on datatype 22 in the top cell only. Fill stays out of the SRAMs on the layers they
+draw on and, at the top, out of the partitions, which bring their own. A layer takes the densest
+pattern that keeps it 5 points under its maximum, and the script stops if a layer ends outside the
+kit's range. On r08's GDS, in our own runs of the kit's decks (not yet a sign-off run), Metal1 to
+Metal5 rose from 20 to 30% to 42 to 53%, with no density, filler-rule, off-grid or angle marker.
+The GDS fill is not in ``final.odb``, so extraction and timing do not see it.
+
 ``flow/stream.py`` streams the DEF with KLayout, with the LEF files and the layer map given by
 absolute path, and fails if a cell that the DEF places comes back without a layout;
 ``make stream-selftest`` shows it failing on a layout streamed without the SRAMs' GDS. At the top
@@ -695,8 +705,8 @@ Not done
   whole sign-off run exists.
 * The partition misses setup by 1.056 ns and hold by 0.047 ns at sign-off (r08). There is no
   post-route timing repair stage yet.
-* ``density_fill`` does not fill over cells, so the kit's Metal1 to Metal5 density rules are
-  missed; a fill on the GDS of our own is not in the flow yet.
+* The GDS fill of ``flow/metal_fill.py`` is in the gds stage, but no sign-off run has judged a
+  GDS built with it yet; the partition's drc row stays in the pending list until one does.
 * The partition's utilization came out at 55.7%, over the 52% target: the outline is sized at
   synthesis with 15% growth for the tree and repair, and port buffers, ties and spares came on top.
 * Metal fill is in the DEF and the GDS, but the extraction that times the filled block does not

@@ -65,8 +65,9 @@ Open (each whole-run miss is listed in `signoff/pending` with its figure):
   (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
 - Partition setup: every miss ends in `tx_expander`'s scatter into `s6_line` (13 sources fan out to 27 bytes);
   no post-route repair stage exists yet. Hold misses by up to 0.047 ns on SRAM address pins.
-- Metal density: OpenROAD's `density_fill` does not fill over cells, so Metal1 to Metal5 stay under the kit's
-  density rules; a fill of our own on the GDS is not in the flow yet.
+- Metal density: OpenROAD's `density_fill` does not fill over cells, so r08's GDS misses the kit's Metal1 to Metal5
+  density rules. The gds stage now also fills the GDS with `flow/metal_fill.py`; our own runs of the kit's decks on
+  r08's GDS so filled showed no density or filler-rule marker, but no sign-off run has judged it yet.
 - Partition utilization is 55.7%, over the 52% target by more than the 3 points that `flow/check_targets.py`
   allows: the clock tree, repair, port buffers, ties and spares grew the cells after the outline was sized.
 - Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
