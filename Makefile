@@ -98,10 +98,11 @@ FAST_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 define closing_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 finish-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 
@@ -123,9 +124,22 @@ build/$(1)/route.hash: FORCE build/$(1)/grt.odb
 build/$(1)/route.odb: build/$(1)/route.hash
 	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/droute.tcl)
 
+# Post-route timing repair on the routed block's own extraction, in two rounds: each round's
+# new wires are extracted again before the next
+build/$(1)/eco.hash: FORCE build/$(1)/route.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_arrivals.tcl \
+		$$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	$$(call run,eco1_extract,$(1),ODB=build/$(1)/route.odb SPEF=build/$(1)/eco1.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$$(call run,eco1,$(1),ECO_IN=build/$(1)/route.odb ECO_SPEF=build/$(1)/eco1.spef ECO_OUT=build/$(1)/eco1.odb \
+		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$$(call run,eco2_extract,$(1),ODB=build/$(1)/eco1.odb SPEF=build/$(1)/eco2.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$$(call run,eco2,$(1),ECO_IN=build/$(1)/eco1.odb ECO_SPEF=build/$(1)/eco2.spef ECO_OUT=build/$(1)/eco.odb \
+		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 # Fill, the final database and netlist, extraction and the timing of the filled block
-build/$(1)/finish.hash: FORCE build/$(1)/route.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/clock_arrivals.tcl \
+build/$(1)/finish.hash: FORCE build/$(1)/eco.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/clock_arrivals.tcl \
 		$$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_latency.txt &: build/$(1)/finish.hash
 	$$(call run,finish,$(1),$(OPENROAD) $(FLOW_DIR)/finish.tcl)
@@ -169,8 +183,8 @@ build/pos_port/final_%.lib: build/pos_port/views.hash
 
 # Stage names with LEVEL=pos_port or LEVEL=pos_top
 LEVEL ?= pos_port
-.PHONY: synth floorplan pdn global place check-floorplan cts grt route finish gds
-synth floorplan pdn global place check-floorplan cts grt route finish gds: %: %-$(LEVEL)
+.PHONY: synth floorplan pdn global place check-floorplan cts grt route eco finish gds
+synth floorplan pdn global place check-floorplan cts grt route eco finish gds: %: %-$(LEVEL)
 
 # CI FLOW
 # The partition through global placement, where every stage stops on an unconstrained endpoint,
@@ -242,7 +256,8 @@ targets-selftest: build/pos_port/place.odb build/pos_top/place.odb
 
 # FLAT TIMING AND CLOCK TREE
 # Both levels flat, and the partition alone, in one sta session for each corner and mode. One
-# extraction of each level serves every corner.
+# extraction of each level serves every corner, with its capacitance scaled for the corner
+# (final_CORNER.spef).
 FLAT_CORNERS := slow typ fast
 FLAT_INPUTS := build/pos_top/final.v build/pos_port/final.v build/pos_top/final.spef build/pos_port/final.spef
 define flat_run
@@ -250,7 +265,6 @@ define flat_run
 	for level in flat pos_port; do for corner in $(FLAT_CORNERS); do for mode in func shift; do \
 	  log=build/flat/$(1)_$${level}_$${mode}_$$corner.log; \
 	  LEVEL=$$level CORNER=$$corner MODE=$$mode FAIL_ON_VIOLATION=1 \
-	  TOP_SPEF=build/pos_top/final.spef PORT_SPEF=build/pos_port/final.spef \
 	  sta -no_splash -exit $(FLOW_DIR)/$(1).tcl > $$log 2>&1 \
 	    || { grep -h FAIL $$log; status=1; }; \
 	  grep -h '^SUMMARY' $$log || true; \

@@ -42,9 +42,14 @@ Stages and commands
    * - ``make route-LEVEL``
      - ``flow/droute.tcl``
      - ``route.odb``, ``route.def``, ``route_drc.rpt``, ``antenna.rpt``
+   * - ``make eco-LEVEL``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``eco1.spef``, ``eco1.odb``, ``eco2.spef`` (each with one for each corner), ``eco.odb``,
+       ``eco1_timing.rpt``, ``eco_timing.rpt``
    * - ``make finish-LEVEL``
      - ``flow/finish.tcl``, ``flow/fill.json``
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final_latency.txt``,
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (and ``final_CORNER.spef``),
+       ``final_latency.txt``,
        ``final_timing.rpt``
    * - ``make gds-LEVEL``
      - ``flow/stream.py``, ``flow/metal_fill.py``
@@ -129,6 +134,13 @@ RTL and are kept. Registers are named in their own module before flattening (``s
 floorplan's queries. ABC maps for delay at the core period with the script in
 ``flow/abc.script``, and ``dfflibmap`` maps registers to the slow Liberty. At the top the
 partition is a black box.
+
+A register that drives a hardened block's input keeps its own copy for each block: synthesis
+merges equal registers, and at the top it had merged the four ports' reset stages
+(``port_regsN.port_rst_n``) into one flop under the fourth partition that drove all four
+partitions across the die, 2.8 ns over the budget at global route (run r10). ``flow/synth.tcl``
+sets ``keep`` on every register whose output reaches a black box's input directly, and lists them
+in ``build/LEVEL/kept_registers.txt`` (31 at the top, none in the partition).
 
 The floorplan removes the buffers that ABC inserted (``remove_buffers``), so cell counts are
 quoted without them.
@@ -265,10 +277,13 @@ serpentine over 20 um bands from south to north, cut into equal runs.
 Top floorplan
 =============
 
-The four partitions sit unmirrored in one row with 24 um channels, over a 200 um spine. The die is
-6870.24 um by 1357.02 um for the partition of run r03 (6833.28 um by 1353.24 um in run r02). The spine holds, west to east, the APB slave, the crossing, the memory
+The four partitions sit unmirrored in one row with 24 um channels, over a 260 um spine (200 um
+overflowed the east-west routing in run r09). The die is 7163.52 um by 1466.64 um for the
+partition of run r12. The spine holds, west to east, the APB slave, the crossing, the memory
 test controller and neighbor stage one, then each port's register slice under its partition,
-with neighbor stage two at 60% of the width. Each of these is a fence sized like the partition
+with neighbor stage two centred under the channel between the third and fourth partitions. At 60%
+of the width its region overlapped the third port's slice, and the global route overflowed in
+2,052 gcells there (run r11). Each of these is a fence sized like the partition
 columns. ``mapI_*`` pins are on the north edge above partition I and ``tmI_*`` on the south edge
 below it, ``nb_in_*`` on the west and ``nb_out_*`` on the east edge at the spine's height, and
 APB, its clock and reset, the core reset and scan on the west edge above the spine.
@@ -522,6 +537,39 @@ The partition keeps Metal2 and Metal3 for pin access and the detailed router, wh
 half the time that way. The top routes east-west only in its spine, since the partitions block
 Metal2 to Metal5, and with the partition's adjustments its Metal3 was 98.5% used (run r09).
 
+Wire parasitics
+===============
+
+Before extraction, wires are estimated per unit length with the platform's layer values. Via
+resistances are the kit's technology LEF values (20 ohm a cut on Via1 to Via4, 4 and 2.2 ohm on
+the top vias); before run r11 a tenth of them were set, which made long multi-layer wires look
+faster at global route than the extraction found them. Sign-off times the slow corner with the
+extracted capacitance 12% up and the fast corner with it 12% down (the capacitance unit of its
+SPEFs), so the flow scales its estimates' capacitance alike at each corner (``cap_scale`` in
+``flow/kit.tcl``). Extraction uses the kit's nominal OpenRCX rules once, and
+``write_corner_spefs`` writes a copy for each corner with the capacitance unit scaled the same way;
+it stops if the nominal SPEF has no single ``*C_UNIT 1 PF`` line, and ``make flow-selftest``
+shows it stopping on a SPEF in femtofarads. In run r08 our own extraction, read at nominal
+capacitance, gave setup -0.605 ns where sign-off gave -1.056 ns on the same database.
+
+Post-route repair
+=================
+
+The ``eco`` stage runs two rounds of ``flow/eco.tcl``, ``route.odb`` to ``eco1.odb`` to
+``eco.odb``. Each round times its input on its own extraction (``flow/extract.tcl``, in a session
+of its own, since extraction drops the router's patches from the database that it reads). If
+setup, hold, slew or load is missed, it repairs on those wires inside an incremental global
+route: electrical repair, setup repair with a 0.1 ns margin, electrical repair again and hold
+repair with 0.05 ns. New and resized cells are legalized with every other cell locked, the nets on
+their pins lose their wires, and global and detailed routing run again on those nets, with the
+same antenna rounds as the route stage. Without a miss a round passes its input on unchanged.
+A round stops on any routing marker or antenna violation left.
+
+In run r12 one round took the partition from setup -1.063 ns with 15 slew misses on the routed
+wires to -0.126 ns with 6 slew pins after finish (451 new or resized cells, 917 nets routed again,
+ten minutes); the second round and the electrical repair after setup repair were added for what
+was left.
+
 Finish, GDS and views
 =====================
 
@@ -529,7 +577,7 @@ Finish, GDS and views
 ``flow/fill.json``: 2 x 4 um blocks on Metal1 to Metal5, 10 x 10 um on the top metals, at the
 kit's filler widths and spaces), writes ``final.odb``, ``final.def`` and ``final.v`` (fill and
 decap left out of the netlist), extracts with the kit's nominal OpenRCX rules, and times the
-filled block at both corners on that extraction. ``density_fill`` does not fill over cells, so
+filled block at both corners on that extraction with each corner's capacitance scale. ``density_fill`` does not fill over cells, so
 Metal1 to Metal5 stay under the kit's density rules (sign-off of r08).
 
 The gds stage streams the DEF to ``stream.gds`` and then fills it with ``flow/metal_fill.py`` to
@@ -549,7 +597,8 @@ the partition's GDS is read in with the kit's.
 
 ``flow/abstract.tcl`` writes the partition's views, one corner a session: with several loaded,
 the fast view gets the slow clock-to-output. The views come from the routed block with its tree
-and extracted wires and without the clock port's driving cell. ``flow/lef_supply_pins.py`` drops
+and its extracted wires at that corner's capacitance scale, and without the clock port's driving
+cell. ``flow/lef_supply_pins.py`` drops
 the supply straps' nested end pieces from the abstract and opens TopMetal1 around each strap:
 the top's IR analysis joins the centre of every pin rectangle to one node, and the end pieces
 would make each strap an ideal wire.

@@ -26,7 +26,7 @@ if {$::env(CORNER) eq "slow"} {
 # From the routed block with its extracted wires and built tree; a placed block gives only an
 # estimate with ideal clocks.
 if {$source eq "final"} {
-  read_spef $out/final.spef
+  read_spef $out/final_$::env(CORNER).spef
 } else {
   estimate_parasitics -placement
 }

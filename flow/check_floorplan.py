@@ -80,10 +80,16 @@ def check_outline(block, settings, level):
         if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getName().startswith("sg13g2_fill"):
             continue
         used += master.getWidth() * master.getHeight()
-    utilization = used / (core.dx() * core.dy())
+    # The outline is sized for the end of the flow: the placed standard cells grow by the growth
+    # setting (tree, repair, ties, spares; decap left out), the macros stay as they are, and the
+    # final utilization itself is flow/check_targets.py's to judge on the final database.
+    growth = float(setting(settings, "growth"))
+    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                 for inst in block.getInsts() if inst.getMaster().isBlock())
+    utilization = ((used - macros) * growth + macros) / (core.dx() * core.dy())
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {100 * utilization:.1f}% within {100 * UTILIZATION_TOLERANCE:.0f} points of "
-          f"{100 * UTILIZATION:.0f}%")
+          f"planned utilization {100 * utilization:.1f}% (placed {100 * used / (core.dx() * core.dy()):.1f}% "
+          f"x growth {growth}) within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * UTILIZATION:.0f}%")
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
     check(not unplaced, f"every instance placed ({len(unplaced)} not)")
 

@@ -5,7 +5,7 @@ set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
 
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 prepare_design constraints/$level.func.sdc
 
@@ -29,14 +29,16 @@ write_def $out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $out/final.v
 
 # EXTRACTION
-# One rule set, the kit's nominal one, serves both corners.
+# One rule set, the kit's nominal one, serves every corner, with the capacitance scaled for the
+# slow and fast corners as sign-off scales it (final_CORNER.spef).
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $out/final.spef
+write_corner_spefs $out/final.spef
 
 # TIMING WITH FILL, DIODES AND DECAP
 foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
+  read_spef -corner $corner $out/final_$corner.spef
 }
 set_propagated_clock [all_clocks]
 set report $out/final_timing.rpt

@@ -20,6 +20,21 @@ def read_spacing(tech_path):
     return spacing
 
 
+def read_pitch(tech_path):
+    pitch = {}
+    layer = None
+    with open(tech_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                layer = None
+            elif layer and len(words) >= 2 and words[0] == "PITCH" and layer not in pitch:
+                pitch[layer] = round(float(words[1]) * SCALE)
+    return pitch
+
+
 def parse_rect(line):
     values = line.split()[1:5]
     return tuple(round(float(value) * SCALE) for value in values)
@@ -60,10 +75,11 @@ def subtract(rect, cuts):
     return [(x1, low, x2, high) for x1, x2, spans in slabs for low, high in spans]
 
 
-def process(lines, spacing):
-    # First pass: each supply pin's rectangles by layer
+def process(lines, spacing, pitch):
+    # First pass: each supply pin's rectangles by layer, and each signal pin's
     supply = {}
     pin_supply = {}
+    signal = {}
     pin = None
     use = None
     layer = None
@@ -85,6 +101,9 @@ def process(lines, spacing):
                 for name, rects in pin_rects.items():
                     supply.setdefault(name, []).extend(rects)
                     pin_supply[(pin, name)] = rects
+            else:
+                for name, rects in pin_rects.items():
+                    signal.setdefault(name, []).extend(rects)
             pin = None
     if not supply:
         sys.exit("no supply pin rectangles found")
@@ -100,6 +119,7 @@ def process(lines, spacing):
     in_obs = False
     kept = []
     dropped = 0
+    opened = [0]
     for line in lines:
         words = line.split()
         if words and words[0] == "PIN":
@@ -125,15 +145,28 @@ def process(lines, spacing):
                 dropped += 1
                 continue
             kept.append(rect)
-        elif words and words[0] == "RECT" and in_obs and layer in supply:
-            if layer not in spacing:
-                sys.exit(f"no spacing for {layer} in the technology LEF")
-            gap = spacing[layer]
-            cuts = [(r[0] - gap, r[1] - gap, r[2] + gap, r[3] + gap) for r in supply[layer]]
+        elif words and words[0] == "RECT" and in_obs and (layer in supply or layer in signal):
+            cuts = []
+            if layer in supply:
+                if layer not in spacing:
+                    sys.exit(f"no spacing for {layer} in the technology LEF")
+                gap = spacing[layer]
+                cuts += [(r[0] - gap, r[1] - gap, r[2] + gap, r[3] + gap) for r in supply[layer]]
+            if layer in signal:
+                # A signal pin under its own block's obstruction has no access point for the
+                # router at the level above (DRT-0073 on the partition's scan_out[0], run r12
+                # trial): the obstruction leaves one track pitch round every signal pin.
+                if layer not in pitch:
+                    sys.exit(f"no pitch for {layer} in the technology LEF")
+                gap = pitch[layer]
+                cuts += [(r[0] - gap, r[1] - gap, r[2] + gap, r[3] + gap) for r in signal[layer]]
+                opened[0] += len(signal[layer])
             indent = line[: len(line) - len(line.lstrip())]
             output.extend(format_rect(indent, piece) for piece in subtract(parse_rect(line), cuts))
             continue
         output.append(line)
+    if not opened[0]:
+        sys.exit("no signal pin lies under an obstruction of its own layer: nothing was opened")
     return output, dropped
 
 
@@ -148,10 +181,11 @@ def main():
         lines = handle.readlines()
     if any(re.match(r"\s*(POLYGON|RECT\s+MASK)", line) for line in lines):
         sys.exit("polygons and masks are not handled")
-    output, dropped = process(lines, read_spacing(args.tech))
+    output, dropped = process(lines, read_spacing(args.tech), read_pitch(args.tech))
     with open(args.output, "w") as handle:
         handle.writelines(output)
-    print(f"lef_supply_pins: {dropped} nested supply rectangles dropped, supply layers cleared of obstruction")
+    print(f"lef_supply_pins: {dropped} nested supply rectangles dropped, supply layers cleared of obstruction, "
+          "signal pins opened by a pitch")
 
 
 if __name__ == "__main__":

@@ -64,6 +64,13 @@ bad_copy tests/cases/flow_sram_grid_open.patch flow/pos_port/pdn.tcl $scratch/gr
   && run sram_grid_open fail "PSM-0069" env OUT_DIR=$scratch/grid openroad -exit -no_splash $scratch/grid/pdn.tcl \
   || failures=$((failures + 1))
 
+# SPEF FOR EACH CORNER
+cp tests/cases/flow_small.spef $scratch/small.spef
+run spef_good pass "" env CHECK=spef SPEF=$scratch/small.spef openroad -exit -no_splash flow/selftest.tcl
+bad_copy tests/cases/flow_spef_unit_ff.patch tests/cases/flow_small.spef $scratch/unit_ff.spef \
+  && run spef_unit_ff fail "CHECK extraction" env CHECK=spef SPEF=$scratch/unit_ff.spef openroad -exit -no_splash flow/selftest.tcl \
+  || failures=$((failures + 1))
+
 # FLOORPLAN TARGETS
 # The globally placed database against the settings, and against settings that turn the north
 # SRAMs' pins away from the core.

@@ -18,6 +18,10 @@ switch $::env(CHECK) {
     }
     check_supplies
   }
+  spef {
+    # Copies land beside the input, so the input is a scratch copy
+    write_corner_spefs $::env(SPEF)
+  }
   default {
     error "unknown check $::env(CHECK)"
   }

@@ -1,7 +1,9 @@
 # FLOORPLAN
 set utilization 0.52
 set aspect 1.5
-set growth 1.15
+# Cell area at the end of the flow over the synthesized cells with their scan twins: 1.26 in run
+# r08 (1.15 planned gave 55.7% against the 52% target), and a little more for post-route repair.
+set growth 1.28
 # SRAMs on the core's north and south edges, each with its Metal2 pin edge facing the logic and
 # its Metal4 supply bars upright: the two data SRAMs side by side in the north-west corner
 # unmirrored (R0, DEF N, pins south), the tag SRAM in the south-west corner mirrored about x
@@ -69,6 +71,8 @@ set clock_cluster_size 8        ;# Liberty's fanout limit
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set hold_margin 0.05
+# Setup margin of the post-route repair, which times the extracted wires (flow/eco.tcl)
+set eco_setup_margin 0.1
 
 # ROUTING
 # Global routing leaves most of Metal2 and half of Metal3 to pin access and the detailed router,
