@@ -186,6 +186,14 @@ The last column names the testbench run or flow step that covers each case, or s
      - moderate
      - Each partition's scan pins on the south edge under it; the west pins beside the spine.
      - top floorplan check (pin sides and quarters); top global route of run r10 with no overflow
+   * - L3
+     - Layout change to the plan's spine. Neighbor stage two at 60% of the width overlaps the third port's register
+       slice, and the global route overflows in 2,052 gcells there (run r11). Synthesis also merges the four ports'
+       reset stages into one register that drives all four partitions across the die.
+     - moderate
+     - Stage two centred under the channel between the third and fourth partitions (75% of the width, 1.8 mm from
+       the east pins, 5.4 mm from stage one). Registers that drive a partition's input keep one copy each.
+     - top global route of run r12; ``build/pos_top/kept_registers.txt`` lists the registers kept
 
 Departures of the RTL from the plan
 ===================================

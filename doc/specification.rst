@@ -621,17 +621,19 @@ Isotherm-POS physical flow to placement, section Power grid. No IR analysis has 
 Top outline
 -----------
 
-The four partitions sit in a row with 24 um channels between them, above a 200 um spine along the south edge. With
-the partition of r03::
+The four partitions sit in a row with 24 um channels between them, above a 260 um spine along the south edge. With
+the partition of r12 (die 1767.84 um by 1183.14 um)::
 
-   width  = 4 x 1694.40 + 3 x 24 + edge margins = 6870.24 um
-   height = 1134.00 + 200 + edge margins = 1357.02 um
+   width  = 4 x 1767.84 + 3 x 24 + edge margins = 7163.52 um
+   height = 1183.14 + 260 + edge margins = 1466.64 um
 
-The r02 partition gave a die of 6833.28 by 1353.24 um.
+The spine was 200 um in the plan; its east-west routing overflowed at that height (run r09).
 
 The spine holds, west to east, the APB slave, the crossing, ``mbist_ctrl`` and ``nb_pipe`` stage one, then a
-``port_regs`` slice under each partition, with ``nb_pipe`` stage two at 60% of the width. A height of 200 um
-gives about 950 horizontal tracks on Metal3 and Metal5 at their 0.42 um pitch, against about 400 nets along the spine
+``port_regs`` slice under each partition, with ``nb_pipe`` stage two centred under the channel between the third
+and fourth partitions (75% of the width), clear of both ports' slices. At 60% of the width, as first planned, its
+region overlapped the third port's slice and the global route overflowed there (run r11). A height of 260 um gives
+about 1,200 horizontal tracks on Metal3 and Metal5 at their 0.42 um pitch, against about 400 nets along the spine
 (the 289 bits of the neighbor bus and the register bus). The traffic manager buses cross the spine north-south.
 
 ``mapI_*`` pins are on the north edge above partition I and ``tmI_*`` pins on the south edge below it. ``nb_in_*``
@@ -666,15 +668,16 @@ Repeated Metal5 costs about 0.45 ns/mm at the slow corner.
      - small
      - 7.23 - 3.6 - 0.22 = 3.4 ns
    * - stage one to stage two
-     - 0.6 x 6.87 = 4.1 mm
-     - 1.9 ns
+     - 0.75 x 7.16 = 5.4 mm
+     - 2.4 ns
      - about 6.5 ns
    * - stage two to ``nb_out`` pins
-     - 0.4 x 6.87 = 2.7 mm
-     - 1.2 ns
+     - 0.25 x 7.16 = 1.8 mm
+     - 0.8 ns
      - about 3 ns
 
-Stage one therefore sits at the west pins. Stage two at 60% of the die width leaves margin on both segments.
+Stage one therefore sits at the west pins. Stage two at 75% of the die width, under the third channel, leaves margin
+on both segments and keeps clear of the ports' register slices.
 
 Power grid and IR drop
 ----------------------

@@ -27,6 +27,19 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# REGISTERS AT HARDENED BLOCKS
+# A register that drives a hardened block's input keeps its own copy for each block. Synthesis
+# otherwise merges equal registers: the four ports' reset stages became one flop that drove all
+# four partitions across the die, 2.8 ns over the budget at global route (run r10).
+if {[llength $::env(BLACKBOXES)]} {
+  yosys proc
+  opt_clean
+  foreach module $::env(BLACKBOXES) {
+    setattr -set keep 1 t:$module %ci2 t:\$*dff %i
+  }
+  tee -q -o $out/kept_registers.txt select -list a:keep t:\$*dff %i
+}
+
 # GENERIC SYNTHESIS
 # Registers are named in their own module before flattening, so that each keeps its RTL path,
 # one bit each, for equivalence and for the floorplan's queries. The logic is then flattened.

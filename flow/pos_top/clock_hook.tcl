@@ -192,12 +192,16 @@ while {1} {
   set fast_top [mean_property [core_register_pins] arrival_min_rise]
   puts [format "clock latency step %d: top registers slow %.3f ns against %.3f ns, fast %.3f ns against %.3f ns" \
     $step $top $target $fast_top $fast_target]
-  # The top's registers may lag the partitions' a little at either corner, never lead them: a
-  # lead breaks hold at every partition input wired straight from a top port.
-  set short [expr {max($target - $top, ($fast_target - $fast_top) * [dict get $block_latency slow] / [dict get $block_latency fast])}]
-  if {$short < 0.02 || $step >= 40} {
+  # A lead of the top's registers breaks hold at every partition input wired straight from a top
+  # port, a lag at every partition output wired straight to one, and the north ports have no row
+  # for a hold buffer. The two trees scale differently between the corners, so the top may lead
+  # by up to 0.03 ns at the fast corner: waiting for a lag there left the top 0.27 ns late at the
+  # slow corner and the mapper outputs 0.23 ns short of hold (run r12 trial).
+  set short [expr {max($target - $top - 0.02, $fast_target - $fast_top - 0.03)}]
+  if {$short < 0.0 || $step >= 40} {
     break
   }
+  set short [expr {max($target - $top, ($fast_target - $fast_top) * [dict get $block_latency slow] / [dict get $block_latency fast])}]
   set cell [expr {$short > 1.3 ? "sg13g2_dlygate4sd3_1" : ($short > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
   set first [$block findInst [get_name [get_cells -of_objects [lindex $tree_pins 0]]]]
   lassign [$first getLocation] x y

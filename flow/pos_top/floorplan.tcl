@@ -58,23 +58,33 @@ scan_swap $scan_skip
 
 # SPINE PLACEMENT
 # West to east: the APB slave, the crossing, the memory test controller and neighbor stage one,
-# then each port's register slice under its partition, and neighbor stage two at 60% of the width.
+# then each port's register slice under its partition, and neighbor stage two centred under the
+# channel between the third and fourth partitions, clear of both ports' slices. At 60% of the
+# width its fence overlapped the third port's slice, and the two overflowed the global route
+# there (run r11, 2,052 gcells).
 set spine_top [expr {$partition_y - 2.0}]
 set spine_height_used [expr {$spine_top - $margin_y}]
 proc spine_width {patterns} {
   global growth column_density spine_height_used site_width
   expr {$site_width * ceil([unit_area $patterns] * $growth / $column_density / $spine_height_used / $site_width)}
 }
+# Each port's slice ends 5 um west of the partition's clock pin, so that it lies under the
+# partition's spine-facing pins, which are west of the clock pin, and leaves the traffic-manager
+# pins' corridor east of it free for their wires to the south edge. Centred under the partition,
+# the slice covered that corridor and overflowed the global route there (run r12 trial).
+set clock_pin_x [expr {[[[$partition_master findMTerm clk] getBBox] xMin] / double($dbu)}]
 set units {}
-for {set port 0} {$port < 4} {incr port} {
-  set width [spine_width [list u_port_regs$port.*]]
-  set x1 [expr {[lindex $partition_x $port] + ($partition_width - $width) / 2.0}]
-  lappend units [list port_regs$port [list u_port_regs$port.*] $x1 $margin_y [expr {$x1 + $width}] $spine_top]
-}
 set west_units {u_apb_slave.* u_apb_cdc.* u_mbist_ctrl.* u_reset_sync_* u_nb_pipe.stage1_*}
-lappend units [list west_end $west_units $margin_x $margin_y [expr {$margin_x + [spine_width $west_units]}] $spine_top]
+set west_end_x2 [expr {$margin_x + [spine_width $west_units]}]
+lappend units [list west_end $west_units $margin_x $margin_y $west_end_x2 $spine_top]
+for {set port 0} {$port < 4} {incr port} {
+  set x2 [expr {[lindex $partition_x $port] + $clock_pin_x - 5.0}]
+  # The first slice may not reach back into the west end's region
+  set x1 [expr {max($x2 - [spine_width [list u_port_regs$port.*]], $west_end_x2 + 5.0)}]
+  lappend units [list port_regs$port [list u_port_regs$port.*] $x1 $margin_y $x2 $spine_top]
+}
 set stage_two_width [spine_width {u_nb_pipe.stage2_*}]
-set stage_two_x [expr {$stage_two_fraction * $die_width - $stage_two_width / 2.0}]
+set stage_two_x [expr {[lindex $partition_x 3] - $partition_channel / 2.0 - $stage_two_width / 2.0}]
 lappend units [list nb_stage_two {u_nb_pipe.stage2_*} $stage_two_x $margin_y [expr {$stage_two_x + $stage_two_width}] $spine_top]
 fence_units $units
 

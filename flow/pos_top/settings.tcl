@@ -4,9 +4,10 @@ set macro_orientation R0
 set spine_height 260.0            ;# 200 um overflowed the east-west routing
 set margin_x 10.08
 set margin_y 11.34
-set stage_two_fraction 0.6
 set growth 1.15
-set column_density 0.6
+# Fill of the spine's regions. At 0.6 the port slices' regions overflowed the global route
+# horizontally and vertically inside them (run r12 trial, 2,398), so they are spread wider.
+set column_density 0.45
 set pin_layers_vertical {Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 
@@ -65,6 +66,8 @@ set clock_cluster_size 8        ;# Liberty's fanout limit
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set hold_margin 0.05
+# Setup margin of the post-route repair, which times the extracted wires (flow/eco.tcl)
+set eco_setup_margin 0.1
 
 # ROUTING
 # The top routes east-west in the spine alone, since the partitions block Metal2 to Metal5, so it
