@@ -139,8 +139,39 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - not run
      - not recorded
+   * - r11 partition GDS fill
+     - 65b4fb3 (r08's database)
+     - pos_port
+     - whole sign-off run
+     - -1.056 (sign-off)
+     - not recorded
+     - -0.047 (sign-off)
+     - 0
+     - drc passes
+     - 1,053,053 (56%)
+   * - r11 top trial
+     - 65b4fb3 with the synthesis and estimate changes of 7f41d00 and 385f33a in progress
+     - pos_top
+     - global route (stopped on overflow)
+     - -13.685
+     - -163.26
+     - -1.050
+     - 2052
+     - not run
+     - not recorded
+   * - r12 partition, wire scaling and post-route repair
+     - 7f41d00
+     - pos_port
+     - filled, extracted; whole sign-off run
+     - +0.112 (sign-off +0.209)
+     - 0
+     - +0.050 (sign-off +0.065)
+     - 0
+     - 0 routing markers; drc passes
+     - 1,073,060 (52.4%)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
 whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
-placed partition is that of r03, drawn by ``make picture``.
+placed partition is that of r12, drawn by ``make picture``. ``runs/signoff.csv`` is written by
+``signoff run signoff/LEVEL.toml --record`` and committed as the command wrote it.
