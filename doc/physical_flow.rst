@@ -280,11 +280,13 @@ Top floorplan
 The four partitions sit unmirrored in one row with 24 um channels, over a 260 um spine (200 um
 overflowed the east-west routing in run r09). The die is 7163.52 um by 1466.64 um for the
 partition of run r12. The spine holds, west to east, the APB slave, the crossing, the memory
-test controller and neighbor stage one, then each port's register slice under its partition,
+test controller and neighbor stage one, then each port's register slice under the partition's
+spine-facing pins, ending 5 um west of its clock pin so that the traffic-manager wires east of
+it have their corridor to the south edge,
 with neighbor stage two centred under the channel between the third and fourth partitions. At 60%
 of the width its region overlapped the third port's slice, and the global route overflowed in
-2,052 gcells there (run r11). Each of these is a fence sized like the partition
-columns. ``mapI_*`` pins are on the north edge above partition I and ``tmI_*`` on the south edge
+2,052 gcells there (run r11). Each of these is a fence filled to 45%; at 60%, centred under
+the partitions, the slices overflowed the global route inside them (run r12 trial, 2,398). ``mapI_*`` pins are on the north edge above partition I and ``tmI_*`` on the south edge
 below it, ``nb_in_*`` on the west and ``nb_out_*`` on the east edge at the spine's height, and
 APB, its clock and reset, the core reset and scan on the west edge above the spine.
 
@@ -495,8 +497,11 @@ of the spine. So at the top:
   pin, repeated by ``repair_clock_nets``, and buffers each early pin until all four are within
   0.05 ns. It checks each clock gate's registers against the rest of the spine and moves a late
   gate up its branch. It then puts delay cells and buffers ahead of every other load of the clock
-  port until the top's registers lag the partitions' registers at both corners, never lead them,
-  since a lead breaks hold at every partition input wired straight from a top port.
+  port until the top's registers lag the partitions' registers at the slow corner and lead them
+  by at most 0.03 ns at the fast corner. A lead breaks hold at every partition input wired
+  straight from a top port, a lag at every partition output wired straight to one, and the two
+  trees scale differently between the corners: waiting for a lag at the fast corner too left the
+  top 0.28 ns late at slow and the mapper outputs 0.23 ns short of hold (run r12 trial).
 * Top ports wired only to a partition pin are left to the partition's own hold (they are
   ``dont_touch`` for repair), and take no diode: their top wire is the 10 um margin.
 
@@ -601,7 +606,10 @@ and its extracted wires at that corner's capacitance scale, and without the cloc
 cell. ``flow/lef_supply_pins.py`` drops
 the supply straps' nested end pieces from the abstract and opens TopMetal1 around each strap:
 the top's IR analysis joins the centre of every pin rectangle to one node, and the end pieces
-would make each strap an ideal wire.
+would make each strap an ideal wire. It also opens the obstruction one track pitch round every
+signal pin on the pin's layer: under OpenROAD's whole-block obstruction the top's detailed router
+found no access point for the partition's pins (DRT-0073), and with the opening a one-instance
+test gave all 1,947 (run r12).
 
 Top power grid
 ==============

@@ -8,7 +8,7 @@ calendars, the per-port counters, the March C- controller for all twelve SRAMs a
 
 ![Placed partition, cells coloured by unit](runs/pos_port_place.png)
 
-The placed partition of run r08 (flow of commit b380566): data SRAMs against the north edge and the tag SRAM in the
+The placed partition of run r12 (flow of commit 7f41d00): data SRAMs against the north edge and the tag SRAM in the
 south-west corner, each with its pins facing the open core; realignment red, expander olive, CRC orange, scheduler
 brown, ingress pink, scrambler and map interface purple, receive units blue.
 
@@ -17,64 +17,62 @@ brown, ingress pink, scrambler and map interface purple, receive units blue.
 RTL freeze: the RTL is frozen at commit f9cd1d0 (the last RTL change, the two-cycle runt count of `rx_delineator`).
 Later fixes to the frozen design are made on the layout, as scripted stages.
 
-The partition is built to a routed, filled GDS with timing views for each corner, and its whole `signoff run` has
-been made (run r08). It is not signed off: the run misses the kit's metal density rules, setup and hold, four slew
-pins, and the run record. The top is floorplanned, placed and clock-balanced on the routed partition's views, and its
-global route is clean (run r10), but the repair after the global route stops in legalization on six repeaters
-that land over the partitions; it has no routed database, GDS or whole sign-off run yet. SIGNOFF PASS has not been reached at either level.
+The partition is built to a routed, filled GDS with timing views for each corner (run r12, flow of commit 7f41d00),
+and its whole `signoff run` passes every check (commit 3a7a300, with the pending rows that those runs showed to be
+stale removed; `runs/signoff.csv` is its record). The top is floorplanned, placed, clock-balanced and globally
+routed on r12's views with no overflow and its repair completes; its detailed route was running when this
+README was written (first pass clean, antenna round under way), and it has no GDS or whole sign-off run yet.
+SIGNOFF PASS has not been reached at the top.
 
 Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
-sign-off run of r08 unless marked.
+sign-off runs of r12 unless marked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition -1.056 ns (90 endpoints, worst in `tx_expander`) | r08 sign-off |
-| hold, every corner | slack >= 0 | partition -0.047 ns (fast, 6 SRAM address pins) | r08 sign-off |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r08 sign-off, bench |
-| slot request to transmit word | at most 12 cycles | 9 | r08 sign-off, bench |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | r08 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | pass; the run names three survivors (in `tx_ingress` and `tx_expander`) | r08 sign-off |
-| RTL line and branch coverage | 90% | pass | r08 sign-off |
-| partition outline | 1.5:1 at 52% utilization | die 1698.24 x 1137.78 um, core 1682.88 x 1122.66 um (1.499:1), 55.7% (63.4% with decap) | r08 |
-| partition cells | limit 40,000 | 33,160 logic cells (49,845 placed with tree, repair, ties, spares) | r08 sign-off |
-| static IR drop, partition share | 0.8% | 0.049% (fed over its TopMetal1 pins, 60.66 mW) | r08 sign-off |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.209 ns; top +0.104 ns at global route after repair (estimate) | r12 sign-off; r12 top global route |
+| hold, every corner | slack >= 0 | partition +0.065 ns (fast); top -0.129 ns at global route after repair (estimate) | r12 sign-off; r12 top global route |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r12 sign-off, bench |
+| slot request to transmit word | at most 12 cycles | 9 | r12 sign-off, bench |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r12 sign-off, bench |
+| mutants caught | 85% of 30 and 70% of 20 more | pass; the run names three survivors (in `tx_ingress` and `tx_expander`) | r12 sign-off |
+| RTL line and branch coverage | 90% | pass | r12 sign-off |
+| partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.500:1), 52.4% (60.2% with decap) | r12 sign-off, `flow/check_targets.py` |
+| partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
+| static IR drop, partition share | 0.8% | 0.042% (fed over its TopMetal1 pins, 61.16 mW) | r12 sign-off |
 | static IR drop, top share | 0.8% | not measured on a routed top | none |
-| decap | 8% of row area | partition 9.00% | r08, `flow/check_targets.py` |
-| spare-cell groups | 2% of instances, 100 um reach | partition 2.64%, 164 groups, worst point 79.4 um | r08, `flow/check_targets.py` |
-| channels between partitions | at most 30 um | 24 um | r10 floorplan |
-| top outline | none given | die 6885.12 x 1421.28 um, core 6864.96 x 1398.60 um, 84% with the partitions (placed) | r10 |
-| antenna, routing, LVS | clean | partition clean | r08 sign-off |
-| DRC | clean | partition: Metal1 to Metal5 density (35% global, 25% per 800 um window) missed | r08 sign-off |
-| scan shift through every chain | every chain flushes | partition: 4 chains of 1496 and 1497 pass | r08, `tests/scan/run.sh` |
+| decap | 8% of row area | partition 9.00% | r12, `flow/check_targets.py` |
+| spare-cell groups | 2% of instances, 100 um reach | partition 2.82%, 161 groups, worst point 79.4 um | r12, `flow/check_targets.py` |
+| channels between partitions | at most 30 um | 24 um | r12 top floorplan |
+| top outline | none given | die 7163.52 x 1466.64 um, core 7143.36 x 1443.96 um, 84% with the partitions (placed) | r12 top |
+| antenna, routing, LVS, DRC | clean | partition clean | r12 sign-off |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass | r12, `tests/scan/run.sh` |
 
 Closed:
 - RTL of every unit at full size; RTL freeze at f9cd1d0.
 - Partition: floorplan with the SRAMs on the core edges, clock tree with the SRAMs on the free-running tree,
-  global route with repair, decap, diodes, detailed route with no marker, spare cells, fill cells, GDS, abstract
-  and a timing view per corner written one corner a session. Its whole sign-off run passes every check except
-  drc, slack, electrical and record.
+  global route with repair, decap, diodes, detailed route, two rounds of post-route repair on its own extraction,
+  spare cells, fill cells, GDS with our own metal fill, abstract and a timing view per corner written one corner
+  a session. Its whole sign-off run passes every check; the partition's rows in `signoff/pending` are gone.
+- The flow's estimates and extraction scale capacitance per corner as sign-off does, so the flow's and sign-off's
+  slack agree (finish +0.112 ns, sign-off +0.209 ns on r12).
 - The top's false path to the partitions' `scan_in` pins is proved again on the routed partition
   (`make scan-inputs`).
-- Coverage runs in CI (`make ci-signoff` includes it at both levels).
+- Coverage runs in CI (`make ci-signoff` includes it at both levels); `make ci` passes on this tree's flow
+  (run after commit 385f33a).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
-- Top: the repair after the global route (six of `repair_design`'s repeaters land over the partitions and fail to
-  legalize; see the record of r09 and r10), then detailed route,
-  fill, GDS merged with the partition's, and its whole sign-off run. At global route (r10) setup is -2.817 ns and
-  hold -2.756 ns before that repair. The top's power grid, clock balancing against the partitions' views and power sources are built
-  (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
-- Partition setup: every miss ends in `tx_expander`'s scatter into `s6_line` (13 sources fan out to 27 bytes);
-  no post-route repair stage exists yet. Hold misses by up to 0.047 ns on SRAM address pins.
-- Metal density: OpenROAD's `density_fill` does not fill over cells, so r08's GDS misses the kit's Metal1 to Metal5
-  density rules. The gds stage now also fills the GDS with `flow/metal_fill.py`; our own runs of the kit's decks on
-  r08's GDS so filled showed no density or filler-rule marker, but no sign-off run has judged it yet.
-- Partition utilization is 55.7%, over the 52% target by more than the 3 points that `flow/check_targets.py`
-  allows: the clock tree, repair, port buffers, ties and spares grew the cells after the outline was sized.
+- Top: detailed route (running), post-route repair, fill, GDS merged with the partition's, and its whole sign-off
+  run. At global route after repair (r12) setup is +0.104 ns and hold -0.129 ns (estimates). The top's power grid,
+  clock balancing against the partitions' views and power sources are built (`flow/pos_top/pdn.tcl`,
+  `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
+- Hold at the mapper ports: a partition pin wired straight to a north-edge top port has no row for a hold buffer,
+  so its hold rests on the top's and the partition's register clocks matching at every corner. The two trees
+  scale differently between corners (the top lagged by 0.28 ns at slow when it may not lead at fast, r12 trial);
+  the partition's own port hold margin is not yet widened to absorb that.
 - Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
   gate-level memory test (`make gate-bist`), the top's scan flush and target checks; they need the top's final
   database.
-- The runs record (`runs/signoff.csv`) is not written: it needs a whole run with `--record` on a passing database.
-- Drawn mutants survive although the mutant bars pass: r08's run names three (`tx_ingress` lines 150 and 160,
+- Drawn mutants survive although the mutant bars pass: r12's run names three (`tx_ingress` lines 150 and 160,
   `tx_expander` line 120); `tb/README.rst` lists those of the earlier draw. No better test was written for them yet.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case.
@@ -90,7 +88,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
 | `make signoff` | both levels' whole sign-off runs and our own checks (four-state run, scan flush, gate-level memory test, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails |
-| `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, finish, gds |
+| `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
 | `make picture` | the layout picture of the placed partition |
