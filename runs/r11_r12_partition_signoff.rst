@@ -76,7 +76,8 @@ pending rows, which nothing fails under any more, and those rows went. Figures: 
 (slow), hold +0.065 ns (fast), 61.16 mW, static drop 0.042%, clock latency 2.150 ns, skew 0.491
 ns, clock slew 92 ps. A whole run with ``--record`` on the same database then passed every check
 but record, which failed only on its own pending row, and wrote ``runs/signoff.csv`` (the
-command's file, committed as it wrote it).
+command's file, committed as it wrote it). With the record's pending row gone, a third whole run
+gave SIGNOFF PASS (29 checks passed; ``runs/r12/pos_port_signoff_pass.txt``).
 
 The abstract's pins
 -------------------

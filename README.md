@@ -18,11 +18,11 @@ RTL freeze: the RTL is frozen at commit f9cd1d0 (the last RTL change, the two-cy
 Later fixes to the frozen design are made on the layout, as scripted stages.
 
 The partition is built to a routed, filled GDS with timing views for each corner (run r12, flow of commit 7f41d00),
-and its whole `signoff run` passes every check (commit 3a7a300, with the pending rows that those runs showed to be
-stale removed; `runs/signoff.csv` is its record). The top is floorplanned, placed, clock-balanced and globally
+and its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (run on the tree of commit 3a7a300;
+summary in `runs/r12/pos_port_signoff_pass.txt`, record in `runs/signoff.csv`). The top is floorplanned, placed, clock-balanced and globally
 routed on r12's views with no overflow and its repair completes; its detailed route was running when this
 README was written (first pass clean, antenna round under way), and it has no GDS or whole sign-off run yet.
-SIGNOFF PASS has not been reached at the top.
+The partition is signed off; the top is not.
 
 Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
 sign-off runs of r12 unless marked.
@@ -52,7 +52,7 @@ Closed:
 - Partition: floorplan with the SRAMs on the core edges, clock tree with the SRAMs on the free-running tree,
   global route with repair, decap, diodes, detailed route, two rounds of post-route repair on its own extraction,
   spare cells, fill cells, GDS with our own metal fill, abstract and a timing view per corner written one corner
-  a session. Its whole sign-off run passes every check; the partition's rows in `signoff/pending` are gone.
+  a session. Its whole sign-off run gives SIGNOFF PASS; the partition has no row in `signoff/pending`.
 - The flow's estimates and extraction scale capacitance per corner as sign-off does, so the flow's and sign-off's
   slack agree (finish +0.112 ns, sign-off +0.209 ns on r12).
 - The top's false path to the partitions' `scan_in` pins is proved again on the routed partition
