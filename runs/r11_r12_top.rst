@@ -62,4 +62,8 @@ Detailed route
 Trial 2's detailed route stopped in pin access (DRT-0073) on the partition's pins; see the
 partition record of r11 and r12 for the abstract's obstruction and its fix. r12's detailed route
 with the opened abstract reached no marker after 34 iterations (18,303 after the first), and its
-first antenna check found 64 nets over the ratio, whose diodes start another detailed route.
+first antenna check found 64 nets over the ratio, whose diodes start another detailed route. That
+second pass reached no marker after about 50 iterations and left 14 nets over the ratio; the third
+and last pass that ``flow/droute.tcl`` allows was running when this record was written. Each pass
+starts with thousands of markers (5,153 and 2,574), so each antenna round costs close to an hour
+at 9 threads.
