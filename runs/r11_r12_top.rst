@@ -67,3 +67,12 @@ second pass reached no marker after about 50 iterations and left 14 nets over th
 and last pass that ``flow/droute.tcl`` allows was running when this record was written. Each pass
 starts with thousands of markers (5,153 and 2,574), so each antenna round costs close to an hour
 at 9 threads.
+
+Next
+----
+
+The global-route stage's antenna repair (``-iterations 5 -ratio_margin 30``) had left no violation
+on global-route estimates (270, then 14, then 1, then 0), yet the detailed routes found 64 and then
+14 nets over the ratio. Each such round reroutes nearly the whole top, so more diodes before
+detailed routing (a wider ratio margin at the top, or diodes beside every long net's gates as at
+the partitions' pins) should cost far less than another pass.
