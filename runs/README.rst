@@ -169,6 +169,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc passes
      - 1,073,060 (52.4%)
+   * - r12 top
+     - 385f33a on r12's views
+     - pos_top
+     - detailed route (stopped on 9 antenna violations)
+     - +0.104 (global route, repaired)
+     - 0
+     - -0.129 (global route, repaired)
+     - 0
+     - 0 routing markers; 9 antenna violations
+     - 8,688,670 with the partitions (84%, placed)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

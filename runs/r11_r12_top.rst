@@ -64,9 +64,16 @@ partition record of r11 and r12 for the abstract's obstruction and its fix. r12'
 with the opened abstract reached no marker after 34 iterations (18,303 after the first), and its
 first antenna check found 64 nets over the ratio, whose diodes start another detailed route. That
 second pass reached no marker after about 50 iterations and left 14 nets over the ratio; the third
-and last pass that ``flow/droute.tcl`` allows was running when this record was written. Each pass
-starts with thousands of markers (5,153 and 2,574), so each antenna round costs close to an hour
-at 9 threads.
+and last pass that ``flow/droute.tcl`` allows also reached no marker and left 9. The stage stopped
+as it should (``CHECK route: 0 DRC violations and 9 antenna violations left``), wrote
+``route_failed.odb`` and no ``route.odb``; on its wires setup read -0.268 ns and hold -0.790 ns on
+global-route estimates. Each pass starts with thousands of markers (5,153 and 2,574), so each
+antenna round costs close to an hour at 9 threads; the route stage took 2 h 40 min in all.
+
+The nine nets are long east-west spine nets of the register bus and repair buffers, 900 to 1,400 um
+between a buffer and the next slice, each with a cumulative ratio of 370 to 1,105 on Metal3 against
+the limit of 200 (``build/pos_top/antenna.rpt``). One of them (``net7239``) already carries 13
+diodes from the earlier rounds and still fails, so more diodes are not the cure there.
 
 Next
 ----
@@ -75,4 +82,7 @@ The global-route stage's antenna repair (``-iterations 5 -ratio_margin 30``) had
 on global-route estimates (270, then 14, then 1, then 0), yet the detailed routes found 64 and then
 14 nets over the ratio. Each such round reroutes nearly the whole top, so more diodes before
 detailed routing (a wider ratio margin at the top, or diodes beside every long net's gates as at
-the partitions' pins) should cost far less than another pass.
+the partitions' pins) should cost far less than another pass. For the nine long nets that diodes
+did not cure, the wire itself must change: a repeater every few hundred microns on the spine's
+long nets (a shorter maximum wire length in the top's repair), or those nets kept on Metal5, whose
+segments connect to no gate before the top layer. Neither has been tried.

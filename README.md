@@ -20,10 +20,10 @@ Later fixes to the frozen design are made on the layout, as scripted stages.
 The partition is built to a routed, filled GDS with timing views for each corner (run r12, flow of commit 7f41d00),
 and its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (run on the tree of commit 3a7a300;
 summary in `runs/r12/pos_port_signoff_pass.txt`, record in `runs/signoff.csv`). The top is floorplanned, placed, clock-balanced and globally
-routed on r12's views with no overflow and its repair completes. Its detailed route was still running when this
-README was written: two passes reached no marker (34 and about 50 iterations), each followed by an antenna check
-(64, then 14 nets over the ratio) whose diodes start the next pass, and the third and last pass that the stage
-allows was under way. The top has no GDS or whole sign-off run yet.
+routed on r12's views with no overflow and its repair completes. Its detailed route reached no marker in each of
+its three passes, but the stage stopped on 9 nets still over the antenna ratio after the two antenna rounds it
+allows (64, then 14, then 9; ratios of 370 to 1,105 against 200 on Metal3, long spine nets), so it has no routed
+database (run r12, 2 h 40 min). The top has no GDS or whole sign-off run yet.
 The partition is signed off; the top is not.
 
 Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
@@ -63,9 +63,10 @@ Closed:
   (run after commit 385f33a).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
-- Top: detailed route (running; each antenna round reroutes most of the top and takes close to an hour at 9
-  threads, and the stage allows two), post-route repair, fill, GDS merged with the partition's, and its whole
-  sign-off run. At global route after repair (r12) setup is +0.104 ns and hold -0.129 ns (estimates). The top's power grid,
+- Top: antennas on its long spine nets (9 nets over the ratio after the detailed route's two antenna rounds, one
+  already with 13 diodes; next: repeaters or Metal5 for those nets, and more diodes before detailed routing, see
+  the record of r11 and r12 for the top), then post-route repair, fill, GDS merged with the partition's, and its
+  whole sign-off run. At global route after repair (r12) setup is +0.104 ns and hold -0.129 ns (estimates). The top's power grid,
   clock balancing against the partitions' views and power sources are built (`flow/pos_top/pdn.tcl`,
   `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
 - Hold at the mapper ports: a partition pin wired straight to a north-edge top port has no row for a hold buffer,
