@@ -13,8 +13,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS AFTER DETAILED ROUTING
-# A net still over the ratio gets a diode and the router runs again, at most twice.
-for {set round 0} {$round < 2 && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
+# A net still over the ratio gets a diode and the router runs again, at most twice unless the
+# level's settings give antenna_rounds.
+if {![info exists antenna_rounds]} {
+  set antenna_rounds 2
+}
+for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
   repair_antennas $antenna_diode -iterations 1
   check_placement -verbose
   global_connect

@@ -57,6 +57,82 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$diodes} {
   puts "block pins: $diodes diodes"
+}
+
+# DIODES ON LONG NETS
+# A level that sets antenna_guard_ratio gives a diode to each standard-cell gate whose net is long
+# enough to break the antenna rule on its own: the net's half perimeter at Metal3's width, over
+# the gate's area in the cell library, above that ratio. The detailed router chooses the layers,
+# and a long Metal3 run that reaches its driver only through Metal4 or Metal5 was over the rule
+# at the top's gates however the global route's repair had hopped it (run r12, 64 nets after the
+# first detailed route). The diode stands beside its gate, so the router joins it below Metal3.
+# A diode is a load: the gates with the highest ratio come first, up to the fanout limit, and the
+# diodes go in ahead of the repair, which then sees their load.
+if {[info exists antenna_guard_ratio]} {
+  set gate_area [dict create]
+  set lef [open $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+    } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+      dict set gate_area $macro/$pin $area
+    }
+  }
+  close $lef
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[[[ord::get_db_tech] findLayer Metal3] getWidth] / double($dbu)}]
+  set guarded 0
+  set capped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET} || [$net isSpecial]} {
+      continue
+    }
+    # A hardened block's nets have their diodes already.
+    if {[llength [lmap other [$net getITerms] {expr {[[[$other getInst] getMaster] isBlock] && ![string match RM_IHPSG13* [[[$other getInst] getMaster] getName]] ? $other : [continue]}}]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    set loads 0
+    set wanted {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master getName] eq $antenna_diode} {
+        continue
+      }
+      set key [$master getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $gate_area $key]} {
+        error "CHECK long-net diodes: no gate area for $key in the cell library"
+      }
+      set ratio [expr {$length * $width / [dict get $gate_area $key]}]
+      if {$ratio > $antenna_guard_ratio} {
+        lappend wanted [list $ratio $iterm]
+      }
+    }
+    set untouchable [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach entry [lsort -real -decreasing -index 0 $wanted] {
+      if {$loads >= $antenna_guard_fanout} {
+        incr capped
+        continue
+      }
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master guard_diode_$guarded]
+      $diode setLocation {*}[[[lindex $entry 1] getInst] getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr guarded
+      incr loads
+    }
+    $net setDoNotTouch $untouchable
+  }
+  puts "long nets: $guarded diodes at an estimated ratio over $antenna_guard_ratio, $capped gates left without one at the fanout limit"
+  incr diodes $guarded
+}
+if {$diodes} {
   global_connect
   detailed_placement
   check_placement -verbose
@@ -103,6 +179,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_passes 10 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

@@ -21,6 +21,20 @@ proc core_register_pins {} {
   return $pins
 }
 
+# CLOCK WIRE ESTIMATE
+# The partitions' branch is mostly long wire on Metal2 to Metal5, which the kit gives 0.103 ohm a
+# square, 0.52 ohm/um at 0.2 um. The flow's clock wire estimate of 2.49 ohm/um put r12's partition
+# clock pins 0.36 ns later at slow than their extraction did, and the top then lagged them and
+# missed hold at the mapper outputs by 0.44 ns. The branch and the delay chain are judged on the
+# kit's value, and the flow's estimate is set back once the tree is balanced.
+proc set_clock_wire_resistance {resistance} {
+  foreach corner $::corners {
+    set_wire_rc -corner $corner -clock -resistance $resistance \
+      -capacitance [expr {$::clock_wire_capacitance * [dict get $::cap_scale $corner]}]
+  }
+}
+set_clock_wire_resistance $clock_wire_resistance
+
 set latency_file $::env(BLOCK_LATENCY)
 if {![file exists $latency_file]} {
   error "CHECK clock tree: the partition's clock latency $latency_file is missing"
@@ -50,30 +64,40 @@ repair_clock_nets
 detailed_placement
 
 # The inner partitions sit nearer the clock pin than the outer ones. Each early pin gets buffers
-# ahead of it until it is within 0.05 ns of the latest at the slow corner.
+# ahead of it until it is within 0.05 ns of the latest at the slow corner. A buffer also takes its
+# partition's pin load off the shared branch, which then speeds up the others (the first pin came
+# 0.5 ns early after one pass), so the passes repeat until the pins agree.
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == pos_port" *] -filter "name == clk"]
-estimate_parasitics -placement
-set latest 0.0
-foreach pin $partition_pins {
-  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
 set pin_step 0
-foreach pin $partition_pins {
-  set name [get_full_name $pin]
-  set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
-  for {set count 0} {$count < 20} {incr count} {
-    estimate_parasitics -placement
-    set early [expr {$latest - [get_property $pin arrival_max_rise]}]
-    if {$early < 0.05} {
-      break
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set latest 0.0
+  set earliest 1e9
+  foreach pin $partition_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  puts [format "partition clock pins, pass %d: %.3f to %.3f ns at slow" $pass $earliest $latest]
+  if {$latest - $earliest < 0.08} {
+    break
+  }
+  foreach pin $partition_pins {
+    set name [get_full_name $pin]
+    set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+    for {set count 0} {$count < 20} {incr count} {
+      estimate_parasitics -placement
+      set early [expr {$latest - [get_property $pin arrival_max_rise]}]
+      if {$early < 0.05} {
+        break
+      }
+      set cell [expr {$early > 1.3 ? "sg13g2_dlygate4sd3_1" : ($early > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
+      set iterm [$inst findITerm clk]
+      set pin_box [$iterm getBBox]
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
+        -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 10.0}]] \
+        -buffer_name clkpin_$pin_step -net_name clkpin_net_$pin_step
+      incr pin_step
     }
-    set cell [expr {$early > 1.3 ? "sg13g2_dlygate4sd3_1" : ($early > 0.7 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
-    set iterm [$inst findITerm clk]
-    set pin_box [$iterm getBBox]
-    insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
-      -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 10.0}]] \
-      -buffer_name clkpin_$pin_step -net_name clkpin_net_$pin_step
-    incr pin_step
   }
 }
 detailed_placement
@@ -194,10 +218,10 @@ while {1} {
     $step $top $target $fast_top $fast_target]
   # A lead of the top's registers breaks hold at every partition input wired straight from a top
   # port, a lag at every partition output wired straight to one, and the north ports have no row
-  # for a hold buffer. The two trees scale differently between the corners, so the top may lead
-  # by up to 0.03 ns at the fast corner: waiting for a lag there left the top 0.27 ns late at the
-  # slow corner and the mapper outputs 0.23 ns short of hold (run r12 trial).
-  set short [expr {max($target - $top - 0.02, $fast_target - $fast_top - 0.03)}]
+  # for a hold buffer. The two trees scale differently between the corners, so the chain stops
+  # while the top still leads a little at both: waiting for a lag at fast left the top 0.27 ns
+  # late at slow and the mapper outputs 0.23 ns short of hold (run r12 trial).
+  set short [expr {max($target - $top - $clock_lead_slow, $fast_target - $fast_top - $clock_lead_fast)}]
   if {$short < 0.0 || $step >= 40} {
     break
   }
@@ -212,8 +236,37 @@ while {1} {
   set tree_net [get_name [get_nets -of_objects [lindex $tree_pins 0]]]
   incr step
 }
+# A buffer's step (0.13 ns at slow) is wider than the window that the mapper ports leave, so the
+# last cell of the chain takes the size that brings the top's registers nearest the partitions'
+# at the slow corner, a little early rather than late.
+if {$step > 0} {
+  set last [$block findInst [get_name [get_cells -of_objects [get_pins -of_objects [get_nets $tree_net] -filter "direction == output"]]]]
+  set best_size ""
+  set best_error 0.0
+  foreach size $clock_trim_cells {
+    replace_cell [$last getName] $size
+    estimate_parasitics -placement
+    set target [expr {[mean_property $partition_pins arrival_max_rise] + [dict get $block_latency slow]}]
+    set top [mean_property [core_register_pins] arrival_max_rise]
+    set error [expr {abs($top - $target + $clock_trim_lead)}]
+    puts [format "clock latency trim %s: top registers slow %.3f ns against %.3f ns" $size $top $target]
+    if {$best_size eq "" || $error < $best_error} {
+      set best_size $size
+      set best_error $error
+    }
+  }
+  replace_cell [$last getName] $best_size
+  puts "clock latency trim: [$last getName] is $best_size"
+}
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+puts [format "clock latency: top registers slow %.3f ns against %.3f ns, fast %.3f ns against %.3f ns" \
+  [mean_property [core_register_pins] arrival_max_rise] \
+  [expr {[mean_property $partition_pins arrival_max_rise] + [dict get $block_latency slow]}] \
+  [mean_property [core_register_pins] arrival_min_rise] \
+  [expr {[mean_property $partition_pins arrival_min_rise] + [dict get $block_latency fast]}]]
+set_clock_wire_resistance $flow_clock_wire_resistance
 
 
 # PORTS OF THE PARTITIONS

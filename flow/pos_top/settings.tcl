@@ -66,6 +66,18 @@ set clock_cluster_size 8        ;# Liberty's fanout limit
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set hold_margin 0.05
+# Clock wires while the partitions' branch and the delay chain are balanced (flow/pos_top/clock_hook.tcl):
+# the kit's 0.103 ohm a square at 0.2 um, in kohm/um and pF/um, and the flow's estimate set back afterwards
+set clock_wire_resistance 0.515E-03
+set clock_wire_capacitance 1.44812E-04
+set flow_clock_wire_resistance 2.48603E-03
+# The delay chain stops once the top's registers lead the partitions' by less than these (ns), and its
+# last cell is sized for a lead of clock_trim_lead at slow. A lag breaks hold at the mapper outputs,
+# a lead at the mapper inputs, and neither has a row for a hold buffer.
+set clock_lead_slow 0.06
+set clock_lead_fast 0.06
+set clock_trim_lead 0.015
+set clock_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Setup margin of the post-route repair, which times the extracted wires (flow/eco.tcl)
 set eco_setup_margin 0.1
 
@@ -75,4 +87,14 @@ set eco_setup_margin 0.1
 # partition's 0.65 and 0.50, Metal3 was 98.5% used and overflowed in 42,802 gcells.
 set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
+# A diode beside each gate of a net whose half perimeter at Metal3's width is over 150 times the
+# gate's area (flow/route.tcl): r12's nine nets that three detailed routes left over the ratio
+# read 370 to 1,105, and the spine's 900 to 1,470 um nets estimate at 840 and more.
+set antenna_guard_ratio 150
+# A diode counts as a load, and no net takes more loads than Liberty's fanout limit of 8. In a
+# trial with a diode at every such gate, fanout doubled on many nets and setup fell from +0.105 to
+# -0.652 ns at global route.
+set antenna_guard_fanout 8
+# Each round reroutes the whole top (close to an hour at 9 threads in r12)
+set antenna_rounds 3
 set route_iterations 64
