@@ -128,7 +128,7 @@ build/$(1)/route.odb: build/$(1)/route.hash
 # new wires are extracted again before the next
 build/$(1)/eco.hash: FORCE build/$(1)/route.odb
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_arrivals.tcl \
-		$$($(1)_COMMON) $(FAST_VIEWS)
+		$(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	$$(call run,eco1_extract,$(1),ODB=build/$(1)/route.odb SPEF=build/$(1)/eco1.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
 	$$(call run,eco1,$(1),ECO_IN=build/$(1)/route.odb ECO_SPEF=build/$(1)/eco1.spef ECO_OUT=build/$(1)/eco1.odb \

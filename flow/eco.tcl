@@ -97,6 +97,10 @@ foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# A level whose clock balance rests on the extracted wires adjusts it here, ahead of the repair.
+if {[file exists $::env(FLOW_DIR)/$level/eco_hook.tcl]} {
+  source $::env(FLOW_DIR)/$level/eco_hook.tcl
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_passes 10 -setup_margin $eco_setup_margin
 buffer_slew_misses
