@@ -236,6 +236,7 @@ module pos_top_tb;
   end
 
   // MODEL FILES
+  localparam longint unsigned NEVER = 64'hFFFF_FFFF_FFFF_FFFF;
   logic [31:0]  params [16];
   int           tx_latency_spec;
   int           nb_latency_spec;
@@ -250,6 +251,8 @@ module pos_top_tb;
   logic [31:0]  f_digest [MAX_FRAMES];
   bit           f_aborted [MAX_FRAMES];
   int           f_abort_len [MAX_FRAMES];
+  int           f_pause_words [MAX_FRAMES];     // words sent back to back before the pause, 0 for none
+  longint unsigned f_release_cycle [MAX_FRAMES]; // edge that took the eop or start-level word
 
   logic [159:0] rx_file [MAX_RX_RECORDS];
   int           num_rx_records = 0;
@@ -333,6 +336,8 @@ module pos_top_tb;
       f_digest[num_frames] = r[39:8];
       f_flags[num_frames] = int'(r[7:0]);
       f_aborted[num_frames] = 1'b0;
+      f_pause_words[num_frames] = 0;
+      f_release_cycle[num_frames] = NEVER;
       add_content(num_frames, int'(r[143:136]), r[119:88], int'(r[135:120]), 1'b1, r[87:56], 1 << 20);
       num_frames++;
     end
@@ -369,6 +374,14 @@ module pos_top_tb;
   bit          rx_load_armed [PORTS];
   bit          hold_slot0 [PORTS];
   logic [31:0] threshold_shadow [PORTS];
+
+  function automatic int start_level(input int p);
+    int level;
+    level = int'(threshold_shadow[p] & 32'hFF);
+    if (level < 1) level = 1;
+    if (level > int'(params[8]) - 1) level = int'(params[8]) - 1;
+    return level;
+  endfunction
 
   function automatic int cal_channel(input logic [47:0] cal, input logic [3:0] slot);
     return int'(cal[3*slot +: 3]);
@@ -445,6 +458,8 @@ module pos_top_tb;
   int  tm_word [PORTS][CHANS];
   bit  tm_released [PORTS][CHANS];
   int  tm_stall_cycles [PORTS][CHANS];
+  longint unsigned tm_resume [PORTS][CHANS];
+  int  tm_pause_cycles = 0;
   bit  tm_enable [PORTS];
   bit  tm_stop [PORTS];
   int  tm_rr [PORTS];
@@ -463,6 +478,7 @@ module pos_top_tb;
         tm_word[p][c] = 0;
         tm_released[p][c] = 1'b0;
         tm_stall_cycles[p][c] = 0;
+        tm_resume[p][c] = 0;
       end
     end
     for (int f = 0; f < num_frames; f++) tm_list[f_port[f]][f_chan[f]].push_back(f);
@@ -480,13 +496,14 @@ module pos_top_tb;
     return 1'b1;
   endfunction
 
-  // A channel can offer a word unless its frame is held back to force an underrun.
+  // A channel can offer a word unless its frame is held back to force an underrun or is paused.
   function automatic bit tm_can_offer(input int p, input int c);
     int f;
     if (tm_pos[p][c] >= tm_list[p][c].size()) return 1'b0;
     if (tm_word[p][c] == 0 && tm_stop[p]) return 1'b0;
     f = tm_list[p][c][tm_pos[p][c]];
     if ((f_flags[f] & 1) != 0 && !tm_released[p][c] && tm_word[p][c] >= (f_flags[f] >> 4)) return 1'b0;
+    if (f_pause_words[f] != 0 && tm_word[p][c] == f_pause_words[f] && cycle < tm_resume[p][c]) return 1'b0;
     if (c < NUM_CHANNELS && !tm_tx_ready[p][c]) return 1'b0;
     return 1'b1;
   endfunction
@@ -517,6 +534,8 @@ module pos_top_tb;
                                      must_abort: (f_flags[f] & 1) != 0});
           last_sop_cycle[p] = cycle;
         end
+        if (w + 1 == tm_words(f) || w + 1 == start_level(p)) f_release_cycle[f] = cycle;
+        if (w + 1 == f_pause_words[f]) tm_resume[p][c] = cycle + longint'(tm_pause_cycles);
         tm_word[p][c] = w + 1;
         if (w + 1 == tm_words(f)) tm_next_frame(p, c);
       end
@@ -537,9 +556,18 @@ module pos_top_tb;
       end
     end
 
-    // next word, round robin over ready channels
+    // next word: the head of a paused frame back to back, else round robin over ready channels
     pres_valid[p] = 1'b0;
     if (tm_enable[p]) begin
+      for (int k = 0; k < CHANS; k++) begin
+        if (!pres_valid[p] && tm_word[p][k] != 0 && tm_can_offer(p, k)
+            && tm_word[p][k] < f_pause_words[tm_list[p][k][tm_pos[p][k]]]) begin
+          pres_valid[p] = 1'b1;
+          pres_chan[p] = k;
+          pres_frame[p] = tm_list[p][k][tm_pos[p][k]];
+          pres_word[p] = tm_word[p][k];
+        end
+      end
       for (int i = 0; i < CHANS; i++) begin
         c = (tm_rr[p] + i) % CHANS;
         if (!pres_valid[p] && tm_can_offer(p, c)) begin
@@ -604,6 +632,7 @@ module pos_top_tb;
   logic [7:0]      unescaped [MAX_LINE];
   longint unsigned tx_start_cycle [PORTS][CHANS];
   longint unsigned bist_stop_cycle = 0;   // every port had stopped reading by this cycle
+  bit              start_checks = 1'b0;    // the start rule is judged while thresholds stay fixed
 
   // throughput window
   longint unsigned window_start = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -742,7 +771,14 @@ module pos_top_tb;
     end
     if (counted) tx_window_bytes[p]++;
     if (tx_count[p][c] >= MAX_LINE) fail($sformatf("port %0d channel %0d: transmit frame longer than %0d line bytes", p, c, MAX_LINE));
-    if (tx_count[p][c] == 0) tx_start_cycle[p][c] = cycle;
+    if (tx_count[p][c] == 0) begin
+      tx_start_cycle[p][c] = cycle;
+      if (start_checks && tx_queue[p][c].size() != 0 && tx_queue[p][c][0].certain
+          && f_release_cycle[tx_queue[p][c][0].frame] == NEVER) begin
+        fail($sformatf("port %0d channel %0d: frame %0d is on the line before its eop or its start level of %0d words was accepted",
+                       p, c, tx_queue[p][c][0].frame, start_level(p)));
+      end
+    end
     tx_buffer[p][c][tx_count[p][c]] = value;
     tx_count[p][c]++;
     tx_escape[p][c] = tx_escape[p][c] ? 1'b0 : (value == ESCAPE);
@@ -1919,10 +1955,22 @@ module pos_top_tb;
     if (value != 32'(starved)) fail($sformatf("port %0d RX_ABORTS %0d, expected %0d", p, value, starved));
   endtask
 
+  // Frames that are not starved send their first words back to back, up to three and below
+  // both the start level and their eop, then pause long enough for the line to empty. A frame
+  // released too early, after an abort on its channel too, underruns in the pause.
   task automatic run_underrun();
     start(1'b0);
     run_script("underrun_init.hex");
     start_traffic("underrun_frames.hex");
+    for (int f = 0; f < num_frames; f++) begin
+      int head;
+      head = tm_words(f) - 1;
+      if (head > start_level(f_port[f]) - 1) head = start_level(f_port[f]) - 1;
+      if (head > 3) head = 3;
+      if ((f_flags[f] & 1) == 0) f_pause_words[f] = head;
+    end
+    tm_pause_cycles = 120;
+    start_checks = 1'b1;
     wait_cycles(600);
     drain(300, 1'b1);
     final_checks();
