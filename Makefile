@@ -318,6 +318,13 @@ scan-selftest: build/pos_port/final.v
 gate-bist: build/pos_top/final.v build/pos_port/final.v
 	tests/gatebist/run.sh --top build/pos_top/final.v --port build/pos_port/final.v
 
+# EXPANDER SURVIVOR PROOF
+# A proof that the surviving tx_expander mutant cannot change a line byte that tx_realign takes,
+# and the same proof without its length assumption, which must fail.
+.PHONY: proof-expander
+proof-expander:
+	tests/proof/run.sh
+
 # OWN CHECKS ON THE FINAL PARTITION
 # The top's false path to the partitions' scan inputs, proved again on the routed partition, and
 # the stream-out's own check, which must stop on a layout streamed without the SRAMs' GDS.
