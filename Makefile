@@ -282,7 +282,7 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # Both levels rebuilt where their inputs changed, the sign-off command's whole run at each level,
 # and the project's own checks on the final netlists and databases. Every part runs, and the
 # target fails if any part failed.
-SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist flat-timing clock-tree check-targets \
+SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist proof-expander flat-timing clock-tree check-targets \
 	scan-inputs stream-selftest
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:

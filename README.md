@@ -36,7 +36,7 @@ sign-off runs of r12 unless marked.
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r12 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r12 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r12 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | pass; the run names three survivors (in `tx_ingress` and `tx_expander`) | r12 sign-off |
+| mutants caught | 85% of 30 and 70% of 20 more | pass; 29 of 30 and 20 of 20 with the bench of ad05044 (one survivor in `tx_expander`, which we expect no stimulus to show) | r12 sign-off; bench, coverage and mutants checks on ad05044 |
 | RTL line and branch coverage | 90% | pass | r12 sign-off |
 | partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.500:1), 52.4% (60.2% with decap) | r12 sign-off, `flow/check_targets.py` |
 | partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
@@ -76,8 +76,10 @@ Open (each whole-run miss is listed in `signoff/pending` with its figure):
 - Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
   gate-level memory test (`make gate-bist`), the top's scan flush and target checks; they need the top's final
   database.
-- Drawn mutants survive although the mutant bars pass: r12's run names three (`tx_ingress` lines 150 and 160,
-  `tx_expander` line 120); `tb/README.rst` lists those of the earlier draw. No better test was written for them yet.
+- One drawn mutant of the partition's draw survives (`tx_expander` line 120). It changes only a line byte that no
+  word uses, so we expect no stimulus to show it; `tb/README.rst` gives the reasoning, and lists the survivors of
+  the top's earlier draw, for which no better test was written yet. The two `tx_ingress` survivors of r12 are now
+  caught by the `underrun` run.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case.
 
@@ -91,7 +93,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
-| `make signoff` | both levels' whole sign-off runs and our own checks (four-state run, scan flush, gate-level memory test, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails |
+| `make signoff` | both levels' whole sign-off runs and our own checks (four-state run, scan flush, gate-level memory test, the expander survivor proof, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails |
 | `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
