@@ -865,6 +865,7 @@ module pos_top_tb;
   logic [3:0]  rx_last_slot [PORTS];
   logic [71:0] rx_last_data [PORTS];
   logic [71:0] rx_abort_word;
+  logic [75:0] rx_extra [PORTS][$];   // slot and data of line words that the bench makes itself
   logic [42:0] rx_line_scrambler [PORTS][CHANS];
   bit          rx_line_hunt [PORTS][CHANS];
   bit          rx_line_open [PORTS][CHANS];
@@ -910,7 +911,10 @@ module pos_top_tb;
     valid = 1'b0;
     slot = 4'($urandom);
     data = {$urandom, $urandom, 8'($urandom)};
-    if (rx_source[p] == RX_SOURCE_LOOP && tx_latency != 0 && cycle >= longint'(tx_latency)) begin
+    if (rx_extra[p].size() != 0) begin
+      valid = 1'b1;
+      {slot, data} = rx_extra[p].pop_front();
+    end else if (rx_source[p] == RX_SOURCE_LOOP && tx_latency != 0 && cycle >= longint'(tx_latency)) begin
       index = int'((cycle - longint'(tx_latency)) % 64'(HISTORY));
       if (map_tx_valid[p] === 1'b1 && hist_req[p][index]) begin
         valid = 1'b1;
@@ -1226,8 +1230,8 @@ module pos_top_tb;
       if (waits > 400) fail($sformatf("APB access to %04h got no PREADY", address));
     end
 
-    // At most 12 wait states, more only while the slave leaves its own reset.
-    if (waits > 12 && $realtime > presetn_rise_ns + 200.0) fail($sformatf("APB access to %04h took %0d wait states", address, waits));
+    // At most 9 wait states (the interface's limit), more only while the slave leaves its own reset.
+    if (waits > 9 && $realtime > presetn_rise_ns + 200.0) fail($sformatf("APB access to %04h took %0d wait states", address, waits));
     apb_data = apb_prdata;
     apb_error = apb_pslverr;
     apb_psel <= 1'b0;
@@ -1466,15 +1470,19 @@ module pos_top_tb;
     end
   endfunction
 
-  function automatic logic [71:0] scramble_from_zero(input logic [71:0] plain);
-    logic [42:0] state;
+  function automatic logic [71:0] scramble(input logic [71:0] plain, inout logic [42:0] state);
     logic [71:0] line;
-    state = '0;
     for (int i = 71; i >= 0; i--) begin
       line[i] = plain[i] ^ state[42];
       state = {state[41:0], line[i]};
     end
     return line;
+  endfunction
+
+  function automatic logic [71:0] scramble_from_zero(input logic [71:0] plain);
+    logic [42:0] state;
+    state = '0;
+    return scramble(plain, state);
   endfunction
 
   task automatic start(input bit random_start);
@@ -1961,7 +1969,29 @@ module pos_top_tb;
   task automatic run_underrun();
     start(1'b0);
     run_script("underrun_init.hex");
+    for (int p = 2; p < PORTS; p++) apb_write(16'h1014 + 16'(p * 256), 32'd4, 1'b0);
+    wait_cycles(16);
     start_traffic("underrun_frames.hex");
+
+    // Ports 2 and 3 starve the first frame of seven words or more on each channel that has a
+    // frame after it, abandoning the rest on channel 1 and sending it on the others.
+    for (int p = 2; p < PORTS; p++) begin
+      int pairs;
+      pairs = 0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        for (int i = 0; i + 1 < tm_list[p][c].size(); i++) begin
+          int f;
+          f = tm_list[p][c][i];
+          if (tm_words(f) > 6) begin
+            f_flags[f] = 1 | (6 << 4) | ((c == 1) ? 2 : 0);
+            if (tm_words(tm_list[p][c][i + 1]) > 1) pairs++;
+            break;
+          end
+        end
+      end
+      if (pairs == 0) fail($sformatf("port %0d: no starved frame is followed by a paused one", p));
+    end
+
     for (int f = 0; f < num_frames; f++) begin
       int head;
       head = tm_words(f) - 1;
@@ -1984,6 +2014,64 @@ module pos_top_tb;
         end
       end
       check_counters_against_line(p, starved);
+    end
+  endtask
+
+  // One-byte runts between flags, so that one line word ends five runts (the first closes a frame
+  // opened in the word before) and a later word ends four. Only RX_RUNTS may move, by nine.
+  task automatic check_runt_burst();
+    logic [71:0] plain [5];
+    logic [42:0] state [CHANS];
+    logic [31:0] earlier [PORTS][8];
+    logic [31:0] value;
+    logic [71:0] word;
+    int          target;
+    int          c;
+    int          next;
+    plain[0] = 72'h7E7E7E7E7E7E7E7E55;
+    plain[1] = 72'h7E117E227E337E447E;
+    plain[2] = {9{FLAG}};
+    plain[3] = 72'h7E667E777E087E197E;
+    plain[4] = {9{FLAG}};
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 8; index++) read_counter(p, index, earlier[p][index]);
+    end
+
+    // Whole calendar rounds of idle flags, with the runt words in the slots of one channel per port
+    for (int p = 0; p < PORTS; p++) begin
+      target = cal_channel(rx_work[p], 4'(p));
+      for (int k = 0; k < CHANS; k++) state[k] = rx_line_scrambler[p][k];
+      next = 0;
+      for (int round = 0; round < 6; round++) begin
+        for (int slot = 0; slot < 16; slot++) begin
+          c = cal_channel(rx_work[p], 4'(slot));
+          if (c >= NUM_CHANNELS) begin
+            word = {$urandom, $urandom, 8'($urandom)};
+          end else if (c == target && next < 5) begin
+            word = scramble(plain[next], state[c]);
+            next++;
+          end else begin
+            word = scramble({9{FLAG}}, state[c]);
+          end
+          rx_extra[p].push_back({4'(slot), word});
+        end
+      end
+      if (next < 5) fail($sformatf("port %0d: channel %0d has too few receive slots for the runt words", p, target));
+    end
+    for (int i = 0; i < 200 && rx_extra[0].size() + rx_extra[1].size() + rx_extra[2].size() + rx_extra[3].size() != 0; i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(64);
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 8; index++) begin
+        read_counter(p, index, value);
+        if (index == 7 && value != earlier[p][index] + 32'd9) begin
+          fail($sformatf("port %0d RX_RUNTS went from %0d to %0d after nine one-byte runts, four and five in one word",
+                         p, earlier[p][index], value));
+        end
+        if (index != 7 && value != earlier[p][index]) fail($sformatf("port %0d counter %0d changed from %0d to %0d over runts alone", p, index, earlier[p][index], value));
+      end
     end
   endtask
 
@@ -2038,6 +2126,7 @@ module pos_top_tb;
       read_counter(p, 4, value);
       if (value != 32'(rx_bytes_seen[p])) fail($sformatf("port %0d RX_BYTES %0d after the gapped file, delivered %0d", p, value, rx_bytes_seen[p]));
     end
+    check_runt_burst();
   endtask
 
   task automatic run_long_frames();
