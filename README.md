@@ -36,7 +36,7 @@ sign-off runs of r12 unless marked.
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r12 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r12 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r12 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | pass; 29 of 30 and 20 of 20 with the bench of ad05044 (one survivor in `tx_expander`, which we expect no stimulus to show) | r12 sign-off; bench, coverage and mutants checks on ad05044 |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under its inputs); top 29 of 30 and 18 of 20 (three survivors, each listed with its reason) | partition whole sign-off run on 352f615; top bench, coverage and mutants checks on the bench of a8cd6b8 |
 | RTL line and branch coverage | 90% | pass | r12 sign-off |
 | partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.500:1), 52.4% (60.2% with decap) | r12 sign-off, `flow/check_targets.py` |
 | partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
@@ -76,10 +76,10 @@ Open (each whole-run miss is listed in `signoff/pending` with its figure):
 - Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
   gate-level memory test (`make gate-bist`), the top's scan flush and target checks; they need the top's final
   database.
-- One drawn mutant of the partition's draw survives (`tx_expander` line 120). It changes only a line byte that no
-  word uses, so we expect no stimulus to show it; `tb/README.rst` gives the reasoning, and lists the survivors of
-  the top's earlier draw, for which no better test was written yet. The two `tx_ingress` survivors of r12 are now
-  caught by the `underrun` run.
+- Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
+  shows cannot change a line byte that is used, given the inputs that `tx_crc` gives (those inputs are reasoning,
+  not proof), and three in the top's (`sram_bist` line 91, `rx_realign` line 390, `apb_slave` line 87), each with
+  the reason in `tb/README.rst` why the pins do not show it; none has a test that catches it.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case.
 
