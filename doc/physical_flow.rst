@@ -495,13 +495,23 @@ of the spine. So at the top:
 * ``flow/pos_top/clock_prepare.tcl`` takes the partitions' clock pins off ``clk`` before the tree.
 * ``flow/pos_top/clock_hook.tcl`` gives them a branch of their own from a buffer beside the clock
   pin, repeated by ``repair_clock_nets``, and buffers each early pin until all four are within
-  0.05 ns. It checks each clock gate's registers against the rest of the spine and moves a late
-  gate up its branch. It then puts delay cells and buffers ahead of every other load of the clock
-  port until the top's registers lag the partitions' registers at the slow corner and lead them
-  by at most 0.03 ns at the fast corner. A lead breaks hold at every partition input wired
-  straight from a top port, a lag at every partition output wired straight to one, and the two
-  trees scale differently between the corners: waiting for a lag at the fast corner too left the
-  top 0.28 ns late at slow and the mapper outputs 0.23 ns short of hold (run r12 trial).
+  0.05 ns of the latest. A buffer at one pin takes that partition's load off the shared branch and
+  so speeds up the others, and the passes repeat until the four pins agree within 0.08 ns. It checks
+  each clock gate's registers against the rest of the spine and moves a late gate up its branch. It
+  then puts delay cells and buffers ahead of every other load of the clock port until the top's
+  registers lead the partitions' registers by less than 0.06 ns at both corners, and sizes the
+  chain's last cell for a lead of 0.015 ns at slow. A lead breaks hold at every partition input
+  wired straight from a top port, a lag at every partition output wired straight to one, and the
+  two trees scale differently between the corners: waiting for a lag at the fast corner too left
+  the top 0.28 ns late at slow and the mapper outputs 0.23 ns short of hold (run r12 trial).
+* The hook judges the branch and the chain with the kit's wire resistance, 0.103 ohm a square on
+  Metal2 to Metal5 (0.52 ohm/um at 0.2 um), and sets the flow's clock-wire estimate of 2.49 ohm/um
+  back afterwards. The branch is mostly long wire, and on the flow's estimate r12's partition pins
+  arrived 0.36 ns later than their extraction showed, so the top lagged the partitions and the
+  mapper outputs missed hold by 0.44 ns at slow (run r13 record).
+* Each post-route round sizes the chain's last cell again, and then the delay cell at each
+  partition's clock pin, for the best hold through the partitions' mapper pins at both corners on
+  the extracted wires (``flow/pos_top/eco_hook.tcl``).
 * Top ports wired only to a partition pin are left to the partition's own hold (they are
   ``dont_touch`` for repair), and take no diode: their top wire is the 10 um margin.
 
@@ -519,8 +529,16 @@ margin and buffering) and hold on global-route parasitics inside an incremental 
 puts diodes beside hardened blocks' inputs and the gates they drive (their abstracts carry no
 antenna values), inserts decap in 9% of the row area before detailed routing, and repairs
 antennas with a 30% ratio margin. ``flow/droute.tcl`` (stage ``route``) routes in detail, then
-repairs any antenna left with a diode and routes again, at most twice, and writes ``route.odb``
-only with no marker and no antenna violation.
+repairs any antenna left with a diode and routes again, at most twice (three times at the top),
+and writes ``route.odb`` only with no marker and no antenna violation.
+
+At the top, before global routing, each standard-cell gate of a long net also gets a diode beside
+it, where the net's half perimeter at Metal3's width is over 150 times the gate's area, the gates
+with the highest ratio first and no net beyond the fanout limit of 8. The detailed router picks
+the layers, and in r12 a long Metal3 run that reached its driver only through Metal4 or Metal5 was
+over the ratio at gates that the global route's repair had hopped with jumpers (64 nets after the
+first detailed route, 9 after two antenna rounds, whose diodes had gone to other gates of the same
+nets).
 
 .. list-table:: Global-route adjustments
    :header-rows: 1

@@ -1,0 +1,90 @@
+r13 top: diodes on long nets and the partitions' clock branch
+==============================================================
+
+Run r13 builds the top on the unchanged r12 views (flow of commit 3f54b98). Two faults of r12 were
+found first on its stopped detailed route (``route_failed.odb``), extracted in a scratch session.
+
+Antennas
+--------
+
+The nine nets left over the ratio were long point-to-point nets of the spine (a repair buffer 900 um
+from the next, or a register-bus buffer 1,400 um from a port slice). Each ran on Metal3 from the
+failing gate and reached its driver only through Metal4 or Metal5, so at Metal3 no diffusion
+joined the gate. ``net7239`` carried 13 diodes from the earlier rounds, but all of them stood
+beside the gates near its driver (x 4,420 to 4,480 um); the failing register input at x 5,806 um had
+none. The r12 record's reading that more diodes were not the cure there was wrong.
+
+The global-route stage now gives every standard-cell gate of a long net a diode beside it before
+global routing, where the net's half perimeter at Metal3's width is over 150 times the gate's area.
+A diode is a load, and a first trial that put one at every such gate doubled the fanout of many
+nets (16 against the limit of 8) and took setup at global route from +0.105 to -0.652 ns. The
+gates with the highest ratio now come first, up to the fanout limit, and the diodes go in ahead of
+the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - r12
+     - r13
+   * - Diodes on long nets
+     - none
+     - 4,833 (822 gates left at the fanout limit)
+   * - Antenna violations found by the global route's repair
+     - 270, then 14, 1, 0
+     - 14, then 2, 0
+   * - Setup after repair (estimate)
+     - +0.104 ns
+     - +0.375 ns
+   * - Hold after repair (estimate)
+     - -0.129 ns
+     - -0.207 ns (mapper inputs of the fourth partition at fast)
+
+Partition clock branch
+----------------------
+
+Extracted, r12's partition clock pins arrived 1.09 to 1.55 ns at slow, against 1.65 to 1.79 ns on
+the global route's estimate, while the top's registers moved only from 4.34 to 4.17 ns. The branch is
+mostly long wire, which the flow estimated at 2.49 ohm/um; the kit gives Metal2 to Metal5
+0.103 ohm a square, 0.52 ohm/um at 0.2 um, and the extraction of ``clk_partitions`` read 645 ohm
+over about 1,250 um. The top's registers therefore lagged the partitions' by 0.34 to 0.80 ns at slow,
+and the mapper outputs, wired straight from a partition pin to a north-edge port, missed hold by
+0.436 ns at slow and 0.061 ns at fast.
+
+The clock hook now balances on the kit's resistance and sets the flow's estimate back afterwards.
+Its pin equalization also had a fault of its own: a buffer at one partition's pin takes that pin's
+load off the shared branch, so the first partition came 0.5 ns early after the others had been
+buffered. The equalization repeats until the four pins agree within 0.08 ns (three passes), and the
+chain's last cell is sized for a lead of 0.015 ns at slow.
+
+::
+
+  partition clock pins, pass 0: 0.924 to 1.775 ns at slow
+  partition clock pins, pass 1: 1.263 to 1.835 ns at slow
+  partition clock pins, pass 2: 1.833 to 1.908 ns at slow
+  clock latency: top registers slow 3.957 ns against 3.997 ns, fast 1.414 ns against 1.494 ns
+
+A scratch estimate on the global route with the kit's resistance on every layer (not the flow's)
+put the mapper outputs at +0.246 ns (slow) and +0.183 ns (fast) of hold and the fourth partition's
+mapper inputs at -0.066 ns (fast). It is a preview only; the extracted figures follow the route.
+
+Detailed route
+--------------
+
+The detailed route reached no marker after its first pass (44 iterations; 14,422 markers after the
+first, three Metal3 shorts that held for ten iterations), and the antenna check found 2 nets where
+r12 found 64. Each antenna round added diodes and rerouted with far fewer markers to clear (409 and
+about 400 after their first iteration, against 5,153 and 2,574 in r12); the first round left 3
+nets, new ones, and the second none. The stage wrote ``route.odb`` with no marker and no antenna
+violation after 2 h 55 min at 8 threads (``runs/r13/pos_top_route_tail.txt``).
+
+::
+
+  [INFO ANT-0002] Found 2 net violations.
+  [INFO ANT-0002] Found 3 net violations.
+  [INFO ANT-0002] Found 0 net violations.
+  route: DRC 0, antenna violations 0
+  route: setup WNS 0.295 ns, hold WNS -0.540 ns
+
+The timing figures are global-route estimates on the routed database; the post-route rounds time it
+on its own extraction.
