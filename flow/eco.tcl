@@ -31,13 +31,14 @@ proc eco_status {label} {
 }
 
 set round [file rootname [file tail $::env(ECO_OUT)]]
-# SLEW MISSES ON THE EXTRACTED WIRES
+# SLEW AND LOAD MISSES ON THE EXTRACTED WIRES
 # repair_design judges slew on its own wire estimates, and in run r12 it left six pins over the
 # limit on the extracted wires: weak gates (nand4_1, a21oi_1) driving one load over a long wire.
-# Each such net gets a buffer beside its driver, which then drives the long wire. (A second
-# repair_design after the setup repair stopped with RSZ-0074 in the incremental global route.)
+# At the top in r13 it left five register outputs over the load limit, each a size-1 flop on a
+# 770 um net. Each such net gets a buffer beside its driver, which then drives the long wire. (A
+# second repair_design after the setup repair stopped with RSZ-0074 in the incremental global route.)
 proc buffer_slew_misses {} {
-  tee -quiet -variable text [list report_check_types -max_slew -violators]
+  tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
   set nets [dict create]
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
@@ -61,7 +62,7 @@ proc buffer_slew_misses {} {
     if {$driver eq "" || ![llength $loads]} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
@@ -72,7 +73,7 @@ proc buffer_slew_misses {} {
       -buffer_name slewbuf_${::round}_$inserted -net_name slewbuf_net_${::round}_$inserted
     incr inserted
   }
-  puts "eco: $inserted buffers for slew misses on [dict size $nets] nets"
+  puts "eco: $inserted buffers for slew and load misses on [dict size $nets] nets"
 }
 
 set report $out/${round}_timing.rpt
