@@ -588,6 +588,11 @@ their pins lose their wires, and global and detailed routing run again on those 
 same antenna rounds as the route stage. Without a miss a round passes its input on unchanged.
 A round stops on any routing marker or antenna violation left.
 
+The electrical repair leaves some nets over the slew or load limit on the extracted wires (a weak
+gate or a size-1 register on a long wire); each such net then gets a buffer beside its driver. At
+the top, each round first sizes the clock delay cells for hold at the partitions' mapper pins (see
+Top clock).
+
 In run r12 one round took the partition from setup -1.063 ns with 15 slew misses on the routed
 wires to -0.126 ns with 6 slew pins after finish (451 new or resized cells, 917 nets routed again,
 ten minutes); the second round and the electrical repair after setup repair were added for what
