@@ -179,6 +179,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; 9 antenna violations
      - 8,688,670 with the partitions (84%, placed)
+   * - r13 top, diodes on long nets and clock balance on the kit's wire resistance
+     - 0650942 on r12's views (post-route rounds aef8947)
+     - pos_top
+     - detailed route (no marker, no antenna violation); post-route rounds running at this commit
+     - +0.375 (global route, repaired); -0.438 (extracted, before post-route repair)
+     - 0
+     - -0.207 (global route, repaired); -0.150 (extracted, before post-route repair)
+     - 0
+     - 0 routing markers; 0 antenna violations
+     - not recorded
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

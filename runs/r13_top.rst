@@ -88,3 +88,40 @@ violation after 2 h 55 min at 8 threads (``runs/r13/pos_top_route_tail.txt``).
 
 The timing figures are global-route estimates on the routed database; the post-route rounds time it
 on its own extraction.
+
+Post-route rounds
+-----------------
+
+The top's own extraction of ``route.odb`` read setup -0.438 ns, hold -0.150 ns and 5 pins over the
+load limit: size-1 registers of the register bus on 770 um nets (four gates and four diodes each),
+which repair_design left alone on the extracted wires. The first attempt of the rounds also showed
+that the slew-miss buffering never reached a register, since the database lookup by the timer's name
+fails on a bracketed name; it now finds the driver through the timer and buffers load misses too
+(commit aef8947), and the rounds were started again.
+
+The clock trim of the first round, on the extracted wires (``build/pos_top/eco1.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Size chosen
+     - Worst hold through the mapper pins after it
+   * - register tree, last delay cell
+     - sg13g2_dlygate4sd2_1 (was sg13g2_buf_1)
+     - -0.072 ns (from -0.150)
+   * - first partition's clock pin
+     - sg13g2_buf_2
+     - +0.082 ns
+   * - second partition's clock pin
+     - sg13g2_buf_1
+     - +0.102 ns
+   * - third partition's clock pin
+     - sg13g2_buf_16
+     - +0.065 ns
+   * - fourth partition's clock pin
+     - sg13g2_buf_8 (sg13g2_buf_16 gave -0.029)
+     - -0.034 ns
+
+The fourth partition's mapper inputs want its clock earlier than its fastest choice gives, so its
+chain would need one buffer fewer; the trim only resizes.

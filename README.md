@@ -18,12 +18,12 @@ RTL freeze: the RTL is frozen at commit f9cd1d0 (the last RTL change, the two-cy
 Later fixes to the frozen design are made on the layout, as scripted stages.
 
 The partition is built to a routed, filled GDS with timing views for each corner (run r12, flow of commit 7f41d00),
-and its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (run on the tree of commit 3a7a300;
-summary in `runs/r12/pos_port_signoff_pass.txt`, record in `runs/signoff.csv`). The top is floorplanned, placed, clock-balanced and globally
-routed on r12's views with no overflow and its repair completes. Its detailed route reached no marker in each of
-its three passes, but the stage stopped on 9 nets still over the antenna ratio after the two antenna rounds it
-allows (64, then 14, then 9; ratios of 370 to 1,105 against 200 on Metal3, long spine nets), so it has no routed
-database (run r12, 2 h 40 min). The top has no GDS or whole sign-off run yet.
+and its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (r12 on the tree of 3a7a300, record in
+`runs/signoff.csv`; again on the tree of 352f615 with the newer bench, `runs/r13/pos_port_signoff_pass.txt`). The
+flow of r13 rebuilds the partition's databases bit for bit. The top (run r13, flow of 0650942 and aef8947 for
+its post-route rounds) is floorplanned, placed, clock-balanced and globally routed on r12's views, and its detailed
+route has no marker and no antenna violation after two antenna rounds (2 h 55 min at 8 threads). Its post-route
+repair, fill, GDS and whole sign-off run had not finished at this commit.
 The partition is signed off; the top is not.
 
 Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
@@ -63,16 +63,15 @@ Closed:
   (run after commit 385f33a).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
-- Top: antennas on its long spine nets (9 nets over the ratio after the detailed route's two antenna rounds, one
-  already with 13 diodes; next: repeaters or Metal5 for those nets, and more diodes before detailed routing, see
-  the record of r11 and r12 for the top), then post-route repair, fill, GDS merged with the partition's, and its
-  whole sign-off run. At global route after repair (r12) setup is +0.104 ns and hold -0.129 ns (estimates). The top's power grid,
-  clock balancing against the partitions' views and power sources are built (`flow/pos_top/pdn.tcl`,
-  `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
+- Top: post-route repair, fill, GDS merged with the partition's, and its whole sign-off run. On its own
+  extraction before repair (r13) setup was -0.438 ns and hold -0.150 ns (at the fourth partition's mapper inputs),
+  with 5 register outputs over the load limit. The top's power grid, clock balancing against the partitions' views
+  and power sources are built (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
 - Hold at the mapper ports: a partition pin wired straight to a north-edge top port has no row for a hold buffer,
-  so its hold rests on the top's and the partition's register clocks matching at every corner. The two trees
-  scale differently between corners (the top lagged by 0.28 ns at slow when it may not lead at fast, r12 trial);
-  the partition's own port hold margin is not yet widened to absorb that.
+  so its hold rests on the top's and the partition's register clocks matching at every corner. Each post-route
+  round now sizes the clock delay cells for it on the extracted wires; in r13's first round that took the worst
+  mapper pin from -0.150 to -0.034 ns (the fourth partition's inputs, whose clock cell was already the fastest of
+  the choices). The partition's own port hold margin is not widened.
 - Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
   gate-level memory test (`make gate-bist`), the top's scan flush and target checks; they need the top's final
   database.
