@@ -182,10 +182,10 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r13 top, diodes on long nets and clock balance on the kit's wire resistance
      - 0650942 on r12's views (post-route rounds aef8947)
      - pos_top
-     - detailed route (no marker, no antenna violation); post-route rounds running at this commit
-     - +0.375 (global route, repaired); -0.438 (extracted, before post-route repair)
+     - finish (GDS stopped on TopMetal2 density, 80.87% against 70%)
+     - +0.039 (finish, extracted)
      - 0
-     - -0.207 (global route, repaired); -0.150 (extracted, before post-route repair)
+     - -0.056 (finish, extracted)
      - 0
      - 0 routing markers; 0 antenna violations
      - not recorded

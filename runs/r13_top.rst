@@ -125,3 +125,67 @@ The clock trim of the first round, on the extracted wires (``build/pos_top/eco1.
 
 The fourth partition's mapper inputs want its clock earlier than its fastest choice gives, so its
 chain would need one buffer fewer; the trim only resizes.
+
+The restarted rounds (``build/pos_top/eco1.log``, ``eco2.log``): the first buffered the five load
+misses, trimmed the clock cells as above and rerouted 48 nets, whose detailed route needed 39
+iterations to clear its last shorts (52 min); the second found setup +0.087 ns, hold -0.056 ns
+and no slew or load miss, resized two clock cells and rerouted 4 nets. The finish stage's own
+extraction reads setup +0.039 ns and hold -0.056 ns, the fourth partition's mapper inputs, whose
+clock cell is already the fastest choice (``sg13g2_buf_8``; ``sg13g2_buf_16`` gave -0.029 ns there).
+
+GDS
+---
+
+Our fill step stopped the GDS stage (``build/pos_top/fill.log``)::
+
+  TopMetal1    34.25%   34.25%  25.0-70.0%       none        0
+  TopMetal2    80.87%   80.87%  25.0-70.0%       none        0
+  metal_fill: density out of range on TopMetal2
+
+The partition's finish stage fills TopMetal2 (``density_fill`` with ``flow/fill.json``; 58% of the
+partition, cell ``pos_port_DEF_FILL``, GDS 134/22), which it needs alone to meet the 25% minimum.
+At the top the supply stripes (28 um at a 42.9 um pitch, 65%) cross every partition, and the union
+is 80.87%. The fill and the stripes have to be planned together, for example with the partition's
+TopMetal2 fill kept to the bands where the top's stripes run; that reruns the partition's finish,
+its views and the whole top, so it is left for the next run.
+
+Checks on the final netlists
+----------------------------
+
+``make flat-timing`` on r13's final netlists and SPEF, both levels flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - Setup
+     - Hold
+   * - slow
+     - +0.039 ns
+     - +0.102 ns
+   * - typ
+     - +1.598 ns
+     - -0.049 ns
+   * - fast
+     - +2.166 ns
+     - -0.123 ns
+
+The fast misses are the neighbor-bus inputs into the first stage (``nb_in_valid`` to the stage-one
+clock gate, ``nb_in_data`` to ``stage1_data``) and the fourth partition's mapper inputs. The
+partition alone passes at every corner.
+
+``make gate-bist`` on the final netlists passes: all twelve SRAMs pass, and the stuck bit placed in
+one SRAM is found there alone. ``make scan-sim`` passes at both levels; the top's 18 chains
+(26,692 scan registers with the partitions' netlists in place) flush in 5,576 shift cycles.
+``make clock-tree`` at slow, func (the other corners were still running at this commit):
+
+::
+
+  SUMMARY clock flat func slow clk pos_top registers: 2663 pins, min 3.519 mean 4.035 max 4.534 spread 1.015 ns
+  SUMMARY clock flat func slow clk u_port0 registers: 5986 pins, min 3.531 mean 3.812 max 4.022 spread 0.491 ns
+  SUMMARY clock flat func slow clk u_port3 registers: 5986 pins, min 3.675 mean 3.955 max 4.163 spread 0.489 ns
+  SUMMARY clock flat func slow clk global skew 1.015 ns over 26631 register and SRAM clock pins, 3.519 to 4.534 ns
+
+The top's registers spread over 1.0 ns at slow, which is the neighbor-bus stages behind their
+clock gates against the rest of the spine; the partitions' means lie within 0.15 ns of each other
+and 0.08 to 0.22 ns before the top's.

@@ -21,9 +21,11 @@ The partition is built to a routed, filled GDS with timing views for each corner
 and its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (r12 on the tree of 3a7a300, record in
 `runs/signoff.csv`; again on the tree of 352f615 with the newer bench, `runs/r13/pos_port_signoff_pass.txt`). The
 flow of r13 rebuilds the partition's databases bit for bit. The top (run r13, flow of 0650942 and aef8947 for
-its post-route rounds) is floorplanned, placed, clock-balanced and globally routed on r12's views, and its detailed
-route has no marker and no antenna violation after two antenna rounds (2 h 55 min at 8 threads). Its post-route
-repair, fill, GDS and whole sign-off run had not finished at this commit.
+its post-route rounds) is floorplanned, placed, clock-balanced and routed on r12's views with no marker and no
+antenna violation, and its two post-route rounds leave setup +0.039 ns and hold -0.056 ns on the flow's own
+extraction (`final_timing.rpt`). Its GDS stops in our fill step: TopMetal2 covers 80.87% of the die against the
+kit's 70%, because the top's supply stripes (65%) run over the partitions' own TopMetal2 fill (58% of each
+partition). The top has no GDS and no whole sign-off run yet.
 The partition is signed off; the top is not.
 
 Figures name their run; runs name their commit in `runs/README.rst`. Partition figures are from the whole
@@ -63,18 +65,21 @@ Closed:
   (run after commit 385f33a).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
-- Top: post-route repair, fill, GDS merged with the partition's, and its whole sign-off run. On its own
-  extraction before repair (r13) setup was -0.438 ns and hold -0.150 ns (at the fourth partition's mapper inputs),
-  with 5 register outputs over the load limit. The top's power grid, clock balancing against the partitions' views
-  and power sources are built (`flow/pos_top/pdn.tcl`, `flow/pos_top/clock_hook.tcl`) but not judged by sign-off yet.
+- Top GDS: TopMetal2 density of 80.87% against at most 70% (r13). The partition needs TopMetal2 fill of its own
+  to meet the 25% minimum alone, and the top's stripes cross it; the fill and the stripes must be planned
+  together (for example the partition's TopMetal2 fill confined to the bands of the top's stripes), which reruns
+  the partition's finish and views and the whole top. Then the top's whole sign-off run. The top's power grid and
+  power sources are built (`flow/pos_top/pdn.tcl`) but not judged by sign-off yet.
 - Hold at the mapper ports: a partition pin wired straight to a north-edge top port has no row for a hold buffer,
   so its hold rests on the top's and the partition's register clocks matching at every corner. Each post-route
-  round now sizes the clock delay cells for it on the extracted wires; in r13's first round that took the worst
-  mapper pin from -0.150 to -0.034 ns (the fourth partition's inputs, whose clock cell was already the fastest of
-  the choices). The partition's own port hold margin is not widened.
-- Not yet run on final netlists of both levels: flat timing (`make flat-timing`, `make clock-tree`), the
-  gate-level memory test (`make gate-bist`), the top's scan flush and target checks; they need the top's final
-  database.
+  round sizes the clock delay cells for it on the extracted wires (r13: worst mapper pin from -0.150 to
+  -0.056 ns); the fourth partition's mapper inputs still miss by 0.056 ns, since its clock cell is already the
+  fastest choice and the trim does not remove a cell. The partition's own port hold margin is not widened.
+- Flat timing on r13's final netlists (`make flat-timing`): slow passes (setup +0.039 ns, hold +0.102 ns), but
+  hold misses at typ (-0.049 ns) and fast (-0.123 ns) at the neighbor-bus inputs' first stage and the fourth
+  partition's mapper inputs.
+- Not yet run on the top's final database: the top's target checks (they read its whole sign-off run). The
+  gate-level memory test and scan flush ran on r13's final netlists (see `runs/r13_top.rst`).
 - Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
   shows cannot change a line byte that is used, given the inputs that `tx_crc` gives (those inputs are reasoning,
   not proof), and three in the top's (`sram_bist` line 91, `rx_realign` line 390, `apb_slave` line 87), each with
