@@ -189,3 +189,33 @@ one SRAM is found there alone. ``make scan-sim`` passes at both levels; the top'
 The top's registers spread over 1.0 ns at slow, which is the neighbor-bus stages behind their
 clock gates against the rest of the spine; the partitions' means lie within 0.15 ns of each other
 and 0.08 to 0.22 ns before the top's.
+
+Partial sign-off run
+--------------------
+
+With no GDS, the sign-off command was run on r13's final database with the checks that need none
+(``--only parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions,placement,macros,routing,antenna,structure,equiv``,
+``build/signoff/pos_top_r13``). Equivalence, placement, macros, routing, antennas, corners,
+parasitics and the constraint checks pass, and their pending rows are gone. Its timing reads setup
++0.244 ns and hold -0.052 ns at fast (``map3_rx_slot[2]`` into the fourth partition, 5 endpoints).
+It found three faults that the flow does not check:
+
+- ``port_buffers``: 1,360 top ports meet a partition pin with no buffer between. The north-edge
+  ports have no row between the partitions and the die edge, which is also why the mapper pins'
+  hold can only be mended in the clock.
+- ``port_skew`` 0.515 ns against 0.5 ns at slow, at the neighbor-bus stage-two registers behind
+  their clock gate, and clock slew of 208 ps against 150 ps at typ on two register clock pins.
+- ``structure``: three unread inputs (``apb_penable``, ``apb_pwdata[31:30]``), now listed under
+  ``[[allow]]`` with the reason from the interface (the slave starts on ``psel`` alone, and no
+  register has a writable bit 31 or 30); the check then passes.
+
+Next
+----
+
+One floorplan change answers the port buffers and the mapper hold: a band of rows between the
+partitions and the north edge, so that every top port gets its own buffer and the mapper pins can
+take hold buffers, which lets the clock balance aim at the top's own registers again. With it, the
+partition's TopMetal2 fill and the top's supply stripes should be planned together (the partition's
+fill kept to the bands under the top's stripes, or the partition drawing those stripes itself as
+supply pins), which reruns the partition from its power grid and the whole top. The neighbor-bus
+gates' skew and the two clock pins' slew belong to the top's clock hook.

@@ -32,6 +32,14 @@ lef = "build/pos_port/$port_view.lef"
 gds = "build/pos_port/final.gds"
 lib = { slow = "build/pos_port/${port_view}_slow.lib", typical = "build/pos_port/${port_view}_typ.lib", fast = "build/pos_port/${port_view}_fast.lib" }
 
+# The slave starts an access on psel alone, in the setup or the access phase, since it can leave reset
+# after the master (Isotherm-POS interface, section APB), so penable carries nothing it needs. No
+# register has a writable bit 31 or 30, and reserved bits ignore writes.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB access starts on psel alone; no register has a writable bit 31 or 30"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

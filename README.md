@@ -65,6 +65,12 @@ Closed:
   (run after commit 385f33a).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
+- Top, from a partial sign-off run on r13's final database (no GDS): 1,360 top ports meet a partition pin with
+  no port buffer (no rows between the partitions and the north edge), hold -0.052 ns at fast at the fourth
+  partition's mapper inputs, port skew 0.515 ns against 0.5 at the neighbor-bus stage two, and clock slew of
+  208 ps against 150 at typ on two clock pins (`signoff/pending`, `runs/r13_top.rst`). Equivalence, placement,
+  routing, antennas and the constraint checks pass there. A row band along the north edge would answer the port
+  buffers and the mapper hold together.
 - Top GDS: TopMetal2 density of 80.87% against at most 70% (r13). The partition needs TopMetal2 fill of its own
   to meet the 25% minimum alone, and the top's stripes cross it; the fill and the stripes must be planned
   together (for example the partition's TopMetal2 fill confined to the bands of the top's stripes), which reruns
