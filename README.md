@@ -62,7 +62,7 @@ Closed:
 - The top's false path to the partitions' `scan_in` pins is proved again on the routed partition
   (`make scan-inputs`).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `make ci` passes on this tree's flow
-  (run after commit 385f33a).
+  (run on commit c6bdf7f, with the bench of a8cd6b8).
 
 Open (each whole-run miss is listed in `signoff/pending` with its figure):
 - Top, from a partial sign-off run on r13's final database (no GDS): 1,360 top ports meet a partition pin with
