@@ -219,3 +219,9 @@ partition's TopMetal2 fill and the top's supply stripes should be planned togeth
 fill kept to the bands under the top's stripes, or the partition drawing those stripes itself as
 supply pins), which reruns the partition from its power grid and the whole top. The neighbor-bus
 gates' skew and the two clock pins' slew belong to the top's clock hook.
+
+A scratch trial of that band (five rows, 18.9 um, partitions moved down by as much, every port
+buffered) stopped in the power grid stage: ``PDN-0179 Unable to repair all channels``, with the band's
+Metal1 rails (y 1458.58 to 1474.42 um) reaching no TopMetal1 strap, since the top's TopMetal1 straps
+follow the partitions' pins and the channels. The band needs straps of its own to the northernmost
+TopMetal2 stripe; the trial went no further and no flow file was changed for it.
