@@ -33,8 +33,8 @@ sign-off runs of r12 unless marked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.209 ns; top +0.104 ns at global route after repair (estimate) | r12 sign-off; r12 top global route |
-| hold, every corner | slack >= 0 | partition +0.065 ns (fast); top -0.129 ns at global route after repair (estimate) | r12 sign-off; r12 top global route |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.209 ns; top +0.244 ns (partial sign-off run, final database); flat +0.039 ns | r12 sign-off; r13 top partial sign-off run; r13 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.065 ns (fast); top -0.052 ns at fast (partial sign-off run); flat -0.123 ns at fast | r12 sign-off; r13 top partial sign-off run; r13 `make flat-timing` |
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r12 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r12 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r12 sign-off, bench |
@@ -43,13 +43,13 @@ sign-off runs of r12 unless marked.
 | partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.500:1), 52.4% (60.2% with decap) | r12 sign-off, `flow/check_targets.py` |
 | partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
 | static IR drop, partition share | 0.8% | 0.042% (fed over its TopMetal1 pins, 61.16 mW) | r12 sign-off |
-| static IR drop, top share | 0.8% | not measured on a routed top | none |
+| static IR drop, top share | 0.8% | not measured (the top has no GDS) | none |
 | decap | 8% of row area | partition 9.00% | r12, `flow/check_targets.py` |
 | spare-cell groups | 2% of instances, 100 um reach | partition 2.82%, 161 groups, worst point 79.4 um | r12, `flow/check_targets.py` |
 | channels between partitions | at most 30 um | 24 um | r12 top floorplan |
-| top outline | none given | die 7163.52 x 1466.64 um, core 7143.36 x 1443.96 um, 84% with the partitions (placed) | r12 top |
-| antenna, routing, LVS, DRC | clean | partition clean | r12 sign-off |
-| scan shift through every chain | every chain flushes | partition: 4 chains pass | r12, `tests/scan/run.sh` |
+| top outline | none given | die 7163.52 x 1466.64 um, core 7143.36 x 1443.96 um, 84% with the partitions (placed) | r12 and r13 top |
+| antenna, routing, LVS, DRC | clean | partition clean; top routing and antennas pass, no GDS for DRC and LVS | r12 sign-off; r13 top partial sign-off run |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r12 and r13, `tests/scan/run.sh` |
 
 Closed:
 - RTL of every unit at full size; RTL freeze at f9cd1d0.
