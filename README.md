@@ -49,6 +49,7 @@ sign-off runs of r12 unless marked.
 | channels between partitions | at most 30 um | 24 um | r12 top floorplan |
 | top outline | none given | die 7163.52 x 1466.64 um, core 7143.36 x 1443.96 um, 84% with the partitions (placed) | r12 and r13 top |
 | antenna, routing, LVS, DRC | clean | partition clean; top routing and antennas pass, no GDS for DRC and LVS | r12 sign-off; r13 top partial sign-off run |
+| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r13, `make gate-bist` |
 | scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r12 and r13, `tests/scan/run.sh` |
 
 Closed:
