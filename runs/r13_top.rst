@@ -186,7 +186,10 @@ one SRAM is found there alone. ``make scan-sim`` passes at both levels; the top'
   SUMMARY clock flat func slow clk u_port3 registers: 5986 pins, min 3.675 mean 3.955 max 4.163 spread 0.489 ns
   SUMMARY clock flat func slow clk global skew 1.015 ns over 26631 register and SRAM clock pins, 3.519 to 4.534 ns
 
-The top's registers spread over 1.0 ns at slow, which is the neighbor-bus stages behind their
+The clock-tree check finished after that commit: global skew over all register and SRAM clock pins is
+1.015, 0.638 and 0.441 ns at slow, typ and fast, and the largest clock-network slew is 0.762 ns at slow,
+on a repeater input of the partitions' long branch (``wire11722/A``); the SDC sets no clock-path
+slew limit, so the script checks none. The top's registers spread over 1.0 ns at slow, which is the neighbor-bus stages behind their
 clock gates against the rest of the spine; the partitions' means lie within 0.15 ns of each other
 and 0.08 to 0.22 ns before the top's.
 
