@@ -18,7 +18,10 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lef/$(sram).lef)
 TOOLS := build/flow/tools.txt
 OPENROAD := openroad -exit -no_splash
-THREADS ?= 8
+# Thread count of each level's flow. Runs repeat exactly only at a fixed count; the signed-off
+# runs used these. THREADS on the command line sets both.
+THREADS_pos_port ?= $(or $(THREADS),8)
+THREADS_pos_top ?= $(or $(THREADS),12)
 
 .PHONY: FORCE
 FORCE:
@@ -35,7 +38,7 @@ $(TOOLS): FORCE
 define run
 	@echo "== $(2) $(1)"
 	@start=$$(date +%s); \
-	LEVEL=$(2) OUT_DIR=build/$(2) FLOW_DIR=$(FLOW_DIR) PERIOD_NS=$(PERIOD_NS) THREADS=$(THREADS) \
+	LEVEL=$(2) OUT_DIR=build/$(2) FLOW_DIR=$(FLOW_DIR) PERIOD_NS=$(PERIOD_NS) THREADS=$(THREADS_$(2)) \
 	BLOCK_VIEWS="$(BLOCK_VIEWS_$(2))" $(3) > build/$(2)/$(1).log 2>&1 \
 	|| { tail -n 30 build/$(2)/$(1).log; echo "$(2) $(1) failed, see build/$(2)/$(1).log"; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > build/$(2)/$(1).time; \
@@ -226,6 +229,8 @@ picture-top: build/pos_top/final.odb
 # The sign-off command's RTL and bench checks at both levels, the partition's flow through global
 # placement with its own checks and their self-test, and the early constraint checks of both levels.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_pos_port ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_pos_top ?= $(SIGNOFF_JOBS)
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff fourstate ci-flow flow-selftest ci-early
 
@@ -256,7 +261,7 @@ fourstate:
 # TARGETS THAT SIGN-OFF DOES NOT JUDGE
 # The IR split reads both levels' sign-off reports, so this runs after their whole runs.
 .PHONY: check-targets targets-selftest
-check-targets: build/pos_port/final.odb build/pos_top/final.odb
+check-targets: build/pos_port/final.odb build/pos_top/final.odb $(if $(SIGNOFF_WHOLE),| signoff-pos_port signoff-pos_top)
 	status=0; \
 	openroad -python -exit $(FLOW_DIR)/check_targets.py --level pos_port --odb build/pos_port/final.odb || status=1; \
 	openroad -python -exit $(FLOW_DIR)/check_targets.py --level pos_top --odb build/pos_top/final.odb \
@@ -292,26 +297,23 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 
 # SIGN-OFF
 # Both levels rebuilt where their inputs changed, the sign-off command's whole run at each level,
-# and the project's own checks on the final netlists and databases. Every part runs, and the
-# target fails if any part failed.
+# and the project's own checks on the final netlists and databases. Every part whose inputs could
+# be built runs (make -k), parts run side by side under make -j, and the target fails if any part
+# failed. Inside it the targets check waits for both whole runs, whose reports it reads.
 SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist proof-expander flat-timing clock-tree check-targets \
 	scan-inputs stream-selftest
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
-	@failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
-	  echo "== signoff part $$part"; \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "signoff: every part passed"
+	@$(MAKE) --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_PARTS) \
+	  && echo "signoff: every part passed" \
+	  || { echo "signoff: failed, see the parts that make names above"; exit 1; }
 
 signoff-pos_port: build/pos_port/final.odb build/pos_port/final.gds
-	signoff run signoff/pos_port.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pos_port.toml -j $(SIGNOFF_JOBS_pos_port)
 
 signoff-pos_top: build/pos_top/final.odb build/pos_top/final.gds build/pos_port/final.gds \
 		build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
-	signoff run signoff/pos_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pos_top.toml -j $(SIGNOFF_JOBS_pos_top)
 
 # SCAN SHIFT SIMULATION
 # A flush through every chain of each level's final netlist, the partition alone and the top with

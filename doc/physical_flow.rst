@@ -75,7 +75,8 @@ content of one of its inputs changes (scripts, settings, SDC, RTL in the design 
 kit views, the tool versions and the previous checkpoint). ``flow/stamp.sh`` keeps the hash of
 those inputs in ``build/LEVEL/STAGE.hash`` and rewrites it only when the hash moves, so touching a
 file without changing it reruns nothing. Each stage leaves its log and its run time beside the
-checkpoint. OpenROAD runs with 8 threads, or with ``THREADS=N`` on the make command line.
+checkpoint. OpenROAD runs with 8 threads for the partition and 12 for the top, the counts of the signed-off
+runs (``THREADS_pos_port`` and ``THREADS_pos_top``), or with ``THREADS=N`` for both on the make command line.
 
 Settings live by stage in ``flow/LEVEL/settings.tcl``. The floorplan check reads the same file.
 
