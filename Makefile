@@ -258,6 +258,14 @@ report-pos_port report-pos_top: report-%: build/%/place.odb
 fourstate:
 	tests/fourstate/run.sh
 
+# The same bench on the final netlists of both levels, every flip-flop and SRAM word starting at
+# X. The self-test cuts the reset of the APB slave's state register, which must fail the run.
+.PHONY: fourstate-gate fourstate-gate-selftest
+fourstate-gate: build/pos_top/final.v build/pos_port/final.v
+	tests/fourstate/gate.sh --top build/pos_top/final.v --port build/pos_port/final.v
+fourstate-gate-selftest: build/pos_top/final.v build/pos_port/final.v
+	tests/fourstate/gate.sh --selftest --top build/pos_top/final.v --port build/pos_port/final.v
+
 # TARGETS THAT SIGN-OFF DOES NOT JUDGE
 # The IR split reads both levels' sign-off reports, so this runs after their whole runs.
 .PHONY: check-targets targets-selftest
@@ -300,8 +308,8 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # and the project's own checks on the final netlists and databases. Every part whose inputs could
 # be built runs (make -k), parts run side by side under make -j, and the target fails if any part
 # failed. Inside it the targets check waits for both whole runs, whose reports it reads.
-SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate scan-sim gate-bist proof-expander flat-timing clock-tree check-targets \
-	scan-inputs stream-selftest
+SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign flat-timing clock-tree \
+	check-targets scan-inputs stream-selftest
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
 	@$(MAKE) --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_PARTS) \
@@ -338,6 +346,14 @@ gate-bist: build/pos_top/final.v build/pos_port/final.v
 .PHONY: proof-expander
 proof-expander:
 	tests/proof/run.sh
+
+# REALIGNMENT SURVIVOR PROOF
+# An equivalence proof of rx_realign against the surviving line 390 mutant behind the delineator
+# and compactor, a trace in which the mutated bit meets a word, and the same miter failing on an
+# observable mutant.
+.PHONY: proof-realign
+proof-realign:
+	tests/proof/run_realign.sh
 
 # OWN CHECKS ON THE FINAL PARTITION
 # The top's false path to the partitions' scan inputs, proved again on the routed partition, and

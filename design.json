@@ -76,7 +76,8 @@
       "+test=counters",
       "+test=long_frames",
       "+test=bist",
-      "+test=bist_fault +sram_fault_port=2 +sram_fault_ram=u_ram_data1 +sram_fault_bit=17 +sram_fault_value=1"
+      "+test=bist_fault +sram_fault_port=2 +sram_fault_ram=u_ram_data1 +sram_fault_bit=17 +sram_fault_value=1",
+      "+test=bist_fault +sram_fault_port=0 +sram_fault_ram=u_ram_tag +sram_fault_bit=5 +sram_fault_value=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -460,6 +460,15 @@ module pos_top_xcheck_tb;
     wait (core_release_edges == IDLE_CYCLES + TRAFFIC_CYCLES);
     @(negedge clk);
     for (int index = 0; index < CHECKS; index++) begin
+`ifdef GATE_NETLIST
+      // In the netlists scan_out is the last register of each scan chain, a data register on
+      // several chains, and not the RTL's constant 0, so its samples are reported and not judged.
+      if (index == 4 * PORT_CHECKS + 2) begin
+        $display("XCHECK SKIP %s unknown in %0d of %0d samples, the chain ends at gate level",
+                 check_name[index], bad_samples[index], bad_samples[index] + good_samples[index]);
+        continue;
+      end
+`endif
       if (bad_samples[index] != 0) begin
         failed++;
         $display("XCHECK FAIL %s unknown in %0d of %0d samples, first at %0.3f ns (clk edge %0d, %s) as %s",

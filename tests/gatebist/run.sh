@@ -78,25 +78,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # CELL MODELS
-# The models made from the Liberty file are first compared with the kit's own Verilog models.
-python3 tests/gatebist/liberty_cells.py "$liberty" "$out/cells.v" || fail "cell models not generated"
-mkdir -p "$out/cells"
-python3 tests/gatebist/liberty_cells.py "$liberty" "$out/cells/models.v" --prefix model_ \
-  --compare "$out/cells/cell_compare_tb.v" > /dev/null || fail "cell comparison bench not generated"
-iverilog -g2012 -s cell_compare_tb -o "$out/cells/compare.vvp" "$out/cells/cell_compare_tb.v" \
-  "$out/cells/models.v" "$kit_verilog/sg13g2_stdcell.v" "$kit_verilog/sg13g2_udp.v" > "$out/cells/compile.log" 2>&1 \
-  || fail "cell comparison does not compile, see $out/cells/compile.log"
-
-# Icarus cannot build the edge-sensitive timing paths of some kit cells, which a zero-delay
-# comparison does not use.
-grep -v 'sorry: ifnone with an edge-sensitive path is not supported' "$out/cells/compile.log" | grep -q . \
-  && fail "cell comparison compiler messages, see $out/cells/compile.log"
-timeout 120 vvp -n "$out/cells/compare.vvp" > "$out/cells/compare.log" 2>&1 || fail "cell comparison did not finish"
-grep -E '^CELLS (MISMATCH|UNCHECKED)' "$out/cells/compare.log" | head -n 10
-grep -q '^CELLS [0-9]* outputs, 0 mismatches$' "$out/cells/compare.log" \
-  && ! grep -q '^CELLS UNCHECKED' "$out/cells/compare.log" \
-  || fail "cell models differ from the kit's, see $out/cells/compare.log"
-echo "gatebist: $(grep '^CELLS [0-9]* outputs' "$out/cells/compare.log" | cut -d' ' -f2-) against the kit's cell models"
+tests/gatebist/cell_models.sh --out "$out" | sed 's/^cell models: /gatebist: /' || fail "no usable cell models"
 
 # COMPILE
 start=$(date +%s)

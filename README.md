@@ -30,7 +30,8 @@ top's second run) (`runs/r16_rebuild.rst`, excerpts in `runs/r16/`).
   passed every check on the design and failed only on eleven pending rows under which nothing failed any more
   (`runs/r16/pos_top_signoff_first_run.txt`).
 
-Both levels are signed off; `signoff/pending` is empty.
+Both levels are signed off by the command. `signoff/pending` holds one row of our own: the gate-level four-state
+run's miss on the lane fields during a core reset (see Open).
 
 ![Routed top: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
@@ -41,7 +42,7 @@ Both levels are signed off; `signoff/pending` is empty.
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r16 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r16 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r16 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under its inputs); top 29 of 30 and 18 of 20 (three survivors, each listed with its reason) | partition whole sign-off run on 352f615; top bench, coverage and mutants checks on the bench of a8cd6b8; both pass their check in r16 |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under its inputs); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, no test) | partition whole sign-off run on 352f615; top bench and mutants checks with the second `bist_fault` run (this commit's bench, not yet in a whole run); both levels pass their check in r16 |
 | RTL line and branch coverage | 90% | pass at both levels | r16 sign-off |
 | partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.5004:1), 52.5% (60.3% with decap) | r16, `make check-targets` |
 | partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
@@ -85,10 +86,18 @@ Open:
   TopMetal2 pieces removed would even them but needs both levels rebuilt.
 - Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
   shows cannot change a line byte that is used, given the inputs that `tx_crc` gives (those inputs are reasoning,
-  not proof), and three in the top's (`sram_bist` line 91, `rx_realign` line 390, `apb_slave` line 87), each with
-  the reason in `tb/README.rst` why the pins do not show it; none has a test that catches it.
+  not proof), and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator and compactor
+  by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
+  87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later, which no rule of the specification
+  forbids, so no test catches it (`tb/README.rst`).
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
-  X only reaches an if or case.
+  X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
+  weakness and fails on r16's netlists: `tmI_rx_sop_lane` and `tmI_rx_eop_lane` are unknown at edges 6 to 8 of a
+  core reset at every port (8 of 53 checks), because their registers in `rx_tm_if`, `rx_crc` and `rx_realign`
+  have no reset, and a start state exists that gives a lane other than 0 with its mark at 0 during the reset,
+  against the rule of the Isotherm-POS interface, section Traffic manager receive. A reset on the two lane pin
+  registers of `rx_tm_if` answers it; that is an RTL change after the freeze and needs both levels rebuilt, and it
+  is not made here. The miss stands in `signoff/pending`, and `make signoff` fails on it.
 - Not run on r16: the whole `make signoff` from a clean checkout in one command; r16 ran its parts one by one
   (both levels' flows, both whole sign-off runs, and every own check).
 
@@ -102,7 +111,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
-| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state run, scan flush, gate-level memory test, the expander survivor proof, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
+| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
 | `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
