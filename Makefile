@@ -308,7 +308,7 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # and the project's own checks on the final netlists and databases. Every part whose inputs could
 # be built runs (make -k), parts run side by side under make -j, and the target fails if any part
 # failed. Inside it the targets check waits for both whole runs, whose reports it reads.
-SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign flat-timing clock-tree \
+SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign proof-apb-waits flat-timing clock-tree \
 	check-targets scan-inputs stream-selftest
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
@@ -354,6 +354,13 @@ proof-expander:
 .PHONY: proof-realign
 proof-realign:
 	tests/proof/run_realign.sh
+
+# APB WAIT-STATE PROOF
+# The interface's wait-state limits of an APB access, proved over every phase of the two clocks and every early or
+# late resolution of the synchronizers, with the line 87 mutant and a limit of 8 for port 3 that must fail.
+.PHONY: proof-apb-waits
+proof-apb-waits:
+	tests/proof/run_apb_waits.sh
 
 # OWN CHECKS ON THE FINAL PARTITION
 # The top's false path to the partitions' scan inputs, proved again on the routed partition, and

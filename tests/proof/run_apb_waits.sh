@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/proof/apb_waits
+sby_file=tests/proof/apb_waits.sby
+proof_seconds=900
+trace_seconds=120
+
+fail() {
+  echo "proof-apb-waits: $1"
+  echo "proof-apb-waits: FAIL"
+  exit 1
+}
+
+# TOOLS AND FILES
+for tool in sby yosys yosys-smtbmc yosys-abc patch diff timeout; do
+  command -v "$tool" > /dev/null || fail "missing tool $tool"
+done
+for file in rtl/apb_slave.sv rtl/apb_cdc.sv rtl/pos_top.sv rtl/port_regs.sv rtl/mbist_ctrl.sv "$sby_file" \
+    tests/proof/apb_waits_harness.sv tests/proof/apb_clocks.v tests/proof/apb_sync_models.v \
+    tests/proof/apb_clock_enable.v tests/proof/apb_slave_mutant.patch; do
+  [ -f "$file" ] || fail "missing file $file"
+done
+
+# MUTANT COPY
+# The mutants check names line 87, the if whose multiplexer takes the constant. The constant, RESPONSE in the
+# core-reset branch, is written on line 89, and the patch inverts its bit 1 there (IDLE).
+mkdir -p "$out/patched"
+mutant=$out/patched/apb_slave.sv
+rm -f "$mutant"
+patch -s --fuzz=0 --no-backup-if-mismatch --reject-file=- -o - rtl/apb_slave.sv \
+  < tests/proof/apb_slave_mutant.patch > "$mutant" \
+  || fail "tests/proof/apb_slave_mutant.patch no longer applies to rtl/apb_slave.sv"
+changed=$(diff rtl/apb_slave.sv "$mutant" | grep -E '^[0-9]' | tr '\n' ' ')
+[ "$changed" = "89c89 " ] || fail "the mutant copy changes lines ${changed:-none} instead of 89"
+grep -q '^          state_next = IDLE;$' "$mutant" || fail "the mutant copy does not go to IDLE on line 89"
+
+# RUNS
+# The proof takes one core. The four tasks that must fail, each a bounded search, take the other in turn.
+start_task() {
+  local task=$1
+  local limit=$2
+  timeout "$limit" sby -f -j 1 -d "$out/$task" "$sby_file" "$task" > "$out/$task.log" 2>&1
+  echo $? > "$out/$task.status"
+}
+
+report_task() {
+  local task=$1
+  local log=$out/$task.log
+  task_status=$(cat "$out/$task.status" 2>/dev/null || echo missing)
+  echo "$task:"
+  grep -E 'summary: (engine_0|successful|counterexample|  failed|Elapsed clock)|DONE' "$log" | sed "s/^SBY [0-9:]* /  /"
+  [ "$task_status" != 124 ] || fail "$task did not finish in time, see $log"
+  [ "$task_status" != missing ] || fail "$task gave no status, see $log"
+  task_log=$log
+}
+
+expect_trace() {
+  report_task "$1"
+  grep -q 'summary: engine_0 (abc bmc3) returned FAIL' "$task_log" || fail "$1 found no counterexample, see $task_log"
+  grep -q "failed assertion apb_waits_harness.waits_within_limit " "$task_log" \
+    || fail "$1 failed elsewhere than the wait-state limit, see $task_log"
+  grep -q 'DONE (FAIL, rc=2)' "$task_log" || fail "$1 did not end with DONE (FAIL)"
+}
+
+rm -f "$out"/*.status
+start_task proof "$proof_seconds" &
+for task in tight mutant table global; do
+  start_task "$task" "$trace_seconds"
+done
+wait
+
+# Every access without a core reset keeps the table, every access keeps it with one wait state more, and the side
+# checks hold.
+report_task proof
+[ "$task_status" -eq 0 ] || fail "proof ended with status $task_status, see $task_log"
+grep -q 'summary: engine_0 (abc pdr) returned PASS' "$task_log" || fail "proof was not proved by pdr"
+grep -q 'DONE (PASS, rc=0)' "$task_log" || fail "proof did not end with DONE (PASS)"
+
+# A limit of 8 for port 3 must fail without a core reset, or the table's worst case was never reached.
+expect_trace tight
+
+# The line 87 mutant must break the bound of one wait state more, which the RTL keeps.
+expect_trace mutant
+
+# The table and the limit of 9 for every access, core resets included. Both fail on the RTL (Top-level testbench,
+# section APB wait-state proof),
+# so this target fails until the RTL or the interface changes.
+expect_trace table
+expect_trace global
+fail "an access cut by a core reset exceeds the table (table and 9 wait states fail, traces in $out)"
