@@ -239,6 +239,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc and lvs pass
      - 8,772,813 with the partitions (83%)
+   * - r18 partition, lane fields reset (branch ``lane-reset``)
+     - 3320f4f
+     - pos_port
+     - filled, extracted; whole sign-off run (SIGNOFF PASS)
+     - +0.088 (sign-off +0.218)
+     - 0
+     - +0.050 (sign-off +0.078)
+     - 0
+     - 0 routing markers; drc passes
+     - cell area 824,051 (sign-off)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

@@ -77,9 +77,10 @@ Closed:
   only between the top's stripes, and the top's stripes take 40% (61.26% in the top's GDS with fill).
 
 Open:
-- The build did not repeat bit for bit: r16's partition, on the flow of r15 on another machine, differs from
-  r15's (sign-off cell area 824,786 against 823,006 um2) and so does its top (global route hold -0.062 ns
-  against +0.013 ns). The cause was not looked into; each run is judged as built.
+- Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
+  thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
+  byte (the SPEF differs in its date line only). r15 and r16, built on two machines, differed (sign-off cell area
+  824,786 against 823,006 um2); that cause was not looked into.
 - The top's detailed route takes two and a half hours at 12 threads, most of it in the router's last
   iterations on a few markers; a rip-up script (`flow/route_repair.tcl`) is written and untried.
 - VSS drops more than VDD at every partition (0.64% against 0.50% at the top); a grid with the clipped
@@ -88,16 +89,27 @@ Open:
   shows cannot change a line byte that is used, given the inputs that `tx_crc` gives (those inputs are reasoning,
   not proof), and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator and compactor
   by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
-  87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later, which no rule of the specification
-  forbids, so no test catches it (`tb/README.rst`).
+  87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
+  states (`make proof-apb-waits`) catches it, since it then exceeds the table by two; the sign-off command's
+  mutants check, whose runs are simulations in which no synchronizer resolves late, still names it.
+- APB wait states: `make proof-apb-waits` proves the table of the Isotherm-POS interface, section APB, for every
+  access that meets no core reset, over every phase of the two clocks and every early or late synchronizer
+  resolution. An access cut by a core reset can take one wait state more than the table, and 10 at port 3 against
+  the limit of 9, when both the acknowledge and the core reset's `pclk` synchronizer resolve late. In the traces
+  found, the acknowledge resolves late although it changed a whole `clk` period before the `pclk` edge, which the
+  interface's late-resolution rule allows and a flop that meets its setup time does not do. The target fails and
+  the miss stands in `signoff/pending` until that rule is settled (`tb/README.rst`, section APB wait-state proof).
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness and fails on r16's netlists: `tmI_rx_sop_lane` and `tmI_rx_eop_lane` are unknown at edges 6 to 8 of a
   core reset at every port (8 of 53 checks), because their registers in `rx_tm_if`, `rx_crc` and `rx_realign`
   have no reset, and a start state exists that gives a lane other than 0 with its mark at 0 during the reset,
   against the rule of the Isotherm-POS interface, section Traffic manager receive. A reset on the two lane pin
-  registers of `rx_tm_if` answers it; that is an RTL change after the freeze and needs both levels rebuilt, and it
-  is not made here. The miss stands in `signoff/pending`, and `make signoff` fails on it.
+  registers of `rx_tm_if` answers it. That is an RTL change after the freeze, so it is built on the branch
+  `lane-reset` (commit 3320f4f, patch in `runs/r18/`) and not in the main line: with it the gate-level run passes
+  53 of 53 checks on the synthesized netlists, the bench and coverage pass at both levels, and the rebuilt
+  partition gives SIGNOFF PASS (run r18, `runs/r18_lane_reset.rst`); its top was not finished. The miss stands in
+  `signoff/pending`, and `make signoff` fails on it.
 - Not run on r16: the whole `make signoff` from a clean checkout in one command; r16 ran its parts one by one
   (both levels' flows, both whole sign-off runs, and every own check).
 
