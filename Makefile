@@ -357,7 +357,8 @@ proof-realign:
 
 # APB WAIT-STATE PROOF
 # The interface's wait-state limits of an APB access, proved over every phase of the two clocks and every early or
-# late resolution of the synchronizers, with the line 87 mutant and a limit of 8 for port 3 that must fail.
+# late resolution of the synchronizers, with the line 87 mutant and a limit of 8 for port 3 that must fail. The same
+# limits again under a physical model, in which a synchronizer resolves late only for a change just before its edge.
 .PHONY: proof-apb-waits
 proof-apb-waits:
 	tests/proof/run_apb_waits.sh

@@ -87,6 +87,8 @@ module apb_waits_harness (
 `endif
 `ifdef TIGHT_PORT3
   localparam logic [3:0] PORT3_LIMIT = 4'd8;
+`elsif PHASE_PORT3
+  localparam logic [3:0] PORT3_LIMIT = 4'd7;
 `else
   localparam logic [3:0] PORT3_LIMIT = 4'd9;
 `endif

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/proof/apb_waits
 sby_file=tests/proof/apb_waits.sby
-proof_seconds=900
+proof_seconds=1800
 trace_seconds=120
 
 fail() {
@@ -20,7 +20,7 @@ for tool in sby yosys yosys-smtbmc yosys-abc patch diff timeout; do
 done
 for file in rtl/apb_slave.sv rtl/apb_cdc.sv rtl/pos_top.sv rtl/port_regs.sv rtl/mbist_ctrl.sv "$sby_file" \
     tests/proof/apb_waits_harness.sv tests/proof/apb_clocks.v tests/proof/apb_sync_models.v \
-    tests/proof/apb_clock_enable.v tests/proof/apb_slave_mutant.patch; do
+    tests/proof/apb_sync_physical.v tests/proof/apb_clock_enable.v tests/proof/apb_slave_mutant.patch; do
   [ -f "$file" ] || fail "missing file $file"
 done
 
@@ -38,7 +38,7 @@ changed=$(diff rtl/apb_slave.sv "$mutant" | grep -E '^[0-9]' | tr '\n' ' ')
 grep -q '^          state_next = IDLE;$' "$mutant" || fail "the mutant copy does not go to IDLE on line 89"
 
 # RUNS
-# The proof takes one core. The four tasks that must fail, each a bounded search, take the other in turn.
+# Two tasks run at a time, each starting when a core is free, the long proofs first.
 start_task() {
   local task=$1
   local limit=$2
@@ -58,26 +58,42 @@ report_task() {
 }
 
 expect_trace() {
+  local engine=${2:-bmc3}
   report_task "$1"
-  grep -q 'summary: engine_0 (abc bmc3) returned FAIL' "$task_log" || fail "$1 found no counterexample, see $task_log"
+  grep -q "summary: engine_0 (abc $engine) returned FAIL" "$task_log" \
+    || fail "$1 found no counterexample, see $task_log"
   grep -q "failed assertion apb_waits_harness.waits_within_limit " "$task_log" \
     || fail "$1 failed elsewhere than the wait-state limit, see $task_log"
   grep -q 'DONE (FAIL, rc=2)' "$task_log" || fail "$1 did not end with DONE (FAIL)"
 }
 
+expect_proof() {
+  report_task "$1"
+  [ "$task_status" -eq 0 ] || fail "$1 ended with status $task_status, see $task_log"
+  grep -q 'summary: engine_0 (abc pdr) returned PASS' "$task_log" || fail "$1 was not proved by pdr"
+  grep -q 'DONE (PASS, rc=0)' "$task_log" || fail "$1 did not end with DONE (PASS)"
+}
+
 rm -f "$out"/*.status
-start_task proof "$proof_seconds" &
-for task in tight mutant table global; do
-  start_task "$task" "$trace_seconds"
+running=0
+for task in proof tight_physical global_physical table_physical tight mutant table global phase_physical \
+    mutant_physical; do
+  case $task in
+    proof | tight_physical | global_physical | table_physical) limit=$proof_seconds ;;
+    *) limit=$trace_seconds ;;
+  esac
+  if [ "$running" -ge 2 ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+  start_task "$task" "$limit" &
+  running=$((running + 1))
 done
 wait
 
 # Every access without a core reset keeps the table, every access keeps it with one wait state more, and the side
 # checks hold.
-report_task proof
-[ "$task_status" -eq 0 ] || fail "proof ended with status $task_status, see $task_log"
-grep -q 'summary: engine_0 (abc pdr) returned PASS' "$task_log" || fail "proof was not proved by pdr"
-grep -q 'DONE (PASS, rc=0)' "$task_log" || fail "proof did not end with DONE (PASS)"
+expect_proof proof
 
 # A limit of 8 for port 3 must fail without a core reset, or the table's worst case was never reached.
 expect_trace tight
@@ -85,9 +101,20 @@ expect_trace tight
 # The line 87 mutant must break the bound of one wait state more, which the RTL keeps.
 expect_trace mutant
 
-# The table and the limit of 9 for every access, core resets included. Both fail on the RTL (Top-level testbench,
-# section APB wait-state proof),
-# so this target fails until the RTL or the interface changes.
+# PHYSICAL MODEL
+# The request and acknowledge synchronizers resolve late only for a change from the step just before. Port 3 then
+# keeps 8 without a core reset, and a limit of 7 must fail, or the worst phase was never reached.
+expect_proof tight_physical
+expect_trace phase_physical
+expect_trace mutant_physical
+
+# No access takes more than 9 wait states under the physical model.
+expect_proof global_physical
+
+# The table and the limit of 9 for every access, core resets included, and the table under the physical model. All
+# three fail on the RTL (Top-level testbench, section APB wait-state proof), so this target fails until the RTL or
+# the interface changes.
 expect_trace table
 expect_trace global
-fail "an access cut by a core reset exceeds the table (table and 9 wait states fail, traces in $out)"
+expect_trace table_physical pdr
+fail "an access cut by a core reset exceeds the table (table, 9 wait states and table_physical fail, traces in $out)"
