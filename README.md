@@ -97,7 +97,10 @@ Open:
   resolution. An access cut by a core reset can take one wait state more than the table, and 10 at port 3 against
   the limit of 9, when both the acknowledge and the core reset's `pclk` synchronizer resolve late. In the traces
   found, the acknowledge resolves late although it changed a whole `clk` period before the `pclk` edge, which the
-  interface's late-resolution rule allows and a flop that meets its setup time does not do. The target fails and
+  interface's late-resolution rule allows and a flop that meets its setup time does not do. With the request and
+  acknowledge synchronizers resolving late only for a change just before the edge, no access exceeds 9, and the
+  table still fails by one through a late resolution of the core reset's `pclk` synchronizer that a met setup time
+  excludes; one run outside the target with every synchronizer on that rule proved the table. The target fails and
   the miss stands in `signoff/pending` until that rule is settled (`tb/README.rst`, section APB wait-state proof).
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
