@@ -87,7 +87,7 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 if {![eco_status "on the routed wires"]} {
   puts "eco: nothing to repair"
   write_db $::env(ECO_OUT)
-  return
+  exit
 }
 
 # REPAIR
