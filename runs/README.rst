@@ -239,6 +239,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc and lvs pass
      - 8,772,813 with the partitions (83%)
+   * - r17 both levels, ``make signoff`` from a clean checkout
+     - d3889ce (r16's flow)
+     - pos_port, pos_top
+     - both whole sign-off runs (SIGNOFF PASS) and every own check; every checkpoint equal to r16's
+     - as r16
+     - 0
+     - as r16
+     - 0
+     - as r16
+     - as r16
    * - r18 partition, lane fields reset (branch ``lane-reset``)
      - 3320f4f
      - pos_port

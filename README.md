@@ -15,12 +15,17 @@ brown, ingress pink, scrambler and map interface purple, receive units blue.
 ## Status
 
 RTL freeze: the RTL is frozen at commit f9cd1d0 (the last RTL change, the two-cycle runt count of `rx_delineator`).
-Later fixes to the frozen design are made on the layout, as scripted stages.
+Later fixes to the frozen design are made on the layout, as scripted stages. The one RTL fix found since, a reset on the receive lane fields, is built on the branch `lane-reset` (run r18) and is not in the main line.
 
 Figures below are from run r16: both levels rebuilt from a clean checkout with `make THREADS=8 gds-pos_port
 views-pos_port` and `make THREADS=12 gds-pos_top` on the tree of c4b80c2 (the flow of run r15), and judged by
 whole `signoff` runs on the trees of c4b80c2 (the partition), 33d43d8 (the top's first run) and e9498a3 (the
-top's second run) (`runs/r16_rebuild.rst`, excerpts in `runs/r16/`).
+top's second run) (`runs/r16_rebuild.rst`, excerpts in `runs/r16/`). Run r17 repeated it in one command,
+`make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of d3889ce with an empty build folder: every checkpoint
+of both levels came out equal to r16's, both whole sign-off runs gave SIGNOFF PASS with r16's figures, every own
+check of that commit passed, and the command ended with `signoff: every part passed` after 5.4 hours
+(`runs/r17_make_signoff.rst`). The checks added since (the four-state run of the final netlists and the
+realignment and APB wait-state proofs) were run on the same netlists and RTL; two of them fail (see Open).
 
 - Partition: its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (setup +0.224 ns, hold
   +0.067 ns, 61.23 mW, static drop 0.042%; record in `runs/signoff.csv`).
@@ -42,7 +47,7 @@ run's miss on the lane fields during a core reset (see Open).
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r16 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r16 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r16 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under its inputs); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, no test) | partition whole sign-off run on 352f615; top bench and mutants checks with the second `bist_fault` run (this commit's bench, not yet in a whole run); both levels pass their check in r16 |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under its inputs); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, no test) | partition whole sign-off run on 352f615; top bench and mutants checks with the second `bist_fault` run (CI on 797f7a9; not yet in a whole run); both levels pass their check in r16 |
 | RTL line and branch coverage | 90% | pass at both levels | r16 sign-off |
 | partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.5004:1), 52.5% (60.3% with decap) | r16, `make check-targets` |
 | partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
@@ -72,7 +77,8 @@ Closed:
   top's passing run), the scan-input proof, the
   stream-out self-test, the four-state run and the expander survivor proof all pass.
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit e9498a3 (5 steps, about 12 minutes).
+  fresh clone of commit 797f7a9 (5 steps, 1,027 s with `SIGNOFF_JOBS=4`).
+- `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17).
 - TopMetal2 density: each level meets the kit's global 25 to 70% on its own plan: the partition fills TopMetal2
   only between the top's stripes, and the top's stripes take 40% (61.26% in the top's GDS with fill).
 
@@ -113,8 +119,6 @@ Open:
   53 of 53 checks on the synthesized netlists, the bench and coverage pass at both levels, and the rebuilt
   partition gives SIGNOFF PASS (run r18, `runs/r18_lane_reset.rst`); its top was not finished. The miss stands in
   `signoff/pending`, and `make signoff` fails on it.
-- Not run on r16: the whole `make signoff` from a clean checkout in one command; r16 ran its parts one by one
-  (both levels' flows, both whole sign-off runs, and every own check).
 
 ## Using it
 
