@@ -259,6 +259,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc passes
      - cell area 824,051 (sign-off)
+   * - r18 top on r18's views (branch ``lane-reset``)
+     - 3320f4f, post-route stage of 34c6ac2
+     - pos_top
+     - filled, extracted; whole sign-off run (every check on the design passes; record not rewritten)
+     - +0.104 (sign-off +0.238)
+     - 0
+     - +0.051 (sign-off +0.062)
+     - 0
+     - 0 routing markers; drc and lvs pass
+     - 8,779,130 with the partitions (83%)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
