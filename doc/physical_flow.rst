@@ -715,9 +715,18 @@ Own checks at sign-off
    * - ``fourstate``
      - ``tests/fourstate/run.sh``
      - no control output unknown after reset, from all-unknown registers
+   * - ``fourstate-gate``
+     - ``tests/fourstate/gate.sh``
+     - the same bench on both final netlists, every flip-flop and SRAM word starting unknown
+   * - ``proof-expander``, ``proof-realign``, ``proof-apb-waits``
+     - ``tests/proof/``
+     - the formal proofs of the testbench notes (survivors, APB wait states)
 
 Each has a self-test on bad inputs (``make scan-selftest``, the gate-level fault run,
-``make flat-selftest``, ``make targets-selftest``, ``make flow-selftest``). On r08 the
+``make flat-selftest``, ``make targets-selftest``, ``make flow-selftest``,
+``make fourstate-gate-selftest``, and a task of each proof that must fail). Run r17 ran the whole
+``make -j2 SIGNOFF_JOBS_pos_port=3 signoff`` from a clean checkout of d3889ce, before the last three
+targets were added, and every part passed. On r08 the
 partition's scan flush passes (four chains of 1496 and 1497), the scan-input proof passes, and
 the targets check passes decap (9.00%), spares (2.64%, 164 groups, worst point 79.4 um) and
 aspect (1.499:1) and misses utilization (55.7% against 52% within 3 points). The checks that
@@ -805,8 +814,8 @@ settings and with a copy that turns the north SRAMs to MX, which must fail it wi
 Not done
 ========
 
-Read against the state of run r16 (both levels rebuilt from a clean checkout; the partition's whole
-sign-off run passes; the README gives the top's).
+Read against the state of runs r16 and r17 (both levels rebuilt from a clean checkout, the second time
+by ``make signoff`` in one command with every checkpoint equal; both whole sign-off runs pass).
 
 * The top's static drop is 0.64% on VSS and 0.50% on VDD in its sign-off run on r16 (limit 0.8%),
   with each partition's 61.23 mW at its supply pins. VSS drops more than VDD at every partition

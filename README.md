@@ -35,8 +35,9 @@ realignment and APB wait-state proofs) were run on the same netlists and RTL; tw
   passed every check on the design and failed only on eleven pending rows under which nothing failed any more
   (`runs/r16/pos_top_signoff_first_run.txt`).
 
-Both levels are signed off by the command. `signoff/pending` holds one row of our own: the gate-level four-state
-run's miss on the lane fields during a core reset (see Open).
+Both levels are signed off by the command. `signoff/pending` holds two rows of our own: the gate-level four-state
+run's miss on the lane fields during a core reset, and the APB wait states of an access cut by a core reset
+(see Open). `make signoff` on this commit fails on those two parts.
 
 ![Routed top: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
