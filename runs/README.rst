@@ -262,7 +262,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r18 top on r18's views (branch ``lane-reset``)
      - 3320f4f, post-route stage of 34c6ac2
      - pos_top
-     - filled, extracted; whole sign-off run (every check on the design passes; record not rewritten)
+     - filled, extracted; whole sign-off run with ``--record`` (SIGNOFF PASS on the branch)
      - +0.104 (sign-off +0.238)
      - 0
      - +0.051 (sign-off +0.062)

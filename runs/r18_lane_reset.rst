@@ -104,7 +104,9 @@ The top's whole ``signoff run signoff/pos_top.toml -j 10`` passes every check on
 hold +0.062 ns, 292.83 mW, static drop 0.646%, DRC (2,606 s) and LVS clean, mutants with the ``rx_realign``
 and ``apb_slave`` survivors only. Its verdict is SIGNOFF FAIL on ``record`` alone: ``runs/signoff.csv`` holds
 r16's top, with 368 excepted endpoints, and this top has 384 (``runs/r18/pos_top_signoff_record_miss.txt``).
-The record is written by a whole run with ``--record``, which was not run here.
+A second whole run on the same database with ``-j 12 --record`` gives **SIGNOFF PASS** with the same figures and
+writes the top's record into the branch's ``runs/signoff.csv`` (commit 3aa17fc,
+``runs/r18/pos_top_signoff_pass.txt``).
 
-Not done: that run, the merge of the branch into the main line with a new freeze commit, and ``make signoff``
-from a clean checkout of it.
+Not done: the merge of the branch into the main line with a new freeze commit, the partition's record on the
+branch, and ``make signoff`` from a clean checkout of it.

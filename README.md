@@ -118,11 +118,10 @@ Open:
   registers of `rx_tm_if` answers it. That is an RTL change after the freeze, so it is built on the branch
   `lane-reset` (commit 3320f4f, patch in `runs/r18/`) and not in the main line: with it the gate-level run passes
   53 of 53 checks on the synthesized netlists, the bench and coverage pass at both levels, and the rebuilt
-  partition gives SIGNOFF PASS (run r18, `runs/r18_lane_reset.rst`). Its top passes every check of its whole
-  sign-off run on the design (setup +0.238 ns, hold +0.062 ns, drop 0.646%, DRC and LVS clean) and fails only
-  `record`, which still holds r16's figures, and every own check passes on its netlists, `make fourstate-gate`
-  with 53 of 53. The run with `--record`, the merge with a new freeze commit and `make signoff` on it are not
-  done. The miss stands in `signoff/pending`, and `make signoff` on the main line fails on it.
+  partition gives SIGNOFF PASS (run r18, `runs/r18_lane_reset.rst`). Its top's whole sign-off run with
+  `--record` gives SIGNOFF PASS on the branch (setup +0.238 ns, hold +0.062 ns, drop 0.646%, DRC and LVS clean),
+  and every own check passes on its netlists, `make fourstate-gate` with 53 of 53. The merge with a new freeze
+  commit and `make signoff` on it are not done. The miss stands in `signoff/pending`, and `make signoff` on the main line fails on it.
 
 ## Using it
 
