@@ -64,6 +64,8 @@ module rx_tm_if
       tm_rx_sop <= 1'b0;
       tm_rx_eop <= 1'b0;
       tm_rx_err <= 1'b0;
+      tm_rx_sop_lane <= '0;
+      tm_rx_eop_lane <= '0;
       cnt_rx_frames <= 1'b0;
       cnt_rx_bytes <= '0;
       cnt_rx_crc_errors <= 1'b0;
@@ -72,6 +74,8 @@ module rx_tm_if
       tm_rx_sop <= in_valid && in_sop;
       tm_rx_eop <= frame_end;
       tm_rx_err <= frame_end && (in_eop_bad || fcs_bad);
+      tm_rx_sop_lane <= in_sop_lane;
+      tm_rx_eop_lane <= in_eop_lane;
       cnt_rx_frames <= frame_end && !in_eop_bad && !fcs_bad;
       cnt_rx_bytes <= in_valid ? in_count : 4'd0;
       cnt_rx_crc_errors <= frame_end && !in_eop_bad && fcs_bad;
@@ -82,8 +86,6 @@ module rx_tm_if
     tm_rx_chan <= in_chan;
     tm_rx_data <= in_data;
     tm_rx_bytes <= in_count;
-    tm_rx_sop_lane <= in_sop_lane;
-    tm_rx_eop_lane <= in_eop_lane;
   end
 
 endmodule
