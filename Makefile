@@ -317,11 +317,11 @@ signoff:
 	  || { echo "signoff: failed, see the parts that make names above"; exit 1; }
 
 signoff-pos_port: build/pos_port/final.odb build/pos_port/final.gds
-	signoff run signoff/pos_port.toml -j $(SIGNOFF_JOBS_pos_port)
+	signoff run signoff/pos_port.toml --record -j $(SIGNOFF_JOBS_pos_port)
 
 signoff-pos_top: build/pos_top/final.odb build/pos_top/final.gds build/pos_port/final.gds \
 		build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
-	signoff run signoff/pos_top.toml -j $(SIGNOFF_JOBS_pos_top)
+	signoff run signoff/pos_top.toml --record -j $(SIGNOFF_JOBS_pos_top)
 
 # SCAN SHIFT SIMULATION
 # A flush through every chain of each level's final netlist, the partition alone and the top with

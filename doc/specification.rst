@@ -736,5 +736,8 @@ times. The clock tree, routing, hold repair and the fast corner are still to com
 RTL freeze
 ==========
 
-The RTL is frozen at commit f9cd1d0, whose last change split the runt count of ``rx_delineator`` over two cycles.
+The RTL is frozen at commit 01ce01c, whose change gives the two lane pin registers of ``rx_tm_if`` the core reset, so
+that a lane field is 0 while its mark is 0 through a core reset (the gate-level four-state run found them unknown at
+edges 6 to 8 of a reset). The freeze before it stood at f9cd1d0, whose last change split the runt count of
+``rx_delineator`` over two cycles.
 Later fixes to the frozen design are made on the layout, as scripted stages on the routed database.

@@ -14,8 +14,9 @@ brown, ingress pink, scrambler and map interface purple, receive units blue.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit f9cd1d0 (the last RTL change, the two-cycle runt count of `rx_delineator`).
-Later fixes to the frozen design are made on the layout, as scripted stages. The one RTL fix found since, a reset on the receive lane fields, is built on the branch `lane-reset` (run r18) and is not in the main line.
+RTL freeze: the RTL is frozen at commit 01ce01c, whose change gives the two lane pin registers of `rx_tm_if` the
+core reset (found by the gate-level four-state run; built first on the branch `lane-reset` as run r18). The freeze
+before it stood at f9cd1d0. Later fixes to the frozen design are made on the layout, as scripted stages.
 
 Figures below are from run r16: both levels rebuilt from a clean checkout with `make THREADS=8 gds-pos_port
 views-pos_port` and `make THREADS=12 gds-pos_top` on the tree of c4b80c2 (the flow of run r15), and judged by
@@ -63,7 +64,7 @@ run's miss on the lane fields during a core reset, and the APB wait states of an
 | scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r16, `make scan-sim` |
 
 Closed:
-- RTL of every unit at full size; RTL freeze at f9cd1d0.
+- RTL of every unit at full size; RTL freeze at 01ce01c.
 - Partition: floorplan with the SRAMs on the core edges, clock tree with the SRAMs on the free-running tree,
   global route with repair, decap, diodes, detailed route, two rounds of post-route repair on its own extraction,
   spare cells, fill cells, GDS with our own metal fill, abstract and a timing view per corner written one corner
