@@ -356,9 +356,9 @@ proof-realign:
 	tests/proof/run_realign.sh
 
 # APB WAIT-STATE PROOF
-# The interface's wait-state limits of an APB access, proved over every phase of the two clocks and every early or
-# late resolution of the synchronizers, with the line 87 mutant and a limit of 8 for port 3 that must fail. The same
-# limits again under a physical model, in which a synchronizer resolves late only for a change just before its edge.
+# The interface's wait-state table of an APB access, proved over every phase of the two clocks under its rule that a
+# synchronizer resolves late only for a recent change, with the line 87 mutant that must break it and a trace that
+# shows a late resolution of the core reset. The same limits under looser rules, with the traces that they allow.
 .PHONY: proof-apb-waits
 proof-apb-waits:
 	tests/proof/run_apb_waits.sh

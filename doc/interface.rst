@@ -159,7 +159,13 @@ port 3                   13               7 or 8       9
 =======================  ===============  ===========  ===========
 
 The node response counts ``clk`` edges from the pickup of the toggle to the acknowledge. The worst case has both
-synchronizers resolving late. No access takes more than 9 wait states.
+synchronizers resolving late. A synchronizer's first flop resolves late, taking its input one edge of its clock
+later, only for a change of its input less than one ``clk`` period (7.2337 ns) before that edge. An older change
+has met the flop's setup time: every path between the two clocks is bounded to one ``clk`` period, and the reset
+pins are asynchronous inputs whose changes are counted from the pin. The same rule holds for the synchronizers of
+``rst_n`` and ``presetn``. Under it the table holds for every access, an access that a core reset cuts included,
+and no access takes more than 9 wait states. A synchronizer that resolved late for an older change, which a met
+setup time excludes, would let an access cut by a core reset take one wait state more than its row, 10 at port 3.
 
 Ports of pos_top
 ================

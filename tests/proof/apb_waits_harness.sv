@@ -143,10 +143,26 @@ module apb_waits_harness (
     end
   end
 
+`ifdef LATE_RESET
+  // A two-flop copy of the core reset's synchronizer into pclk that never resolves late
+  logic       rst_n_pclk1;
+  logic       rst_n_pclk2;
+  logic [1:0] late_armed = '0;
+  always_ff @(posedge pclk) begin
+    rst_n_pclk1 <= rst_n;
+    rst_n_pclk2 <= rst_n_pclk1;
+    late_armed <= late_armed + 2'(late_armed != 2'd2);
+  end
+`endif
+
   // An access that meets a core reset at the pin may take one wait state more than the table (Top-level testbench,
   // section APB wait-state proof)
   always_comb begin
-`ifdef PROOF
+`ifdef LATE_RESET
+    // The model must still let the core reset's synchronizer into pclk resolve late during an access; this
+    // assertion, which compares it with a two-flop copy that always resolves on time, must fail.
+    if (open && late_armed == 2'd2) no_late_core_reset: assert (u_top.apb_core_rst_n == rst_n_pclk2);
+`elsif PROOF
     if (open && !core_reset_met) waits_within_table: assert (waits <= limit);
     if (open) waits_within_one_more: assert (waits <= limit + 4'(limit != 4'd0));
 `elsif QUIET_ONLY

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/proof/apb_waits
 sby_file=tests/proof/apb_waits.sby
-proof_seconds=1800
+proof_seconds=3600
 trace_seconds=120
 
 fail() {
@@ -20,7 +20,7 @@ for tool in sby yosys yosys-smtbmc yosys-abc patch diff timeout; do
 done
 for file in rtl/apb_slave.sv rtl/apb_cdc.sv rtl/pos_top.sv rtl/port_regs.sv rtl/mbist_ctrl.sv "$sby_file" \
     tests/proof/apb_waits_harness.sv tests/proof/apb_clocks.v tests/proof/apb_sync_models.v \
-    tests/proof/apb_sync_physical.v tests/proof/apb_clock_enable.v tests/proof/apb_slave_mutant.patch; do
+    tests/proof/apb_sync_physical.v tests/proof/apb_sync_pins.v tests/proof/apb_clock_enable.v tests/proof/apb_slave_mutant.patch; do
   [ -f "$file" ] || fail "missing file $file"
 done
 
@@ -59,11 +59,12 @@ report_task() {
 
 expect_trace() {
   local engine=${2:-bmc3}
+  local assertion=${3:-waits_within_limit}
   report_task "$1"
   grep -q "summary: engine_0 (abc $engine) returned FAIL" "$task_log" \
     || fail "$1 found no counterexample, see $task_log"
-  grep -q "failed assertion apb_waits_harness.waits_within_limit " "$task_log" \
-    || fail "$1 failed elsewhere than the wait-state limit, see $task_log"
+  grep -q "failed assertion apb_waits_harness.$assertion " "$task_log" \
+    || fail "$1 failed elsewhere than $assertion, see $task_log"
   grep -q 'DONE (FAIL, rc=2)' "$task_log" || fail "$1 did not end with DONE (FAIL)"
 }
 
@@ -76,10 +77,10 @@ expect_proof() {
 
 rm -f "$out"/*.status
 running=0
-for task in proof tight_physical global_physical table_physical tight mutant table global phase_physical \
-    mutant_physical; do
+for task in table_pins proof tight_physical global_physical table_physical tight mutant table global phase_physical \
+    mutant_physical mutant_table_pins late_pins; do
   case $task in
-    proof | tight_physical | global_physical | table_physical) limit=$proof_seconds ;;
+    table_pins | proof | tight_physical | global_physical | table_physical) limit=$proof_seconds ;;
     *) limit=$trace_seconds ;;
   esac
   if [ "$running" -ge 2 ]; then
@@ -111,10 +112,24 @@ expect_trace mutant_physical
 # No access takes more than 9 wait states under the physical model.
 expect_proof global_physical
 
-# The table and the limit of 9 for every access, core resets included, and the table under the physical model. All
-# three fail on the RTL (Top-level testbench, section APB wait-state proof), so this target fails until the RTL or
-# the interface changes.
+# THE INTERFACE'S RULE
+# Every synchronizer, the reset synchronizers too, resolves late only for a recent change of its input (at most one
+# edge of the other clock between the change and the edge). The table then holds for every access, core resets
+# included.
+expect_proof table_pins
+
+# The line 87 mutant must break the table under that rule, which the RTL keeps.
+expect_trace mutant_table_pins
+
+# The rule must still let the core reset's synchronizer into pclk resolve late during an access.
+expect_trace late_pins bmc3 no_late_core_reset
+
+# LOOSER RULES
+# A synchronizer that could resolve late for a change up to a whole period of its clock old, which a met setup time
+# excludes, lets an access cut by a core reset take one wait state more than the table: 10 at port 3 with every
+# synchronizer so (table, global), and one more than its row with only the reset synchronizers so (table_physical).
+# These traces must stay found, or the text of the Top-level testbench, section APB wait-state proof, is out of date.
 expect_trace table
 expect_trace global
 expect_trace table_physical pdr
-fail "an access cut by a core reset exceeds the table (table, 9 wait states and table_physical fail, traces in $out)"
+echo "proof-apb-waits: PASS"

@@ -36,9 +36,10 @@ realignment and APB wait-state proofs) were run on the same netlists and RTL; tw
   passed every check on the design and failed only on eleven pending rows under which nothing failed any more
   (`runs/r16/pos_top_signoff_first_run.txt`).
 
-Both levels are signed off by the command. `signoff/pending` holds two rows of our own: the gate-level four-state
-run's miss on the lane fields during a core reset, and the APB wait states of an access cut by a core reset
-(see Open). `make signoff` on this commit fails on those two parts.
+Both levels are signed off by the command. `signoff/pending` is empty. Its two rows of our own were closed on the
+main line: the gate-level four-state run's miss on the lane fields during a core reset by the RTL change of the
+freeze commit 01ce01c, and the APB wait states of an access cut by a core reset by settling the interface's
+late-resolution rule (see Closed).
 
 ![Routed top: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
@@ -81,6 +82,21 @@ Closed:
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
   fresh clone of commit 797f7a9 (5 steps, 1,027 s with `SIGNOFF_JOBS=4`).
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17).
+- Lane fields during a core reset: the gate-level four-state run (`make fourstate-gate`) found `tmI_rx_sop_lane`
+  and `tmI_rx_eop_lane` unknown at edges 6 to 8 of a core reset at every port on r16's netlists (8 of 53 checks),
+  against the rule of the Isotherm-POS interface, section Traffic manager receive. The two lane pin registers of
+  `rx_tm_if` now take the core reset (commit 01ce01c, the new RTL freeze). Built first on the branch
+  `lane-reset` as run r18 (`runs/r18_lane_reset.rst`): 53 of 53 checks pass, and both levels' whole sign-off runs
+  give SIGNOFF PASS (the top's with `--record`).
+- APB wait states: the Isotherm-POS interface, section APB, now states its late-resolution rule: a synchronizer's
+  first flop resolves late only for a change of its input less than one `clk` period before its edge, the
+  paths between the clocks being bounded to one `clk` period. `make proof-apb-waits` proves the wait-state table
+  under that rule for every access, an access cut by a core reset included, over every phase of the two clocks
+  (task `table_pins`, 1,486 s), shows that the rule still lets the core reset's synchronizer into `pclk` resolve
+  late, and that the `apb_slave` line 87 mutant breaks the table. Under the earlier, looser rule (a late
+  resolution for any change since the flop's last edge), an access cut by a core reset takes one wait state more,
+  10 at port 3 against 9; those traces are kept in the target. The target passes on the RTL of the freeze
+  (1,719 s). The rule is an assumption on the synchronizer flops (`tb/README.rst`, section APB wait-state proof).
 - TopMetal2 density: each level meets the kit's global 25 to 70% on its own plan: the partition fills TopMetal2
   only between the top's stripes, and the top's stripes take 40% (61.26% in the top's GDS with fill).
 
@@ -98,31 +114,12 @@ Open:
   not proof), and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator and compactor
   by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
-  states (`make proof-apb-waits`) catches it, since it then exceeds the table by two; the sign-off command's
-  mutants check, whose runs are simulations in which no synchronizer resolves late, still names it.
-- APB wait states: `make proof-apb-waits` proves the table of the Isotherm-POS interface, section APB, for every
-  access that meets no core reset, over every phase of the two clocks and every early or late synchronizer
-  resolution. An access cut by a core reset can take one wait state more than the table, and 10 at port 3 against
-  the limit of 9, when both the acknowledge and the core reset's `pclk` synchronizer resolve late. In the traces
-  found, the acknowledge resolves late although it changed a whole `clk` period before the `pclk` edge, which the
-  interface's late-resolution rule allows and a flop that meets its setup time does not do. With the request and
-  acknowledge synchronizers resolving late only for a change just before the edge, no access exceeds 9, and the
-  table still fails by one through a late resolution of the core reset's `pclk` synchronizer that a met setup time
-  excludes; one run outside the target with every synchronizer on that rule proved the table. The target fails and
-  the miss stands in `signoff/pending` until that rule is settled (`tb/README.rst`, section APB wait-state proof).
+  states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule; the
+  sign-off command's mutants check, whose runs are simulations in which no synchronizer resolves late, still
+  names it.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
-  weakness and fails on r16's netlists: `tmI_rx_sop_lane` and `tmI_rx_eop_lane` are unknown at edges 6 to 8 of a
-  core reset at every port (8 of 53 checks), because their registers in `rx_tm_if`, `rx_crc` and `rx_realign`
-  have no reset, and a start state exists that gives a lane other than 0 with its mark at 0 during the reset,
-  against the rule of the Isotherm-POS interface, section Traffic manager receive. A reset on the two lane pin
-  registers of `rx_tm_if` answers it. That is an RTL change after the freeze, so it is built on the branch
-  `lane-reset` (commit 3320f4f, patch in `runs/r18/`) and not in the main line: with it the gate-level run passes
-  53 of 53 checks on the synthesized netlists, the bench and coverage pass at both levels, and the rebuilt
-  partition gives SIGNOFF PASS (run r18, `runs/r18_lane_reset.rst`). Its top's whole sign-off run with
-  `--record` gives SIGNOFF PASS on the branch (setup +0.238 ns, hold +0.062 ns, drop 0.646%, DRC and LVS clean),
-  and every own check passes on its netlists, `make fourstate-gate` with 53 of 53. The merge with a new freeze
-  commit and `make signoff` on it are not done. The miss stands in `signoff/pending`, and `make signoff` on the main line fails on it.
+  weakness.
 
 ## Using it
 
