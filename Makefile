@@ -342,7 +342,8 @@ gate-bist: build/pos_top/final.v build/pos_port/final.v
 
 # EXPANDER SURVIVOR PROOF
 # A proof that the surviving tx_expander mutant cannot change a line byte that tx_realign takes,
-# and the same proof without its length assumption, which must fail.
+# and the same proof without its length assumption, which must fail; its assumed inputs proved at
+# tx_ingress and tx_crc, each with a wrong variant that must fail.
 .PHONY: proof-expander
 proof-expander:
 	tests/proof/run.sh

@@ -67,4 +67,25 @@ grep -q 'failed assertion .* at expander_harness.sv:' "$task_log" || fail "loose
 grep -q 'DONE (FAIL, rc=2)' "$task_log" || fail "loose variant did not end with DONE (FAIL)"
 [ $task_status -ne 0 ] || fail "loose variant ended with status 0"
 
-echo "proof-expander: PASS (strict proof holds, longest word reached, loose variant fails)"
+# THE ASSUMED INPUTS AT THEIR SOURCES
+# tx_ingress writes every word with a count of 1 to 9 and zero lanes past it, and tx_crc turns such a word into
+# the inputs that the strict proof assumes. Each has a variant that must fail: a claim of one lane more at the
+# ingress, and tx_crc without the form of the word it reads.
+sby_file=tests/proof/expander_inputs.sby
+for file in rtl/tx_ingress.sv rtl/tx_crc.sv "$sby_file" tests/proof/expander_inputs_harness.sv; do
+  [ -f "$file" ] || fail "missing file $file"
+done
+for task in ingress crc; do
+  run_task $task
+  [ $task_status -eq 0 ] || fail "$task proof ended with status $task_status, see $task_log"
+  grep -q 'summary: successful proof by k-induction' "$task_log" || fail "$task proof was not proved by k-induction"
+  grep -q 'DONE (PASS, rc=0)' "$task_log" || fail "$task proof did not end with DONE (PASS)"
+done
+for task in ingress_wrong crc_no_form; do
+  run_task $task
+  grep -q 'returned FAIL for basecase' "$task_log" || fail "$task found no counterexample, see $task_log"
+  grep -q 'failed assertion .* at expander_inputs_harness.sv:' "$task_log" || fail "$task failed elsewhere, see $task_log"
+  grep -q 'DONE (FAIL, rc=2)' "$task_log" || fail "$task did not end with DONE (FAIL)"
+done
+
+echo "proof-expander: PASS (strict proof holds, longest word reached, loose variant fails; the assumed inputs hold at tx_ingress and tx_crc, their wrong variants fail)"

@@ -110,8 +110,9 @@ Open:
 - VSS drops more than VDD at every partition (0.64% against 0.50% at the top); a grid with the clipped
   TopMetal2 pieces removed would even them but needs both levels rebuilt.
 - Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
-  shows cannot change a line byte that is used, given the inputs that `tx_crc` gives (those inputs are reasoning,
-  not proof), and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator and compactor
+  shows cannot change a line byte that is used, given the inputs that `tx_crc` gives; those inputs are proved at
+  `tx_ingress` and `tx_crc`, and only the FIFO between them and `tx_realign`'s use of a word's length are
+  reasoning, not proof; and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator and compactor
   by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
   states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule; the
