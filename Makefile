@@ -309,7 +309,7 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # be built runs (make -k), parts run side by side under make -j, and the target fails if any part
 # failed. Inside it the targets check waits for both whole runs, whose reports it reads.
 SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign proof-apb-waits flat-timing clock-tree \
-	check-targets scan-inputs stream-selftest
+	check-targets scan-inputs stream-selftest antenna-strict
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
 	@$(MAKE) --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_PARTS) \
@@ -363,6 +363,14 @@ proof-realign:
 .PHONY: proof-apb-waits
 proof-apb-waits:
 	tests/proof/run_apb_waits.sh
+
+# STRICT ANTENNA CHECK OF THE MERGED TOP
+# The kit's antenna deck, made stricter at run time (flow/antenna_strict.sh), on the top's GDS merged with the
+# partitions': no other check judges a net that crosses a partition's edge. About 25 minutes at 4 threads.
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict
+antenna-strict: build/pos_top/final.gds
+	$(FLOW_DIR)/antenna_strict.sh build/pos_top/final.gds pos_top build/flow/antenna_strict $(ANTENNA_THREADS)
 
 # OWN CHECKS ON THE FINAL PARTITION
 # The top's false path to the partitions' scan inputs, proved again on the routed partition, and
