@@ -3,10 +3,10 @@
 #
 # OpenROAD's abstract of the partition has no antenna values, so a net that crosses the partition's edge is judged
 # by no tool in the flow as a whole, and the sign-off command does not run an antenna deck on the merged GDS. The
-# kit's own antenna deck passes most such nets, since it counts a driver or diode that joins the net only on a
-# higher metal. This copy, made at run time from the kit's deck and never committed, counts a diode only where it
-# joins the net at or below the metal being judged, and no driver. Every item it reports fails the check, at the
-# kit's ratio limits.
+# kit's own antenna deck passes most such nets, since it gives a net credit for any diode or driver diffusion
+# joined to it, even one that only a higher metal joins. This copy, made at run time from the kit's deck and never
+# committed, counts diffusion (a diode or a driver's drain) only where it joins the gate's net at or below the
+# metal being judged. Every item it reports fails the check, at the kit's ratio limits.
 #
 # Usage: flow/antenna_strict.sh GDS TOPCELL OUT_DIR [THREADS]
 set -u -o pipefail

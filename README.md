@@ -119,8 +119,8 @@ Open:
   sign-off command's mutants check, whose runs are simulations in which no synchronizer resolves late, still
   names it.
 - Antennas across the partitions' edges: `make antenna-strict` (`flow/antenna_strict.sh`) runs the kit's antenna
-  deck, made stricter at run time so that a diode counts only where it joins the net at or below the metal being
-  judged, on the merged top GDS. It fails on every top built so far: r16's GDS has 12 gate polygons over the
+  deck, made stricter at run time so that a diode or a driver counts only where it joins the gate's net at or
+  below the metal being judged, on the merged top GDS. It fails on every top built so far: r16's GDS has 12 gate polygons over the
   ratio limit of 200, up to 207.9, and r18's has 2 at 249.7, the input of `u_port3`'s `cfg_rx_cal[28]` (a hold
   buffer beside the pin inside the partition), whose diode in the top joins the net on Metal5 only. The sign-off
   command runs no antenna deck on the merged GDS, and OpenROAD's abstract of the partition has no antenna values.
