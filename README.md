@@ -124,8 +124,13 @@ Open:
   ratio limit of 200, up to 207.9, and r18's has 2 at 249.7, the input of `u_port3`'s `cfg_rx_cal[28]` (a hold
   buffer beside the pin inside the partition), whose diode in the top joins the net on Metal5 only. The sign-off
   command runs no antenna deck on the merged GDS, and OpenROAD's abstract of the partition has no antenna values.
-  A diode beside each partition input inside the partition, or a top ECO, would answer it; both need the levels
-  rebuilt. The miss stands in `signoff/pending`.
+  The kit's own deck, unmodified, passes these nets, because it credits a diode or driver that joins the net on
+  any metal. Giving the abstract's input pin a gate area does not show the r18 net to OpenROAD's checker either:
+  with that gate area set on r18's routed top, `check_antennas -net` reads a cumulative ratio of 35 on Metal4 and
+  passes, since it credits the top's diode on every layer and does not count the wire inside the partition. A
+  diode beside each partition input inside the partition would join such a net below the pin's metal; the
+  top-level gates driven from a partition (r16's) need their diodes joined on Metal1 or Metal2, by a scripted ECO
+  on the routed top. Neither is built. The miss stands in `signoff/pending`.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness.
