@@ -269,10 +269,20 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc and lvs pass
      - 8,779,130 with the partitions (83%)
+   * - r19 both levels, ``make signoff`` on the RTL freeze
+     - b71a070 (RTL of 01ce01c)
+     - pos_port, pos_top
+     - both whole sign-off runs with ``--record`` (SIGNOFF PASS) and every own check; checkpoints equal to r18's
+     - +0.088 and +0.104 (sign-off +0.218 and +0.238)
+     - 0
+     - +0.050 and +0.051 (sign-off +0.078 and +0.062)
+     - 0
+     - 0 routing markers; drc and lvs pass; strict antenna deck 2 gates over
+     - 8,779,130 with the partitions (83%)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
 whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
-placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r16's,
+placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r19's,
 drawn by ``make picture-top``. ``runs/signoff.csv`` is written by
 ``signoff run signoff/LEVEL.toml --record`` and committed as the command wrote it.

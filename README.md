@@ -18,51 +18,52 @@ RTL freeze: the RTL is frozen at commit 01ce01c, whose change gives the two lane
 core reset (found by the gate-level four-state run; built first on the branch `lane-reset` as run r18). The freeze
 before it stood at f9cd1d0. Later fixes to the frozen design are made on the layout, as scripted stages.
 
-Figures below are from run r16: both levels rebuilt from a clean checkout with `make THREADS=8 gds-pos_port
-views-pos_port` and `make THREADS=12 gds-pos_top` on the tree of c4b80c2 (the flow of run r15), and judged by
-whole `signoff` runs on the trees of c4b80c2 (the partition), 33d43d8 (the top's first run) and e9498a3 (the
-top's second run) (`runs/r16_rebuild.rst`, excerpts in `runs/r16/`). Run r17 repeated it in one command,
-`make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of d3889ce with an empty build folder: every checkpoint
-of both levels came out equal to r16's, both whole sign-off runs gave SIGNOFF PASS with r16's figures, every own
-check of that commit passed, and the command ended with `signoff: every part passed` after 5.4 hours
-(`runs/r17_make_signoff.rst`). The checks added since (the four-state run of the final netlists and the
-realignment and APB wait-state proofs) were run on the same netlists and RTL; two of them fail (see Open).
+Figures below are from run r19: `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of b71a070 (the RTL
+of the freeze) with an empty build folder, which rebuilt both levels, ran both whole sign-off runs with `--record`
+and every own check of that commit in 3.8 hours (`runs/r19_make_signoff.rst`, excerpts in `runs/r19/`). Every
+checkpoint of the partition and the top's up to its post-route stage equal r18's on the branch byte for byte. The
+command failed on one part, the APB wait-state proof of b71a070, which that commit listed in `signoff/pending`;
+with the interface's late-resolution rule settled (commit 9105337) the proof passes on the same RTL. Checks added
+after b71a070 were run on r19's databases and the same RTL (see the table and Open).
 
-- Partition: its whole `signoff run signoff/pos_port.toml` gives **SIGNOFF PASS** (setup +0.224 ns, hold
-  +0.067 ns, 61.23 mW, static drop 0.042%; record in `runs/signoff.csv`).
-- Top: its whole `signoff run signoff/pos_top.toml --record` gives **SIGNOFF PASS** (setup +0.257 ns, hold
-  +0.077 ns, 291.88 mW with the four partitions, static drop 0.641%, DRC and LVS clean;
-  `runs/r16/pos_top_signoff_pass.txt`, record in `runs/signoff.csv`). A first whole run on the same database
-  passed every check on the design and failed only on eleven pending rows under which nothing failed any more
-  (`runs/r16/pos_top_signoff_first_run.txt`).
+- Partition: its whole `signoff run signoff/pos_port.toml --record` gives **SIGNOFF PASS** (setup +0.218 ns,
+  hold +0.078 ns, 61.59 mW, static drop 0.080%; `runs/r19/pos_port_signoff_pass.txt`).
+- Top: its whole `signoff run signoff/pos_top.toml --record` gives **SIGNOFF PASS** (setup +0.238 ns, hold
+  +0.062 ns, 292.83 mW with the four partitions, static drop 0.646%, DRC and LVS clean;
+  `runs/r19/pos_top_signoff_pass.txt`). Both runs' figures are in `runs/signoff.csv`.
+- The clone lay where no locked limits stand beside it, so both runs give the lock check as not applicable;
+  `signoff lock` in the working checkout gives LOCK PASS.
 
-Both levels are signed off by the command. `signoff/pending` is empty. Its two rows of our own were closed on the
-main line: the gate-level four-state run's miss on the lane fields during a core reset by the RTL change of the
-freeze commit 01ce01c, and the APB wait states of an access cut by a core reset by settling the interface's
-late-resolution rule (see Closed).
+Both levels are signed off by the command. `signoff/pending` holds one row of our own: the strict antenna check of
+the merged top GDS, which no sign-off check covers (see Open). `make signoff` on this commit fails on that part.
+The two rows it held before were closed on the main line: the gate-level four-state run's miss on the lane fields
+during a core reset by the RTL change of the freeze commit 01ce01c, and the APB wait states of an access cut by a
+core reset by settling the interface's late-resolution rule (see Closed).
 
-![Routed top: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
+![Routed top of run r19: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.224 ns; top +0.257 ns; flat +0.106 ns | r16 sign-off; r16 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.077 ns; flat +0.051 ns (fast) | r16 sign-off; r16 `make flat-timing` |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r16 sign-off, bench |
-| slot request to transmit word | at most 12 cycles | 9 | r16 sign-off, bench |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | r16 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under its inputs); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, no test) | partition whole sign-off run on 352f615; top bench and mutants checks with the second `bist_fault` run (CI on 797f7a9; not yet in a whole run); both levels pass their check in r16 |
-| RTL line and branch coverage | 90% | pass at both levels | r16 sign-off |
-| partition outline | 1.5:1 at 52% utilization | die 1767.84 x 1183.14 um, core 1752.48 x 1168.02 um (1.5004:1), 52.5% (60.3% with decap) | r16, `make check-targets` |
-| partition cells | limit 40,000 | 33,160 logic cells (51,404 placed with tree, repair, ties, spares) | r12 sign-off |
-| static IR drop, each level | 0.8% at the workload's power | partition 0.042%; top 0.641% (VSS; VDD 0.50%) with each partition's 61.23 mW at its pins; 0.683% added, 0.854% at 1.25 times the power against 2% | r16 sign-off; `make check-targets` |
-| power at the workload | none given | partition 61.23 mW; top 291.88 mW with the four partitions | r16 sign-off |
-| decap | 8% of row area | partition 9.00%; top 79.22% (its free rows are filled with decap for the kit's Activ density) | r16, `make check-targets` |
-| spare-cell groups | 2% of instances, 100 um reach | partition 2.82%, 161 groups, worst point 79.4 um; top 4.28%, 309 groups, worst point 76.6 um | r16, `make check-targets` |
-| channels between partitions | at most 30 um | 24 um | r16, `make check-targets` |
-| top outline | none given | die 7163.52 x 1496.88 um, core 7143.36 x 1474.20 um; 83% of the core in partitions and the top's cells (OpenROAD's design area 8,772,813 um2), the rest of the rows decap and fill | r16 finish |
-| antenna, routing, LVS, DRC | clean | clean at both levels | r16 sign-off |
-| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r16, `make gate-bist` |
-| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r16, `make scan-sim` |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.218 ns; top +0.238 ns; flat +0.097 ns | r19 sign-off; r19 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.078 ns; top +0.062 ns; flat +0.042 ns (slow; fast +0.046 ns) | r19 sign-off; r19 `make flat-timing` |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r19 sign-off, bench |
+| slot request to transmit word | at most 12 cycles | 9 | r19 sign-off, bench |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r19 sign-off, bench |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof) | r19 sign-off, both levels |
+| RTL line and branch coverage | 90% | pass at both levels | r19 sign-off; CI on 192128f |
+| partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r19, `make check-targets` |
+| partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r19 sign-off |
+| static IR drop, each level | 0.8% at the workload's power | partition 0.080%; top 0.646% with each partition's 61.59 mW at its pins; 0.725% added, 0.907% at 1.25 times the power against 2% | r19 sign-off; `make check-targets` |
+| power at the workload | none given | partition 61.59 mW; top 292.83 mW with the four partitions | r19 sign-off |
+| decap | 8% of row area | partition 9.00%; top 79.38% (its free rows are filled with decap for the kit's Activ density) | r19, `make check-targets` |
+| spare-cell groups | 2% of instances, 100 um reach | partition 2.84%, 161 groups, worst point 78.4 um; top 4.33%, 311 groups, worst point 77.3 um | r19, `make check-targets` |
+| channels between partitions | at most 30 um | 24 um | r19, `make check-targets` |
+| top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83% of the core in partitions and the top's cells (OpenROAD's design area 8,779,130 um2), the rest of the rows decap and fill | r19 finish |
+| routing, LVS, DRC | clean | clean at both levels | r19 sign-off |
+| antenna | the kit's ratio limits | the sign-off command's check passes at both levels, but at the top it could not judge the partitions' inputs (no ANTENNAGATEAREA in the partition's LEF); the kit's deck made stricter finds 2 gate polygons at a ratio of 249.7 in the merged top GDS (open) | r19 sign-off; `make antenna-strict` on r19's GDS |
+| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r19, `make gate-bist` |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r19, `make scan-sim` |
+| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r19, `make fourstate fourstate-gate` |
 
 Closed:
 - RTL of every unit at full size; RTL freeze at 01ce01c.
@@ -74,14 +75,16 @@ Closed:
   stripes of 22 um every 55 um (40%) leave the partitions' TopMetal2 fill under the kit's 70%; a delay cell
   at the neighbor-bus stage-two clock gate; decap in the free row sites for the kit's 35% Activ; no top fill at
   or inside the partitions' outlines. Its whole sign-off run gives SIGNOFF PASS.
-- Own checks on r16's final databases and netlists: flat timing at every corner and mode (slow setup
-  +0.106 ns, fast hold +0.051 ns), scan flush of every chain at both levels, BIST through the APB on both
-  final netlists, the targets check (outline, channels, decap, spares, and the IR split read against the
-  top's passing run), the scan-input proof, the
-  stream-out self-test, the four-state run and the expander survivor proof all pass.
+- Own checks on r19's final databases and netlists: flat timing at every corner and mode (slow setup
+  +0.097 ns, worst hold +0.042 ns), the clock tree report, scan flush of every chain at both levels, BIST through
+  the APB on both final netlists, the targets check (outline, channels, decap, spares, and the IR split read
+  against the top's passing run), the scan-input proof, the stream-out self-test, the four-state runs of the RTL
+  and of the final netlists, and the expander, realignment and APB wait-state proofs all pass
+  (`runs/r19/own_checks.txt`). The strict antenna check fails (see Open).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit 797f7a9 (5 steps, 1,027 s with `SIGNOFF_JOBS=4`).
-- `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17).
+  fresh clone of commit 192128f (5 steps, 861 s with `SIGNOFF_JOBS=4`).
+- `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
+  d3889ce; run r19 on the RTL freeze, b71a070).
 - Lane fields during a core reset: the gate-level four-state run (`make fourstate-gate`) found `tmI_rx_sop_lane`
   and `tmI_rx_eop_lane` unknown at edges 6 to 8 of a core reset at every port on r16's netlists (8 of 53 checks),
   against the rule of the Isotherm-POS interface, section Traffic manager receive. The two lane pin registers of
@@ -98,32 +101,36 @@ Closed:
   10 at port 3 against 9; those traces are kept in the target. The target passes on the RTL of the freeze
   (1,719 s). The rule is an assumption on the synchronizer flops (`tb/README.rst`, section APB wait-state proof).
 - TopMetal2 density: each level meets the kit's global 25 to 70% on its own plan: the partition fills TopMetal2
-  only between the top's stripes, and the top's stripes take 40% (61.26% in the top's GDS with fill).
+  only between the top's stripes, and the top's stripes take 40% (61.26% in r16's top GDS with fill).
 
 Open:
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
-  byte (the SPEF differs in its date line only). r15 and r16, built on two machines, differed (sign-off cell area
-  824,786 against 823,006 um2); that cause was not looked into.
-- The top's detailed route takes two and a half hours at 12 threads, most of it in the router's last
-  iterations on a few markers; a rip-up script (`flow/route_repair.tcl`) is written and untried.
-- VSS drops more than VDD at every partition (0.64% against 0.50% at the top); a grid with the clipped
+  byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
+  built on two machines, differed (sign-off cell area 824,786 against 823,006 um2); that cause was not looked
+  into.
+- The top's detailed route takes 1.8 hours at 12 threads alone on the machine (r19; 2.2 to 2.8 hours beside other
+  runs), most of it in the router's last iterations on a few markers; a rip-up script (`flow/route_repair.tcl`)
+  is written and untried.
+- VSS drops more than VDD at every partition (0.64% against 0.50% at r16's top); a grid with the clipped
   TopMetal2 pieces removed would even them but needs both levels rebuilt.
 - Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
   shows cannot change a line byte that is used, given the inputs that `tx_crc` gives; those inputs are proved at
   `tx_ingress` and `tx_crc`, and only the FIFO between them and `tx_realign`'s use of a word's length are
-  reasoning, not proof; and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator and compactor
-  by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
+  reasoning, not proof; and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator
+  and compactor by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
   states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule; the
   sign-off command's mutants check, whose runs are simulations in which no synchronizer resolves late, still
   names it.
 - Antennas across the partitions' edges: `make antenna-strict` (`flow/antenna_strict.sh`) runs the kit's antenna
   deck, made stricter at run time so that a diode or a driver counts only where it joins the gate's net at or
-  below the metal being judged, on the merged top GDS. It fails on every top built so far: r16's GDS has 12 gate polygons over the
-  ratio limit of 200, up to 207.9, and r18's has 2 at 249.7, the input of `u_port3`'s `cfg_rx_cal[28]` (a hold
-  buffer beside the pin inside the partition), whose diode in the top joins the net on Metal5 only. The sign-off
-  command runs no antenna deck on the merged GDS, and OpenROAD's abstract of the partition has no antenna values.
+  below the metal being judged, on the merged top GDS. It fails on every top built so far: r16's GDS has 12 gate
+  polygons over the ratio limit of 200, up to 207.9, and r18's and r19's have 2 at 249.7, the input of
+  `u_port3`'s `cfg_rx_cal[28]` (a hold buffer beside the pin inside the partition), whose diode in the top joins
+  the net on Metal5 only. The sign-off command runs no antenna deck on the merged GDS, and its antenna check at
+  the top notes that it did not judge the partitions' inputs, for want of ANTENNAGATEAREA in the partition's LEF:
+  OpenROAD's abstract has no antenna values.
   The kit's own deck, unmodified, passes these nets, because it credits a diode or driver that joins the net on
   any metal. Giving the abstract's input pin a gate area does not show the r18 net to OpenROAD's checker either:
   with that gate area set on r18's routed top, `check_antennas -net` reads a cumulative ratio of 35 on Metal4 and
@@ -145,7 +152,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
-| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, flat timing, clock tree, targets, scan-input proof, stream-out self-test); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
+| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the strict antenna check of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
 | `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
