@@ -721,12 +721,20 @@ Own checks at sign-off
    * - ``proof-expander``, ``proof-realign``, ``proof-apb-waits``
      - ``tests/proof/``
      - the formal proofs of the testbench notes (survivors, APB wait states)
+   * - ``antenna-strict``
+     - ``flow/antenna_strict.sh``
+     - the kit's antenna deck, made stricter at run time so that diffusion counts only where it joins the gate's
+       net at or below the metal judged, on the merged top GDS; no other check judges a net across a partition's
+       edge
 
 Each has a self-test on bad inputs (``make scan-selftest``, the gate-level fault run,
 ``make flat-selftest``, ``make targets-selftest``, ``make flow-selftest``,
-``make fourstate-gate-selftest``, and a task of each proof that must fail). Run r17 ran the whole
-``make -j2 SIGNOFF_JOBS_pos_port=3 signoff`` from a clean checkout of d3889ce, before the last three
-targets were added, and every part passed. On r08 the
+``make fourstate-gate-selftest``, and a task of each proof that must fail); the strict antenna check
+was seen to fail on the tops of r16, r18 and r19, and has not yet passed on any. Run r17 ran the whole
+``make -j2 SIGNOFF_JOBS_pos_port=3 signoff`` from a clean checkout of d3889ce, before the last four
+targets were added, and every part passed. Run r19 ran it on b71a070, the RTL freeze, before the
+strict antenna check was added, and every part passed but the APB wait-state proof of that commit,
+which was then listed as open. On r08 the
 partition's scan flush passes (four chains of 1496 and 1497), the scan-input proof passes, and
 the targets check passes decap (9.00%), spares (2.64%, 164 groups, worst point 79.4 um) and
 aspect (1.499:1) and misses utilization (55.7% against 52% within 3 points). The checks that
