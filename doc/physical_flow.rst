@@ -730,7 +730,8 @@ Own checks at sign-off
 Each has a self-test on bad inputs (``make scan-selftest``, the gate-level fault run,
 ``make flat-selftest``, ``make targets-selftest``, ``make flow-selftest``,
 ``make fourstate-gate-selftest``, and a task of each proof that must fail); the strict antenna check
-was seen to fail on the tops of r16, r18 and r19, and has not yet passed on any. Run r17 ran the whole
+was seen to fail on the tops of r16, r18 and r19, and passes on r19's partition GDS alone (0 items,
+550 s at 8 threads). Run r17 ran the whole
 ``make -j2 SIGNOFF_JOBS_pos_port=3 signoff`` from a clean checkout of d3889ce, before the last four
 targets were added, and every part passed. Run r19 ran it on b71a070, the RTL freeze, before the
 strict antenna check was added, and every part passed but the APB wait-state proof of that commit,

@@ -130,7 +130,7 @@ Open:
   `u_port3`'s `cfg_rx_cal[28]` (a hold buffer beside the pin inside the partition), whose diode in the top joins
   the net on Metal5 only. The sign-off command runs no antenna deck on the merged GDS, and its antenna check at
   the top notes that it did not judge the partitions' inputs, for want of ANTENNAGATEAREA in the partition's LEF:
-  OpenROAD's abstract has no antenna values.
+  OpenROAD's abstract has no antenna values. The same check passes on r19's partition GDS alone.
   The kit's own deck, unmodified, passes these nets, because it credits a diode or driver that joins the net on
   any metal. Giving the abstract's input pin a gate area does not show the r18 net to OpenROAD's checker either:
   with that gate area set on r18's routed top, `check_antennas -net` reads a cumulative ratio of 35 on Metal4 and
