@@ -137,7 +137,10 @@ Open:
   passes, since it credits the top's diode on every layer and does not count the wire inside the partition. A
   diode beside each partition input inside the partition would join such a net below the pin's metal; the
   top-level gates driven from a partition (r16's) need their diodes joined on Metal1 or Metal2, by a scripted ECO
-  on the routed top. Neither is built. The miss stands in `signoff/pending`.
+  on the routed top. Neither is built. The branch `lef-antenna` (run r20, `runs/r20_lef_antenna.rst` there)
+  gives the partition's abstract antenna values on every signal pin, so that the top's own check and the sign-off
+  command's see the partitions' inputs; its top has been taken through global route only. The miss stands in
+  `signoff/pending`.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness.
