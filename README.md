@@ -35,7 +35,8 @@ after b71a070 were run on r19's databases and the same RTL (see the table and Op
   `signoff lock` in the working checkout gives LOCK PASS.
 
 Both levels are signed off by the command. `signoff/pending` holds one row of our own: the strict antenna check of
-the merged top GDS, which no sign-off check covers (see Open). `make signoff` on this commit fails on that part.
+the merged top GDS, which no sign-off check covers (see Open). `make signoff` has not been run whole on this
+commit; its `antenna-strict` part fails on r19's GDS, so it would fail there.
 The two rows it held before were closed on the main line: the gate-level four-state run's miss on the lane fields
 during a core reset by the RTL change of the freeze commit 01ce01c, and the APB wait states of an access cut by a
 core reset by settling the interface's late-resolution rule (see Closed).
