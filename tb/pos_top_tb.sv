@@ -1194,6 +1194,18 @@ module pos_top_tb;
 
   always @(posedge presetn) presetn_rise_ns = $realtime;
 
+  // Worst-case wait states of an access that crosses to clk, by its register's row in the
+  // interface's table. An address outside the map ends at once with PSLVERR and no wait states.
+  function automatic int apb_worst_waits(input logic [15:0] address);
+    if (address < 16'h1000) return 6;
+    case ((address - 16'h1000) >> 8)
+      0: return 7;
+      1: return 7;
+      2: return 8;
+      default: return 9;
+    endcase
+  endfunction
+
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata);
     int waits;
     apb_aborted = 1'b0;
@@ -1230,8 +1242,12 @@ module pos_top_tb;
       if (waits > 400) fail($sformatf("APB access to %04h got no PREADY", address));
     end
 
-    // At most 9 wait states (the interface's limit), more only while the slave leaves its own reset.
-    if (waits > 9 && $realtime > presetn_rise_ns + 200.0) fail($sformatf("APB access to %04h took %0d wait states", address, waits));
+    // At most the worst case of the access's row in the interface's wait-state table (Isotherm-POS
+    // interface, section APB): 6 for the top's registers, 7, 7, 8 and 9 for ports 0 to 3. That
+    // worst case counts both synchronizers resolving late, which no simulation does, and it holds
+    // for an access that a core reset cuts. More is allowed only while the slave leaves its own reset.
+    if (waits > apb_worst_waits(address) && $realtime > presetn_rise_ns + 200.0)
+      fail($sformatf("APB access to %04h took %0d wait states, its row's worst case is %0d", address, waits, apb_worst_waits(address)));
     apb_data = apb_prdata;
     apb_error = apb_pslverr;
     apb_psel <= 1'b0;
