@@ -181,7 +181,7 @@ $(foreach level,$(LEVELS),$(eval $(call closing_rules,$(level))))
 views-pos_port: build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
 build/pos_port/views.hash: FORCE build/pos_port/final.odb build/pos_port/final.spef
 	@$(FLOW_DIR)/stamp.sh $@ build/pos_port/final.odb build/pos_port/final.spef $(FLOW_DIR)/abstract.tcl \
-		$(FLOW_DIR)/lef_supply_pins.py $(pos_port_COMMON)
+		$(FLOW_DIR)/lef_supply_pins.py $(FLOW_DIR)/lef_antenna.py $(pos_port_COMMON)
 build/pos_port/final.lef build/pos_port/final_slow.lib &: build/pos_port/views.hash
 	$(call run,view_slow,pos_port,CORNER=slow $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
 build/pos_port/final_%.lib: build/pos_port/views.hash

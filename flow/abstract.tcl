@@ -20,6 +20,14 @@ if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/${source}_raw.lef
   puts [exec python3 $::env(FLOW_DIR)/lef_supply_pins.py --tech $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef \
     $out/${source}_raw.lef $out/$source.lef]
+  # Antenna values on every signal pin, from the cells that its net reaches inside the partition, so that the
+  # top's antenna check and repair judge the nets that cross the partition's edge.
+  file rename -force $out/$source.lef $out/${source}_noantenna.lef
+  puts [exec openroad -python -exit $::env(FLOW_DIR)/lef_antenna.py --odb $out/$source.odb \
+    --cell-lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    --cell-lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    --cell-lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+    --lef-in $out/${source}_noantenna.lef --lef-out $out/$source.lef 2>@1]
 }
 
 # TIMING VIEW
