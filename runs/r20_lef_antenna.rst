@@ -17,6 +17,10 @@ diffusion area (the pin of ``cfg_rx_cal[28]``: a gate area of 0.1092 um2 on Meta
 What was run
 ------------
 
+- ``flow/lef_antenna.py`` stops on bad inputs: with the kit's technology LEF as the only cell LEF ("no antenna
+  values in the cell LEFs"), and with only an SRAM's LEF ("487 signal pins reach no cell pin with antenna
+  values"), exit status 1.
+
 - ``make views-pos_port`` on a copy of r19's build folder: only the three view sessions reran (57 s).
 - The sign-off command's antenna check of r19's routed top with the new LEF named by ``-D port_view`` still
   gives its note: it reads the partition's master from the database, so the values count only once the top is
