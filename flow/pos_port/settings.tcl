@@ -79,4 +79,6 @@ set eco_setup_margin 0.1
 # which then takes under half the time of one flat reduction on every layer.
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+# A diode beside the gate behind each input port (flow/route.tcl, DIODES AT INPUT PORTS)
+set port_diodes 1
 set route_iterations 64
