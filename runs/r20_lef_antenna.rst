@@ -28,6 +28,7 @@ What was run
 - ``make grt-pos_top THREADS=12`` on the new LEF: the global route's antenna check finds 11 violations at first,
   against 10 in r19, and the repair leaves none; setup WNS +0.368 ns and hold -0.180 ns before the route stage's
   hold repair, as in r19.
-- ``make gds-pos_top THREADS=12`` was started from there; its result is not part of this record.
+- ``make gds-pos_top THREADS=12`` was started from there and ended with the session, in detailed routing. It was
+  not resumed: run r21 rebuilds both levels on this change together with the partition's input diodes.
 
 Not done: the top's detailed route, its whole sign-off run and the strict antenna check on its GDS.
