@@ -8,6 +8,11 @@ DESIGN_JSON_pos_port ?= designs/pos_port.json
 DESIGN_JSON_pos_top ?= design.json
 BLACKBOXES_pos_port :=
 BLACKBOXES_pos_top := pos_port
+# Post-route rounds: two in the eco stage, and at the top a third (eco3). In r21 the top's second
+# round left one path 17 ps short on its own extraction, since its repair is judged on estimates.
+ECO_LAST_pos_port := eco
+ECO_LAST_pos_top := eco3
+
 BLOCK_VIEWS_pos_port :=
 BLOCK_VIEWS_pos_top := build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib \
 	build/pos_port/final_fast.lib
@@ -140,12 +145,22 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	$$(call run,eco2,$(1),ECO_IN=build/$(1)/eco1.odb ECO_SPEF=build/$(1)/eco2.spef ECO_OUT=build/$(1)/eco.odb \
 		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
+# A third round, at a level that names it in ECO_LAST, as a stage of its own on the second
+# round's database
+build/$(1)/eco3.hash: FORCE build/$(1)/eco.odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_arrivals.tcl \
+		$(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
+build/$(1)/eco3.odb: build/$(1)/eco3.hash
+	$$(call run,eco3_extract,$(1),ODB=build/$(1)/eco.odb SPEF=build/$(1)/eco3.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$$(call run,eco3,$(1),ECO_IN=build/$(1)/eco.odb ECO_SPEF=build/$(1)/eco3.spef ECO_OUT=build/$(1)/eco3.odb \
+		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 # Fill, the final database and netlist, extraction and the timing of the filled block
-build/$(1)/finish.hash: FORCE build/$(1)/eco.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/clock_arrivals.tcl \
+build/$(1)/finish.hash: FORCE build/$(1)/$(ECO_LAST_$(1)).odb
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/$(ECO_LAST_$(1)).odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/clock_arrivals.tcl \
 		$(wildcard $(FLOW_DIR)/$(1)/finish_hook.tcl) $(FLOW_DIR)/pos_port/top_stripes.tcl $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_latency.txt &: build/$(1)/finish.hash
-	$$(call run,finish,$(1),$(OPENROAD) $(FLOW_DIR)/finish.tcl)
+	$$(call run,finish,$(1),FINISH_IN=build/$(1)/$(ECO_LAST_$(1)).odb $(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 build/$(1)/gds.hash: FORCE build/$(1)/final.def $(BLOCK_GDS_$(1))
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/final.def $(FLOW_DIR)/stream.py $(FLOW_DIR)/metal_fill.py $(STREAM_LEFS) $(STREAM_GDS) \

@@ -5,7 +5,7 @@ set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
 
-read_db $out/eco.odb
+read_db $::env(FINISH_IN)
 set ::clock_tree_built 1
 prepare_design constraints/$level.func.sdc
 
