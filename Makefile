@@ -8,8 +8,9 @@ DESIGN_JSON_pos_port ?= designs/pos_port.json
 DESIGN_JSON_pos_top ?= design.json
 BLACKBOXES_pos_port :=
 BLACKBOXES_pos_top := pos_port
-# Post-route rounds: two in the eco stage, and at the top a third (eco3). In r21 the top's second
-# round left one path 17 ps short on its own extraction, since its repair is judged on estimates.
+# Post-route rounds: two in the eco stage, and at the top a third (eco3) that first resizes registers.
+# In r21 the top's second round left one path 17 ps short on its own extraction, from a size-1 flop
+# that no round resizes, and a third round alone left it 3 ps short (r22).
 ECO_LAST_pos_port := eco
 ECO_LAST_pos_top := eco3
 
@@ -146,13 +147,17 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # A third round, at a level that names it in ECO_LAST, as a stage of its own on the second
-# round's database
+# round's database: registers that start paths under the margin are resized first
+# (flow/register_drive.tcl), then the round runs as before
 build/$(1)/eco3.hash: FORCE build/$(1)/eco.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_arrivals.tcl \
-		$(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/register_drive.tcl $(FLOW_DIR)/eco.tcl \
+		$(FLOW_DIR)/clock_arrivals.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/eco3.odb: build/$(1)/eco3.hash
-	$$(call run,eco3_extract,$(1),ODB=build/$(1)/eco.odb SPEF=build/$(1)/eco3.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
-	$$(call run,eco3,$(1),ECO_IN=build/$(1)/eco.odb ECO_SPEF=build/$(1)/eco3.spef ECO_OUT=build/$(1)/eco3.odb \
+	$$(call run,drive_extract,$(1),ODB=build/$(1)/eco.odb SPEF=build/$(1)/drive.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$$(call run,drive,$(1),DRIVE_IN=build/$(1)/eco.odb DRIVE_SPEF=build/$(1)/drive.spef DRIVE_OUT=build/$(1)/drive.odb \
+		$(OPENROAD) $(FLOW_DIR)/register_drive.tcl)
+	$$(call run,eco3_extract,$(1),ODB=build/$(1)/drive.odb SPEF=build/$(1)/eco3.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$$(call run,eco3,$(1),ECO_IN=build/$(1)/drive.odb ECO_SPEF=build/$(1)/eco3.spef ECO_OUT=build/$(1)/eco3.odb \
 		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # Fill, the final database and netlist, extraction and the timing of the filled block
