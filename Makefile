@@ -107,7 +107,8 @@ FAST_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 define closing_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) eco3-$(1) finish-$(1) gds-$(1)
+eco3-$(1): build/$(1)/eco3.odb
 cts-$(1): build/$(1)/cts.odb
 grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb

@@ -46,6 +46,9 @@ Stages and commands
      - ``flow/extract.tcl``, ``flow/eco.tcl``
      - ``eco1.spef``, ``eco1.odb``, ``eco2.spef`` (each with one for each corner), ``eco.odb``,
        ``eco1_timing.rpt``, ``eco_timing.rpt``
+   * - ``make eco3-pos_top``
+     - ``flow/extract.tcl``, ``flow/register_drive.tcl``, ``flow/eco.tcl``
+     - ``drive.spef``, ``drive.odb``, ``eco3.spef``, ``eco3.odb``
    * - ``make finish-LEVEL``
      - ``flow/finish.tcl``, ``flow/fill.json``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` (and ``final_CORNER.spef``),
@@ -55,7 +58,7 @@ Stages and commands
      - ``flow/stream.py``, ``flow/metal_fill.py``
      - ``stream.gds``, ``final.gds``
    * - ``make views-pos_port``
-     - ``flow/abstract.tcl``, ``flow/lef_supply_pins.py``
+     - ``flow/abstract.tcl``, ``flow/lef_supply_pins.py``, ``flow/lef_antenna.py``
      - ``final.lef``, ``final_slow.lib``, ``final_typ.lib``, ``final_fast.lib``
    * - ``make check-floorplan-LEVEL``
      - ``flow/check_floorplan.py``
@@ -549,6 +552,13 @@ antennas with a 30% ratio margin. ``flow/droute.tcl`` (stage ``route``) routes i
 repairs any antenna left with a diode and routes again, at most twice (three times at the top),
 and writes ``route.odb`` only with no marker and no antenna violation.
 
+The partition also puts a diode beside the gate behind each of its input ports before global
+routing (290 diodes, ``port_diodes`` in its settings), so that a long top wire that reaches a
+Metal4 port would find diffusion below the port's metal. This does not hold yet. The hold repair
+that follows puts a delay cell between the port and that gate, and the diode, left on the port's
+net 30 to 36 um away, is joined above Metal4. In run r21 two such delay cells
+(``cfg_tx_cal[16]`` and ``bist_ren``) are the three gates over the ratio in the top's GDS.
+
 At the top, before global routing, each standard-cell gate of a long net also gets a diode beside
 it, where the net's half perimeter at Metal3's width is over 150 times the gate's area, the gates
 with the highest ratio first and no net beyond the fanout limit of 8. The detailed router picks
@@ -605,6 +615,14 @@ their pins lose their wires, and global and detailed routing run again on those 
 same antenna rounds as the route stage. Without a miss a round passes its input on unchanged.
 A round stops on any routing marker or antenna violation left.
 
+At the top a third round runs as a stage of its own (``eco3``, on ``eco.odb``). It first resizes
+each register that starts a path under the 0.1 ns margin to the next drive strength of its own cell
+(``flow/register_drive.tcl``), since the repair sizes no register, and routes the resized cells'
+nets again. The round then runs as the others. In run r21 the second round left one path 17 ps
+short, from a size-1 register driving 0.156 pF, although its estimate after repair read 0.13 ns
+better. A third round alone left it 3 ps short (r22), and with the register resized the top's
+finish reads +0.075 ns (r23).
+
 The electrical repair leaves some nets over the slew or load limit on the extracted wires (a weak
 gate or a size-1 register on a long wire); each such net then gets a buffer beside its driver. At
 the top, each round first sizes the clock delay cells for hold at the partitions' mapper pins (see
@@ -651,6 +669,14 @@ would make each strap an ideal wire. It also opens the obstruction one track pit
 signal pin on the pin's layer: under OpenROAD's whole-block obstruction the top's detailed router
 found no access point for the partition's pins (DRT-0073), and with the opening a one-instance
 test gave all 1,947 (run r12).
+
+``flow/lef_antenna.py`` then gives each signal pin of the abstract the antenna areas of the cell
+pins that its net reaches inside the partition, from the cells' LEFs on the pin's own layer:
+ANTENNAGATEAREA behind every input and ANTENNADIFFAREA of the driver and any diode. The wire
+inside the partition is not counted. With these values the top's antenna checks, the flow's and
+the sign-off command's, judge the nets across the partition's edge. OpenROAD's checker credits a
+diode that joins the net on any metal, so it still passes the gates that the strict deck finds
+(see Routing).
 
 Top power grid
 ==============
