@@ -279,10 +279,51 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc and lvs pass; strict antenna deck 2 gates over
      - 8,779,130 with the partitions (83%)
+   * - r20 partition views with antenna values (branch ``lef-antenna``)
+     - 76f09a7
+     - pos_port views, pos_top to global route
+     - views on r19's partition; the top's global route finds 11 antenna violations (r19 10) and repairs them
+     - +0.368 at the top's global route
+     - 0
+     - -0.180 before the route stage's hold repair
+     - 0
+     - not routed
+     - as r19
+   * - r21 both levels, ``make signoff`` with port diodes and antenna values
+     - d6cb289
+     - pos_port, pos_top
+     - both whole sign-off runs with ``--record`` (partition SIGNOFF PASS, top SIGNOFF PASS); flat timing and the
+       strict antenna check fail
+     - +0.103 and -0.017 (sign-off +0.193 and +0.145)
+     - 0 and -0.017
+     - +0.050 and +0.056 (sign-off +0.067 and +0.064)
+     - 0
+     - 0 routing markers; drc and lvs pass; strict antenna deck 3 gates over
+     - sign-off utilization 83.3% of the core
+   * - r22 top, a third post-route round
+     - 1c25eb8
+     - pos_top
+     - filled, extracted; not signed off
+     - -0.003
+     - -0.003
+     - +0.056
+     - 0
+     - 0 routing markers
+     - as r21
+   * - r23 top, registers resized before the third round
+     - 802bd28
+     - pos_top
+     - filled, extracted; whole sign-off run with ``--record`` (SIGNOFF PASS) and the top's own checks
+     - +0.075 (sign-off +0.229)
+     - 0
+     - +0.056 (sign-off +0.064)
+     - 0
+     - 0 routing markers; drc and lvs pass; strict antenna deck 3 gates over
+     - sign-off utilization 83.3% of the core
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
 whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
-placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r19's,
+placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r23's,
 drawn by ``make picture-top``. ``runs/signoff.csv`` is written by
 ``signoff run signoff/LEVEL.toml --record`` and committed as the command wrote it.

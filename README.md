@@ -18,53 +18,52 @@ RTL freeze: the RTL is frozen at commit 01ce01c, whose change gives the two lane
 core reset (found by the gate-level four-state run; built first on the branch `lane-reset` as run r18). The freeze
 before it stood at f9cd1d0. Later fixes to the frozen design are made on the layout, as scripted stages.
 
-Figures below are from run r19: `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of b71a070 (the RTL
-of the freeze) with an empty build folder, which rebuilt both levels, ran both whole sign-off runs with `--record`
-and every own check of that commit in 3.8 hours (`runs/r19_make_signoff.rst`, excerpts in `runs/r19/`). Every
-checkpoint of the partition and the top's up to its post-route stage equal r18's on the branch byte for byte. The
-command failed on one part, the APB wait-state proof of b71a070, which that commit listed in `signoff/pending`;
-with the interface's late-resolution rule settled (commit 9105337) the proof passes on the same RTL. Checks added
-after b71a070 were run on r19's databases and the same RTL (see the table and Open).
+Figures below come from two runs. Run r21 is `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of
+d6cb289 with an empty build folder (`runs/r21_make_signoff.rst`, excerpts in `runs/r21/`). It rebuilt both levels
+with the partition's input diodes and antenna values in its abstract, and its partition figures stand. Run r23
+continues r21's build folder on commit 802bd28 (`runs/r22_r23_top_register_drive.rst`, excerpts in `runs/r23/`).
+There the top takes a third post-route round that first resizes two registers, which closes the 17 ps that r21's
+top missed in flat timing. The partition's checkpoints are r21's byte for byte, and the top's up to its second
+post-route round.
 
-- Partition: its whole `signoff run signoff/pos_port.toml --record` gives **SIGNOFF PASS** (setup +0.218 ns,
-  hold +0.078 ns, 61.59 mW, static drop 0.080%; `runs/r19/pos_port_signoff_pass.txt`).
-- Top: its whole `signoff run signoff/pos_top.toml --record` gives **SIGNOFF PASS** (setup +0.238 ns, hold
-  +0.062 ns, 292.83 mW with the four partitions, static drop 0.646%, DRC and LVS clean;
-  `runs/r19/pos_top_signoff_pass.txt`). Both runs' figures are in `runs/signoff.csv`.
-- The clone lay where no locked limits stand beside it, so both runs give the lock check as not applicable;
+- Partition (r21): its whole `signoff run signoff/pos_port.toml --record` gives **SIGNOFF PASS** (setup
+  +0.193 ns, hold +0.067 ns, 61.59 mW, static drop 0.080%).
+- Top (r23): its whole `signoff run signoff/pos_top.toml --record` gives **SIGNOFF PASS** (setup +0.229 ns, hold
+  +0.064 ns, 293.04 mW with the four partitions, static drop 0.647%, DRC and LVS clean). r21's top also gave
+  SIGNOFF PASS (setup +0.145 ns, hold +0.064 ns). Both levels' r21 figures are in `runs/signoff.csv`, and
+  r23's top figures in `runs/r23/pos_top_signoff_pass.txt`.
+- Both runs lay where no locked limits stand beside them, so they give the lock check as not applicable;
   `signoff lock` in the working checkout gives LOCK PASS.
 
-Both levels are signed off by the command. `signoff/pending` holds one row of our own: the strict antenna check of
+Both levels are signed off by the command. `signoff/pending` holds one row of our own, the strict antenna check of
 the merged top GDS, which no sign-off check covers (see Open). `make signoff` has not been run whole on this
-commit; its `antenna-strict` part fails on r19's GDS, so it would fail there.
-The two rows it held before were closed on the main line: the gate-level four-state run's miss on the lane fields
-during a core reset by the RTL change of the freeze commit 01ce01c, and the APB wait states of an access cut by a
-core reset by settling the interface's late-resolution rule (see Closed).
+commit. On d6cb289 (r21) it failed on flat timing, which r23 closes, and on the strict antenna check, which
+r23 still fails.
 
-![Routed top of run r19: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
+![Routed top of run r23: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.218 ns; top +0.238 ns; flat +0.097 ns | r19 sign-off; r19 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.078 ns; top +0.062 ns; flat +0.042 ns (slow; fast +0.046 ns) | r19 sign-off; r19 `make flat-timing` |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r19 sign-off, bench |
-| slot request to transmit word | at most 12 cycles | 9 | r19 sign-off, bench |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | r19 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof) | r19 sign-off, both levels |
-| RTL line and branch coverage | 90% | pass at both levels | r19 sign-off; CI on 192128f |
-| partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r19, `make check-targets` |
-| partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r19 sign-off |
-| static IR drop, each level | 0.8% at the workload's power | partition 0.080%; top 0.646% with each partition's 61.59 mW at its pins; 0.725% added, 0.907% at 1.25 times the power against 2% | r19 sign-off; `make check-targets` |
-| power at the workload | none given | partition 61.59 mW; top 292.83 mW with the four partitions | r19 sign-off |
-| decap | 8% of row area | partition 9.00%; top 79.38% (its free rows are filled with decap for the kit's Activ density) | r19, `make check-targets` |
-| spare-cell groups | 2% of instances, 100 um reach | partition 2.84%, 161 groups, worst point 78.4 um; top 4.33%, 311 groups, worst point 77.3 um | r19, `make check-targets` |
-| channels between partitions | at most 30 um | 24 um | r19, `make check-targets` |
-| top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83% of the core in partitions and the top's cells (OpenROAD's design area 8,779,130 um2), the rest of the rows decap and fill | r19 finish |
-| routing, LVS, DRC | clean | clean at both levels | r19 sign-off |
-| antenna | the kit's ratio limits | the sign-off command's check passes at both levels, but at the top it could not judge the partitions' inputs (no ANTENNAGATEAREA in the partition's LEF); the kit's deck made stricter finds 2 gate polygons at a ratio of 249.7 in the merged top GDS (open) | r19 sign-off; `make antenna-strict` on r19's GDS |
-| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r19, `make gate-bist` |
-| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r19, `make scan-sim` |
-| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r19, `make fourstate fourstate-gate` |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.193 ns; top +0.229 ns; flat +0.075 ns | r21 and r23 sign-off; r23 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.064 ns; flat +0.050 ns (fast; slow +0.199 ns) | r21 and r23 sign-off; r23 `make flat-timing` |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r21 and r23 sign-off, bench |
+| slot request to transmit word | at most 12 cycles | 9 | r21 and r23 sign-off, bench |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r21 and r23 sign-off, bench |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof) | r21 sign-off, both levels |
+| RTL line and branch coverage | 90% | pass at both levels | r21 sign-off |
+| partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r21, `make check-targets` |
+| partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r21 sign-off |
+| static IR drop, each level | 0.8% at the workload's power | partition 0.080%; top 0.647% with each partition's 61.59 mW at its pins; 0.727% added, and 0.909% at 1.25 times the power, against 2% | r21 and r23 sign-off; r23 `make check-targets` |
+| power at the workload | none given | partition 61.59 mW; top 293.04 mW with the four partitions | r21 and r23 sign-off |
+| decap | 8% of row area | partition 9.00%; top 79.33% (its free rows are filled with decap for the kit's Activ density) | r21 and r23, `make check-targets` |
+| spare-cell groups | 2% of instances, 100 um reach | partition 2.84%, 161 groups, worst point 78.4 um; top 4.32%, 311 groups, worst point 79.3 um | r21 and r23, `make check-targets` |
+| channels between partitions | at most 30 um | 24 um | r23, `make check-targets` |
+| top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83.3% of the core in partitions and the top's cells (sign-off's utilization), the rest of the rows decap and fill | r23 sign-off |
+| routing, LVS, DRC | clean | clean at both levels | r21 and r23 sign-off |
+| antenna | the kit's ratio limits | the sign-off command's check passes at both levels, at the top now with antenna values on the partition's pins; the kit's deck made stricter finds 3 gates over the ratio limit of 200, up to 265.7, in the merged top GDS (open) | r21 and r23 sign-off; `make antenna-strict` on r21's and r23's GDS |
+| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r23, `make gate-bist` |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r21 and r23, `make scan-sim` |
+| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r21 `make fourstate`; r23 `make fourstate-gate` |
 
 Closed:
 - RTL of every unit at full size; RTL freeze at 01ce01c.
@@ -76,16 +75,24 @@ Closed:
   stripes of 22 um every 55 um (40%) leave the partitions' TopMetal2 fill under the kit's 70%; a delay cell
   at the neighbor-bus stage-two clock gate; decap in the free row sites for the kit's 35% Activ; no top fill at
   or inside the partitions' outlines. Its whole sign-off run gives SIGNOFF PASS.
-- Own checks on r19's final databases and netlists: flat timing at every corner and mode (slow setup
-  +0.097 ns, worst hold +0.042 ns), the clock tree report, scan flush of every chain at both levels, BIST through
-  the APB on both final netlists, the targets check (outline, channels, decap, spares, and the IR split read
-  against the top's passing run), the scan-input proof, the stream-out self-test, the four-state runs of the RTL
-  and of the final netlists, and the expander, realignment and APB wait-state proofs all pass
-  (`runs/r19/own_checks.txt`). The strict antenna check fails (see Open).
+- Own checks: on r21's databases, RTL and netlists the four-state runs of the RTL and of the final netlists, the
+  scan flush of every chain at both levels, BIST through the APB on both final netlists, the targets check
+  (outline, channels, decap, spares, and the IR split read against both levels' passing runs), the scan-input
+  proof, the stream-out self-test, the clock tree report and the expander, realignment and APB wait-state proofs
+  pass (`runs/r21/own_checks.txt`). Flat timing failed there by 17 ps and passes on r23's databases (slow setup
+  +0.075 ns, worst hold +0.050 ns (fast; slow +0.199 ns)), where the top's own checks were run again (`runs/r23/own_checks.txt`).
+  The strict antenna check fails (see Open).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
   fresh clone of commit 192128f (5 steps, 861 s with `SIGNOFF_JOBS=4`).
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
-  d3889ce; run r19 on the RTL freeze, b71a070).
+  d3889ce, r19 on b71a070, r21 on d6cb289).
+- Top timing after routing: r21's top finished 17 ps short on `u_port_regs1`, from a size-1 register driving
+  0.156 pF that no post-route round resizes. The top's third post-route round (`eco3`) first resizes each register
+  that starts a path under the 0.1 ns margin (`flow/register_drive.tcl`). On r21's databases it resized two
+  registers, and the top's finish stage reads +0.075 ns (run r23; a third round without the resize left 3 ps
+  short, run r22).
+- APB wait states in the bench: every access must end within its row's worst case in the interface's wait-state
+  table, where the bench held all of them to 9 before.
 - Lane fields during a core reset: the gate-level four-state run (`make fourstate-gate`) found `tmI_rx_sop_lane`
   and `tmI_rx_eop_lane` unknown at edges 6 to 8 of a core reset at every port on r16's netlists (8 of 53 checks),
   against the rule of the Isotherm-POS interface, section Traffic manager receive. The two lane pin registers of
@@ -110,9 +117,12 @@ Open:
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
   built on two machines, differed (sign-off cell area 824,786 against 823,006 um2); that cause was not looked
   into.
-- The top's detailed route takes 1.8 hours at 12 threads alone on the machine (r19; 2.2 to 2.8 hours beside other
-  runs), most of it in the router's last iterations on a few markers; a rip-up script (`flow/route_repair.tcl`)
-  is written and untried.
+- The top's detailed route took 4,979 s at 12 threads in r21 (r19 6,537 s), most of it in the router's last
+  iterations on a few markers, and in r21 its two post-route rounds took 2,454 s and 1,771 s more for the same
+  reason (r19 265 s and 11 s). A rip-up script (`flow/route_repair.tcl`) is written and untried.
+- The top's post-route rounds choose the clock delay cell at the mapper pins by hold alone. In r21 the first
+  round chose a `sg13g2_buf_1`, the second round's extraction then read setup -0.540 ns with 9 slew misses, and
+  that round went back to a `sg13g2_buf_8`.
 - VSS drops more than VDD at every partition (0.64% against 0.50% at r16's top); a grid with the clipped
   TopMetal2 pieces removed would even them but needs both levels rebuilt.
 - Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
@@ -123,25 +133,24 @@ Open:
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
   states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule; the
   sign-off command's mutants check, whose runs are simulations in which no synchronizer resolves late, still
-  names it.
+  names it. Holding each access to its row's worst case in the bench does not catch it either: on a copy of the
+  RTL with the mutant, the `reset_apb` run passes, its cut accesses taking at most 6, 7, 8 and 8 wait states at
+  ports 0 to 3 against rows of 7, 7, 8 and 9.
 - Antennas across the partitions' edges: `make antenna-strict` (`flow/antenna_strict.sh`) runs the kit's antenna
-  deck, made stricter at run time so that a diode or a driver counts only where it joins the gate's net at or
-  below the metal being judged, on the merged top GDS. It fails on every top built so far: r16's GDS has 12 gate
-  polygons over the ratio limit of 200, up to 207.9, and r18's and r19's have 2 at 249.7, the input of
-  `u_port3`'s `cfg_rx_cal[28]` (a hold buffer beside the pin inside the partition), whose diode in the top joins
-  the net on Metal5 only. The sign-off command runs no antenna deck on the merged GDS, and its antenna check at
-  the top notes that it did not judge the partitions' inputs, for want of ANTENNAGATEAREA in the partition's LEF:
-  OpenROAD's abstract has no antenna values. The same check passes on r19's partition GDS alone.
-  The kit's own deck, unmodified, passes these nets, because it credits a diode or driver that joins the net on
-  any metal. Giving the abstract's input pin a gate area does not show the r18 net to OpenROAD's checker either:
-  with that gate area set on r18's routed top, `check_antennas -net` reads a cumulative ratio of 35 on Metal4 and
-  passes, since it credits the top's diode on every layer and does not count the wire inside the partition. A
-  diode beside each partition input inside the partition would join such a net below the pin's metal; the
-  top-level gates driven from a partition (r16's) need their diodes joined on Metal1 or Metal2, by a scripted ECO
-  on the routed top. Neither is built. The branch `lef-antenna` (run r20, `runs/r20_lef_antenna.rst` there)
-  gives the partition's abstract antenna values on every signal pin, so that the top's own check and the sign-off
-  command's see the partitions' inputs; its top has been taken through global route only. The miss stands in
-  `signoff/pending`.
+  deck on the merged top GDS, made stricter at run time so that a diode or a driver counts only where it joins the
+  gate's net at or below the metal being judged. It fails on every top built so far. r19's GDS had one gate at a
+  ratio of 249.7, a hold delay cell behind `u_port3`'s `cfg_rx_cal[28]`, whose diode in the top joined the net
+  on Metal5 only. r21 gives the partition's abstract antenna values on every signal pin (`flow/lef_antenna.py`)
+  and puts a diode beside the gate behind each partition input before global routing. Its GDS has 3 gates over
+  200 on Metal4 (265.7 and 204.8 in `u_port3`, 220.7 in `u_port1`), and r23's GDS has the same three. Each is a hold delay cell
+  (`cfg_tx_cal[16]`, `bist_ren`) that the hold repair put between the port and the gate that the port's diode
+  stood beside, so the diode is 30 to 36 um away and joins above Metal4. The diodes must be placed after the last
+  hold repair, beside the gate then behind the port, or beside the port itself; that needs both levels rebuilt
+  and was not run. The same check passes on r21's partition GDS alone. The sign-off command runs no antenna deck
+  on the merged GDS. Its antenna check at the top now judges the partitions' pins and passes, and so does
+  OpenROAD's checker in the flow, which credits a diode that joins the net on any metal (shown on r18's top with a
+  gate area set on that pin). The kit's own deck, unmodified, also credits a diode or driver on any metal. The
+  miss stands in `signoff/pending`.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness.
@@ -157,7 +166,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
 | `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the strict antenna check of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
-| `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, finish, gds |
+| `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, eco3 (top only), finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
 | `make picture`, `make picture-top` | the layout pictures of the placed partition and of the routed top |
