@@ -83,7 +83,8 @@ Closed:
   +0.075 ns, worst hold +0.050 ns (fast; slow +0.199 ns)), where the top's own checks were run again (`runs/r23/own_checks.txt`).
   The strict antenna check fails (see Open).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit 192128f (5 steps, 861 s with `SIGNOFF_JOBS=4`).
+  fresh clone of commit c1585be (5 steps, 949 s with `SIGNOFF_JOBS=4`, beside r23's sign-off run), with the bench's
+  per-row wait-state check.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
   d3889ce, r19 on b71a070, r21 on d6cb289).
 - Top timing after routing: r21's top finished 17 ps short on `u_port_regs1`, from a size-1 register driving
