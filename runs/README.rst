@@ -320,6 +320,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; drc and lvs pass; strict antenna deck 3 gates over
      - sign-off utilization 83.3% of the core
+   * - r24 partition, port diodes at the ports (branch ``port-diode-pin``)
+     - e277314
+     - pos_port
+     - filled, extracted, views; no sign-off run, no top; the diodes end 10 to 119 um from their ports
+     - +0.133
+     - 0
+     - +0.050
+     - 0
+     - 0 routing markers
+     - not measured
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
