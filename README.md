@@ -148,9 +148,9 @@ Open:
   stood beside, so the diode is 30 to 36 um away and joins above Metal4. The diodes must be placed after the last
   hold repair, beside the gate then behind the port, or beside the port itself. The branch `port-diode-pin`
   places them at the ports (run r24, partition only, record there): the partition still closes, but the
-  legalization leaves the diodes 10 to 119 um from their ports, as r21's stand up to 555 um from the nearest gate
-  on their nets, so neither placement is yet beside the gate, and the rows' lack of free sites near the ports was
-  not looked into. No top was built on it. The same check passes on r21's partition GDS alone. The sign-off command runs no antenna deck
+  legalization leaves the diodes 10 to 119 um from their ports, and r21's stand up to 555 um from the nearest
+  gate on their nets. Neither placement puts the diode beside the gate, and why the rows near the ports have no
+  free site was not looked into. No top was built on it. The same check passes on r21's partition GDS alone. The sign-off command runs no antenna deck
   on the merged GDS. Its antenna check at the top now judges the partitions' pins and passes, and so does
   OpenROAD's checker in the flow, which credits a diode that joins the net on any metal (shown on r18's top with a
   gate area set on that pin). The kit's own deck, unmodified, also credits a diode or driver on any metal. The
