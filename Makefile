@@ -123,9 +123,10 @@ build/$(1)/cts.hash: FORCE build/$(1)/place.odb $(BLOCK_LATENCY_$(1))
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	$$(call run,cts,$(1),BLOCK_LATENCY=$(BLOCK_LATENCY_$(1)) $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
-# Global route, diodes at blocks, decap and antenna repair; the stage stops on any overflow
+# Global route, diodes at blocks and input ports, decap and antenna repair; the stage stops on any overflow
 build/$(1)/grt.hash: FORCE build/$(1)/cts.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_arrivals.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/port_diodes.tcl $(FLOW_DIR)/clock_arrivals.tcl \
+		$$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/grt.odb: build/$(1)/grt.hash
 	$$(call run,grt,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
@@ -137,7 +138,7 @@ build/$(1)/route.odb: build/$(1)/route.hash
 # Post-route timing repair on the routed block's own extraction, in two rounds: each round's
 # new wires are extracted again before the next
 build/$(1)/eco.hash: FORCE build/$(1)/route.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_arrivals.tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_diodes.tcl $(FLOW_DIR)/clock_arrivals.tcl \
 		$(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	$$(call run,eco1_extract,$(1),ODB=build/$(1)/route.odb SPEF=build/$(1)/eco1.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
@@ -151,7 +152,7 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 # round's database: registers that start paths under the margin are resized first
 # (flow/register_drive.tcl), then the round runs as before
 build/$(1)/eco3.hash: FORCE build/$(1)/eco.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/register_drive.tcl $(FLOW_DIR)/eco.tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/register_drive.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_diodes.tcl \
 		$(FLOW_DIR)/clock_arrivals.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/eco3.odb: build/$(1)/eco3.hash
 	$$(call run,drive_extract,$(1),ODB=build/$(1)/eco.odb SPEF=build/$(1)/drive.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
@@ -224,7 +225,7 @@ ci-flow: build/pos_port/global.odb
 	ODB=build/pos_port/global.odb $(OPENROAD) $(FLOW_DIR)/check_scan_inputs.tcl
 
 # Each of those checks on a good input and on a bad one from tests/cases, which must make it fail
-flow-selftest: build/pos_port/pdn.odb build/pos_port/global.odb
+flow-selftest: build/pos_port/pdn.odb build/pos_port/global.odb build/pos_port/place.odb
 	$(FLOW_DIR)/selftest.sh
 
 # LAYOUT PICTURE
@@ -330,7 +331,7 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # be built runs (make -k), parts run side by side under make -j, and the target fails if any part
 # failed. Inside it the targets check waits for both whole runs, whose reports it reads.
 SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign proof-apb-waits flat-timing clock-tree \
-	check-targets scan-inputs stream-selftest antenna-strict
+	check-targets scan-inputs stream-selftest antenna-strict port-diodes
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
 	@$(MAKE) --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_PARTS) \
@@ -392,6 +393,13 @@ ANTENNA_THREADS ?= 4
 .PHONY: antenna-strict
 antenna-strict: build/pos_top/final.gds
 	$(FLOW_DIR)/antenna_strict.sh build/pos_top/final.gds pos_top build/flow/antenna_strict $(ANTENNA_THREADS)
+
+# DIODES BEHIND THE PARTITION'S INPUT PORTS
+# Each gate on an input port's net in the final partition has a diode of the net within the
+# partition's port_diode_reach (flow/check_port_diodes.tcl).
+.PHONY: port-diodes
+port-diodes: build/pos_port/final.odb
+	LEVEL=pos_port FLOW_DIR=$(FLOW_DIR) ODB=build/pos_port/final.odb $(OPENROAD) $(FLOW_DIR)/check_port_diodes.tcl
 
 # OWN CHECKS ON THE FINAL PARTITION
 # The top's false path to the partitions' scan inputs, proved again on the routed partition, and

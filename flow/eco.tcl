@@ -7,6 +7,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
+source $::env(FLOW_DIR)/port_diodes.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -123,6 +124,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells, [llength $locked] locked"
+# A level that sets port_diodes gives each gate now behind one of its input ports a diode beside it
+# (flow/port_diodes.tcl); the gates that make room for one, and the diodes, are routed again.
+if {[info exists port_diodes] && $port_diodes} {
+  foreach inst [place_port_diodes $antenna_diode $port_diode_reach] {
+    if {$inst ni $changed} {
+      lappend changed $inst
+    }
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -1,6 +1,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
+source $::env(FLOW_DIR)/port_diodes.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -57,40 +58,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$diodes} {
   puts "block pins: $diodes diodes"
-}
-
-# DIODES AT INPUT PORTS
-# A level that sets port_diodes gives each gate behind one of its input ports a diode beside it.
-# In the top's merged GDS the wire that reaches such a port can be long, and the top's own diode
-# and driver may join it only through a metal above the port's (run r19: a hold buffer behind a
-# Metal4 port at a ratio of 249.7 in the kit's antenna deck made stricter). A diode beside the gate
-# joins the net below the port's metal, whatever the wiring outside. Clock ports take none.
-if {[info exists port_diodes] && $port_diodes} {
-  set ported 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
-      continue
-    }
-    set untouchable [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
-        continue
-      }
-      set diode [odb::dbInst_create [ord::get_db_block] $diode_master port_diode_$ported]
-      $diode setLocation {*}[[$load getInst] getLocation]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      incr ported
-    }
-    $net setDoNotTouch $untouchable
-  }
-  puts "input ports: $ported diodes"
-  if {$ported == 0} {
-    error "CHECK port diodes: the level asks for them and no input port has a gate behind it"
-  }
-  incr diodes $ported
 }
 
 # DIODES ON LONG NETS
@@ -213,6 +180,11 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_passes 10 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# A level that sets port_diodes gives each gate then behind one of its input ports a diode beside
+# it (flow/port_diodes.tcl), after the hold repair, which puts delay cells behind the ports.
+if {[info exists port_diodes] && $port_diodes} {
+  place_port_diodes $antenna_diode $port_diode_reach
+}
 
 detailed_placement
 check_placement -verbose

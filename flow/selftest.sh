@@ -99,6 +99,19 @@ else
   failures=$((failures + 1))
 fi
 
+# PORT DIODES
+# The placed partition, which has none, must fail; the same with flow/port_diodes.tcl's diodes put
+# in must pass.
+if [ -f build/pos_port/place.odb ]; then
+  run port_diodes_missing fail "FAIL port diodes" env LEVEL=pos_port FLOW_DIR=flow ODB=build/pos_port/place.odb CASE= \
+    openroad -exit -no_splash flow/check_port_diodes.tcl
+  run port_diodes_placed pass "" env LEVEL=pos_port FLOW_DIR=flow ODB=build/pos_port/place.odb \
+    CASE=tests/cases/flow_port_diodes_placed.tcl openroad -exit -no_splash flow/check_port_diodes.tcl
+else
+  echo "MISS  build/pos_port/place.odb is missing"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "flow self-test: $failures failed"
   exit 1

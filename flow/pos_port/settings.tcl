@@ -79,6 +79,9 @@ set eco_setup_margin 0.1
 # which then takes under half the time of one flat reduction on every layer.
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
-# A diode beside the gate behind each input port (flow/route.tcl, DIODES AT INPUT PORTS)
+# A diode beside each gate behind an input port (flow/port_diodes.tcl), put in again after each
+# repair, within this distance of the gate's centre (um); flow/check_port_diodes.tcl checks the
+# final database against it
 set port_diodes 1
+set port_diode_reach 10.0
 set route_iterations 64
