@@ -362,13 +362,17 @@ scan-selftest: build/pos_port/final.v
 gate-bist: build/pos_top/final.v build/pos_port/final.v
 	tests/gatebist/run.sh --top build/pos_top/final.v --port build/pos_port/final.v
 
+# PROOFS
+# sby takes job slots from make's jobserver when it finds one, which under make -j held the flow
+# back behind the proofs for half an hour (run r25's first start): each proof runs outside it.
+
 # EXPANDER SURVIVOR PROOF
 # A proof that the surviving tx_expander mutant cannot change a line byte that tx_realign takes,
 # and the same proof without its length assumption, which must fail; its assumed inputs proved at
 # tx_ingress and tx_crc, each with a wrong variant that must fail.
 .PHONY: proof-expander
 proof-expander:
-	tests/proof/run.sh
+	env -u MAKEFLAGS -u MFLAGS tests/proof/run.sh
 
 # REALIGNMENT SURVIVOR PROOF
 # An equivalence proof of rx_realign against the surviving line 390 mutant behind the delineator
@@ -376,7 +380,7 @@ proof-expander:
 # observable mutant.
 .PHONY: proof-realign
 proof-realign:
-	tests/proof/run_realign.sh
+	env -u MAKEFLAGS -u MFLAGS tests/proof/run_realign.sh
 
 # APB WAIT-STATE PROOF
 # The interface's wait-state table of an APB access, proved over every phase of the two clocks under its rule that a
@@ -384,7 +388,7 @@ proof-realign:
 # shows a late resolution of the core reset. The same limits under looser rules, with the traces that they allow.
 .PHONY: proof-apb-waits
 proof-apb-waits:
-	tests/proof/run_apb_waits.sh
+	env -u MAKEFLAGS -u MFLAGS tests/proof/run_apb_waits.sh
 
 # STRICT ANTENNA CHECK OF THE MERGED TOP
 # The kit's antenna deck, made stricter at run time (flow/antenna_strict.sh), on the top's GDS merged with the
