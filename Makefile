@@ -363,8 +363,8 @@ gate-bist: build/pos_top/final.v build/pos_port/final.v
 	tests/gatebist/run.sh --top build/pos_top/final.v --port build/pos_port/final.v
 
 # PROOFS
-# sby takes job slots from make's jobserver when it finds one, which under make -j held the flow
-# back behind the proofs for half an hour (run r25's first start): each proof runs outside it.
+# sby takes job slots from make's jobserver when it finds one, and under make -j it held the flow
+# back behind the proofs: each proof runs outside the jobserver.
 
 # EXPANDER SURVIVOR PROOF
 # A proof that the surviving tx_expander mutant cannot change a line byte that tx_realign takes,
