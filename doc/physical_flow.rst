@@ -552,12 +552,20 @@ antennas with a 30% ratio margin. ``flow/droute.tcl`` (stage ``route``) routes i
 repairs any antenna left with a diode and routes again, at most twice (three times at the top),
 and writes ``route.odb`` only with no marker and no antenna violation.
 
-The partition also puts a diode beside the gate behind each of its input ports before global
-routing (290 diodes, ``port_diodes`` in its settings), so that a long top wire that reaches a
-Metal4 port would find diffusion below the port's metal. This does not hold yet. The hold repair
-that follows puts a delay cell between the port and that gate, and the diode, left on the port's
-net 30 to 36 um away, is joined above Metal4. In run r21 two such delay cells
-(``cfg_tx_cal[16]`` and ``bist_ren``) are the three gates over the ratio in the top's GDS.
+The partition also gives each gate on one of its input ports' nets a diode beside it
+(``port_diodes`` in its settings, ``flow/port_diodes.tcl``), so that a long top wire that reaches a
+Metal4 port finds diffusion below the port's metal. The diodes go in after the hold repair of the
+``grt`` stage and again in each post-route round, because hold repair puts delay cells between the
+ports and the gates behind them. Until run r24 the diodes went in once, before global routing, and
+in r21 two such delay cells (behind ``cfg_tx_cal[16]`` and ``bist_ren``) were left 30 to 36 um from
+their diodes, joined above Metal4. In ``u_port1`` and ``u_port3`` they are the three gates over the
+ratio in r21's top GDS. The rows near the ports are full, so a diode put at its gate's place is
+legalized far away (43 um on average and up to 101 um on r22's ``eco.odb``). Each gate without a
+diode of its net within 10 um (``port_diode_reach``) is therefore legalized again with room on its
+right (placement padding of one diode a net), and the diode is placed there in the gate's row. On
+r22's ``eco.odb`` that moved 278 gates, most of them delay cells, 43 um on average (up to 117 um)
+and left no gap. ``make port-diodes`` (``flow/check_port_diodes.tcl``) checks the final partition
+against the same distance.
 
 At the top, before global routing, each standard-cell gate of a long net also gets a diode beside
 it, where the net's half perimeter at Metal3's width is over 150 times the gate's area, the gates
