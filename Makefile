@@ -123,7 +123,7 @@ build/$(1)/cts.hash: FORCE build/$(1)/place.odb $(BLOCK_LATENCY_$(1))
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	$$(call run,cts,$(1),BLOCK_LATENCY=$(BLOCK_LATENCY_$(1)) $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
-# Global route, diodes at blocks and input ports, decap and antenna repair; the stage stops on any overflow
+# Global route, diodes at blocks, SRAM inputs and input ports, decap and antenna repair; the stage stops on any overflow
 build/$(1)/grt.hash: FORCE build/$(1)/cts.odb
 	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/port_diodes.tcl $(FLOW_DIR)/clock_arrivals.tcl \
 		$$($(1)_COMMON) $(FAST_VIEWS)
@@ -331,7 +331,7 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # be built runs (make -k), parts run side by side under make -j, and the target fails if any part
 # failed. Inside it the targets check waits for both whole runs, whose reports it reads.
 SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign proof-apb-waits flat-timing clock-tree \
-	check-targets scan-inputs stream-selftest antenna-strict port-diodes
+	check-targets scan-inputs stream-selftest antenna-strict antenna-strict-pos_port port-diodes
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
 	@$(MAKE) --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_PARTS) \
@@ -394,9 +394,13 @@ proof-apb-waits:
 # The kit's antenna deck, made stricter at run time (flow/antenna_strict.sh), on the top's GDS merged with the
 # partitions': no other check judges a net that crosses a partition's edge. About 25 minutes at 4 threads.
 ANTENNA_THREADS ?= 4
-.PHONY: antenna-strict
+# The partition alone as well, ahead of the top: its own nets, the SRAMs' inputs among them, are
+# judged the same way inside the merged GDS.
+.PHONY: antenna-strict antenna-strict-pos_port
 antenna-strict: build/pos_top/final.gds
 	$(FLOW_DIR)/antenna_strict.sh build/pos_top/final.gds pos_top build/flow/antenna_strict $(ANTENNA_THREADS)
+antenna-strict-pos_port: build/pos_port/final.gds
+	$(FLOW_DIR)/antenna_strict.sh build/pos_port/final.gds pos_port build/flow/antenna_strict_pos_port $(ANTENNA_THREADS)
 
 # DIODES BEHIND THE PARTITION'S INPUT PORTS
 # Each gate on an input port's net in the final partition has a diode of the net within the

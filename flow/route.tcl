@@ -133,6 +133,77 @@ if {[info exists antenna_guard_ratio]} {
   puts "long nets: $guarded diodes at an estimated ratio over $antenna_guard_ratio, $capped gates left without one at the fanout limit"
   incr diodes $guarded
 }
+# DIODES AT SRAM INPUTS
+# A level that sets sram_guard_ratio gives a diode to each SRAM input whose net is long enough to
+# break the antenna rule, at the same estimate with the gate area from the SRAM's LEF, one diode
+# for each net and SRAM. The kit's deck credits the driver however high the metal that joins it,
+# and made stricter it found an address input of u_ram_data0 at 256.6 on Metal3 in run r25, its
+# driver 220 um away. The diode goes in front of the pin, outside the SRAM's halo.
+if {[info exists sram_guard_ratio]} {
+  set sram_gate_area [dict create]
+  foreach cell $sram_cells {
+    set lef [open $kit_dir/sg13g2_sram/lef/$cell.lef]
+    foreach line [split [read $lef] "\n"] {
+      if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+      } elseif {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && ![dict exists $sram_gate_area $cell/$pin]} {
+        dict set sram_gate_area $cell/$pin $area
+      }
+    }
+    close $lef
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[[[ord::get_db_tech] findLayer Metal3] getWidth] / double($dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set sram_guarded 0
+  set sram_capped 0
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {$cell ni $sram_cells} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set done {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET} || $net in $done} {
+        continue
+      }
+      set key $cell/[[$iterm getMTerm] getName]
+      if {![dict exists $sram_gate_area $key]} {
+        error "CHECK SRAM diodes: no gate area for $key in the SRAM's LEF"
+      }
+      set box [$net getTermBBox]
+      set ratio [expr {([$box dx] + [$box dy]) / double($dbu) * $width / [dict get $sram_gate_area $key]}]
+      if {$ratio <= $sram_guard_ratio} {
+        continue
+      }
+      lappend done $net
+      set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+      if {$loads >= $sram_guard_fanout} {
+        incr sram_capped
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+        set y [expr {[$outline yMin] - $row_height}]
+      } else {
+        set y [$outline yMax]
+      }
+      set untouchable [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_guarded]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      $net setDoNotTouch $untouchable
+      incr sram_guarded
+    }
+  }
+  puts "SRAM inputs: $sram_guarded diodes at an estimated ratio over $sram_guard_ratio, $sram_capped nets left without one at the fanout limit"
+  incr diodes $sram_guarded
+}
 if {$diodes} {
   global_connect
   detailed_placement

@@ -84,4 +84,8 @@ set antenna_diode sg13g2_antennanp
 # final database against it
 set port_diodes 1
 set port_diode_reach 10.0
+# A diode in front of each SRAM input whose net's half perimeter at Metal3's width is over 150
+# times the pin's gate area (flow/route.tcl), up to Liberty's fanout limit of 8 loads a net
+set sram_guard_ratio 150
+set sram_guard_fanout 8
 set route_iterations 64
