@@ -1206,8 +1206,23 @@ module pos_top_tb;
     endcase
   endfunction
 
+  // Edges of pclk by which the bench's first sample of psel precedes the slave's, when the access starts while
+  // the slave leaves its reset. The slave first samples psel at the third edge after presetn rises, or the
+  // fourth when the rise came less than one clk period before the first, since its synchronizer may then
+  // resolve late (Isotherm-POS interface, section APB).
+  function automatic int apb_slave_lag(input real start_ns);
+    int  edges;
+    int  first;
+    real edge1_ns;
+    edges = int'($ceil((start_ns - presetn_rise_ns) / 20.0 - 0.0001));
+    edge1_ns = start_ns - real'(edges - 1) * 20.0;
+    first = (edge1_ns - presetn_rise_ns < period_ns) ? 4 : 3;
+    return (edges >= first) ? 0 : first - edges;
+  endfunction
+
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata);
     int waits;
+    int lag;
     apb_aborted = 1'b0;
     apb_error = 1'b0;
     apb_data = '0;
@@ -1228,6 +1243,7 @@ module pos_top_tb;
       return;
     end
     apb_penable <= 1'b1;
+    lag = apb_slave_lag($realtime);
     waits = 0;
     forever begin
       @(posedge pclk);
@@ -1243,11 +1259,11 @@ module pos_top_tb;
     end
 
     // At most the worst case of the access's row in the interface's wait-state table (Isotherm-POS
-    // interface, section APB): 6 for the top's registers, 7, 7, 8 and 9 for ports 0 to 3. That
-    // worst case counts both synchronizers resolving late, which no simulation does, and it holds
-    // for an access that a core reset cuts. More is allowed only while the slave leaves its own reset.
-    if (waits > apb_worst_waits(address) && $realtime > presetn_rise_ns + 200.0)
-      fail($sformatf("APB access to %04h took %0d wait states, its row's worst case is %0d", address, waits, apb_worst_waits(address)));
+    // interface, section APB): 6 for the top's registers, 7, 7, 8 and 9 for ports 0 to 3, counted from
+    // the slave's first sample of psel. That worst case counts both synchronizers resolving late, and it
+    // holds for an access that a core reset cuts.
+    if (waits - lag > apb_worst_waits(address))
+      fail($sformatf("APB access to %04h took %0d wait states after the slave took it, its row's worst case is %0d", address, waits - lag, apb_worst_waits(address)));
     apb_data = apb_prdata;
     apb_error = apb_pslverr;
     apb_psel <= 1'b0;
