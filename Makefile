@@ -248,13 +248,14 @@ picture-top: build/pos_top/final.odb
 		klayout -zz -r $(FLOW_DIR)/picture.py
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's RTL and bench checks at both levels, the partition's flow through global
-# placement with its own checks and their self-test, and the early constraint checks of both levels.
+# The sign-off command's RTL and bench checks at both levels, the four-state run, the bench's late-resolution
+# run, the partition's flow through global placement with its own checks and their self-test, and the early
+# constraint checks of both levels.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_JOBS_pos_port ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_pos_top ?= $(SIGNOFF_JOBS)
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff fourstate ci-flow flow-selftest ci-early
+ci: ci-signoff fourstate late-resolution ci-flow flow-selftest ci-early
 
 ci-signoff:
 	signoff run signoff/pos_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-pos_top -j $(SIGNOFF_JOBS)
@@ -330,7 +331,7 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # and the project's own checks on the final netlists and databases. Every part whose inputs could
 # be built runs (make -k), parts run side by side under make -j, and the target fails if any part
 # failed. Inside it the targets check waits for both whole runs, whose reports it reads.
-SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign proof-apb-waits flat-timing clock-tree \
+SIGNOFF_PARTS := signoff-pos_port signoff-pos_top fourstate fourstate-gate scan-sim gate-bist proof-expander proof-realign proof-apb-waits late-resolution flat-timing clock-tree \
 	check-targets scan-inputs stream-selftest antenna-strict port-diodes
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff:
@@ -385,6 +386,14 @@ proof-realign:
 .PHONY: proof-apb-waits
 proof-apb-waits:
 	tests/proof/run_apb_waits.sh
+
+# LATE RESOLUTION IN THE BENCH
+# The reset_apb run with every synchronizer but the core reset's into clk resolving late wherever the interface's rule
+# allows, on the RTL, which must pass, and on the apb_slave line 87 mutant, which must fail on the wait states of an
+# access. The sign-off command's simulations run on netlists without the hierarchy that the injection reaches.
+.PHONY: late-resolution
+late-resolution:
+	tests/late_resolution/run.sh
 
 # STRICT ANTENNA CHECK OF THE MERGED TOP
 # The kit's antenna deck, made stricter at run time (flow/antenna_strict.sh), on the top's GDS merged with the

@@ -1318,6 +1318,87 @@ module pos_top_tb;
     fail($sformatf("APB access to %04h refused for 40 attempts", address));
   endtask
 
+  // LATE RESOLUTION OF THE SYNCHRONIZERS
+  // +late_sync=MASK (hex) lets the first flop of each selected synchronizer keep its old value for one edge
+  // whenever the rule of the Isotherm-POS interface, section APB, allows it: its input changed exactly once
+  // since the flop's last edge, less than one clk period before this edge, and the flop was not held at its
+  // last edge. The flops are reached through hierarchical names, which the netlists that the sign-off command
+  // simulates do not have, so this part is compiled only with LATE_RESOLUTION defined.
+`ifdef LATE_RESOLUTION
+  localparam int SYNCS = 6;
+  localparam string SYNC_NAMES [SYNCS] = '{"request", "acknowledge", "core reset into pclk",
+                                          "APB reset into clk", "core reset into clk", "APB reset into pclk"};
+  logic [SYNCS-1:0] late_mask = '0;
+  logic [SYNCS-1:0] sync_input;
+  logic [SYNCS-1:0] sync_input_before = '0;
+  int               sync_changes [SYNCS];       // input changes since the flop's last edge
+  real              sync_changed_at [SYNCS];
+  bit               sync_held [SYNCS];
+  int               late_count [SYNCS];
+
+  assign sync_input = {dut.u_reset_sync_apb.raw_rst_n, dut.u_reset_sync_core.raw_rst_n,
+                       dut.u_apb_cdc.u_apb_reset_clk.raw_rst_n, dut.u_apb_cdc.u_core_reset_pclk.raw_rst_n,
+                       dut.u_apb_cdc.u_acknowledge_sync.d[0], dut.u_apb_cdc.u_request_sync.d[0]};
+
+  always @(sync_input) begin
+    for (int s = 0; s < SYNCS; s++) begin
+      if (sync_input[s] !== sync_input_before[s]) begin
+        sync_changes[s]++;
+        sync_changed_at[s] = $realtime;
+      end
+    end
+    sync_input_before = sync_input;
+  end
+
+  // Called at every edge of the flop's clock, before the flops load.
+  function automatic bit late_edge(input int s, input logic first, input bit clearing);
+    bit late;
+    late = late_mask[s] && !clearing && !sync_held[s] && sync_changes[s] == 1 && sync_input[s] !== first
+           && $realtime - sync_changed_at[s] < period_ns;
+    sync_held[s] = late;
+    sync_changes[s] = 0;
+    if (late) late_count[s]++;
+    return late;
+  endfunction
+
+  // The flop loads at the edge as usual and is written back to its old value 1 ps later, before its next edge.
+  // A force through the edge would not do, because after the release the simulator shows the value last
+  // assigned to the flop, not the forced one.
+`define LATE_SYNC(INDEX, CLOCK, FLOP, CLEARING) \
+  always @(posedge CLOCK) begin \
+    automatic logic old = FLOP; \
+    if (late_edge(INDEX, old, CLEARING)) begin \
+      #0.001; \
+      FLOP = old; \
+    end \
+  end
+
+  `LATE_SYNC(0, clk, dut.u_apb_cdc.u_request_sync.stage1, !dut.u_apb_cdc.u_request_sync.rst_n)
+  `LATE_SYNC(1, pclk, dut.u_apb_cdc.u_acknowledge_sync.stage1, !dut.u_apb_cdc.u_acknowledge_sync.rst_n)
+  `LATE_SYNC(2, pclk, dut.u_apb_cdc.u_core_reset_pclk.stage1, 1'b0)
+  `LATE_SYNC(3, clk, dut.u_apb_cdc.u_apb_reset_clk.stage1, 1'b0)
+  `LATE_SYNC(4, clk, dut.u_reset_sync_core.stage1, 1'b0)
+  `LATE_SYNC(5, pclk, dut.u_reset_sync_apb.stage1, 1'b0)
+`undef LATE_SYNC
+
+  initial void'($value$plusargs("late_sync=%h", late_mask));
+
+  // A selected synchronizer that never resolved late leaves the run without its injection.
+  task automatic late_summary();
+    for (int s = 0; s < SYNCS; s++) begin
+      if (late_mask[s]) begin
+        say($sformatf("%0d late resolutions of the %s synchronizer", late_count[s], SYNC_NAMES[s]));
+        if (late_count[s] == 0) fail($sformatf("the %s synchronizer never resolved late", SYNC_NAMES[s]));
+      end
+    end
+  endtask
+`else
+  initial if ($test$plusargs("late_sync")) fail("+late_sync needs the bench compiled with LATE_RESOLUTION");
+
+  task automatic late_summary();
+  endtask
+`endif
+
   // SCRIPTS FROM THE MODEL
   logic [95:0] script [MAX_SCRIPT];
 
@@ -2236,6 +2317,7 @@ module pos_top_tb;
       "bist_fault": run_bist(1'b1);
       default: fail({"unknown run ", test});
     endcase
+    late_summary();
     say($sformatf("%0d cycles", cycle));
     if (!failed) $display("BENCH PASS");
     $finish;
