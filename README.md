@@ -49,7 +49,7 @@ r23 still fails.
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r21 and r23 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r21 and r23 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r21 and r23 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof) | r21 sign-off, both levels |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof and, since r21, by the bench's late-resolution run) | r21 sign-off, both levels |
 | RTL line and branch coverage | 90% | pass at both levels | r21 sign-off |
 | partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r21, `make check-targets` |
 | partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r21 sign-off |
@@ -93,7 +93,8 @@ Closed:
   registers, and the top's finish stage reads +0.075 ns (run r23; a third round without the resize left 3 ps
   short, run r22).
 - APB wait states in the bench: every access must end within its row's worst case in the interface's wait-state
-  table, where the bench held all of them to 9 before.
+  table, where the bench held all of them to 9 before. They are counted from the slave's first sample of `psel`,
+  where an access ending within 200 ns of a `presetn` rise was exempt before.
 - Lane fields during a core reset: the gate-level four-state run (`make fourstate-gate`) found `tmI_rx_sop_lane`
   and `tmI_rx_eop_lane` unknown at edges 6 to 8 of a core reset at every port on r16's netlists (8 of 53 checks),
   against the rule of the Isotherm-POS interface, section Traffic manager receive. The two lane pin registers of
@@ -132,11 +133,21 @@ Open:
   reasoning, not proof; and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator
   and compactor by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
-  states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule; the
-  sign-off command's mutants check, whose runs are simulations in which no synchronizer resolves late, still
-  names it. Holding each access to its row's worst case in the bench does not catch it either: on a copy of the
-  RTL with the mutant, the `reset_apb` run passes, its cut accesses taking at most 6, 7, 8 and 8 wait states at
-  ports 0 to 3 against rows of 7, 7, 8 and 9.
+  states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule. The
+  bench now catches it too, with the synchronizers resolving late wherever that rule allows (`make
+  late-resolution`): on a copy of the RTL with the mutant, `+test=reset_apb +late_sync=2f` fails when a write of
+  port 1's `TX_THRESHOLD` cut by a core reset takes 8 wait states against the row's 7, while the RTL passes every
+  check of the run; both pass without `+late_sync` (`tb/README.rst`, section Late resolution). The sign-off
+  command's mutants check still names it, because that run reaches the synchronizer flops by hierarchical names,
+  which the flat netlists of the check do not have and the command's rules for the bench exclude, so the run
+  cannot be put in `design.json`. The top's `--only mutants` run on this bench (commit ac00e3d, 763 s at `-j 2`)
+  gives the draw and verdicts of r21: 30 of 30 and 18 of 20, with the same two survivors. The mutant also drives
+  `apb_pslverr` high for one cycle while `apb_pready` is 0, which the RTL never does, but the interface leaves
+  PSLVERR undefined outside the ready cycle, so no bench check reads it.
+- Late resolution of the core reset's synchronizer into `clk`: the Isotherm-POS interface, section Resets, counts
+  the port timing of a core reset from the first `clk` edge that samples `rst_n` low, as if that synchronizer never
+  resolved late, while its section APB lets it. With it resolving late the RTL fails the bench's port checks
+  (`+late_sync=10`: `tm_tx_ready is 1111 4 edges after rst_n fell`), so `make late-resolution` leaves it out.
 - Antennas across the partitions' edges: `make antenna-strict` (`flow/antenna_strict.sh`) runs the kit's antenna
   deck on the merged top GDS, made stricter at run time so that a diode or a driver counts only where it joins the
   gate's net at or below the metal being judged. It fails on every top built so far. r19's GDS had one gate at a
@@ -166,10 +177,10 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the bench's late-resolution run on the RTL and on the `apb_slave` line 87 mutant, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
-| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the strict antenna check of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
+| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, the bench's late-resolution run, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the strict antenna check of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
 | `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, eco3 (top only), finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
