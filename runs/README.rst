@@ -330,6 +330,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers
      - not measured
+   * - r25 partition, port diodes after each repair
+     - 5455aef
+     - pos_port
+     - filled, extracted, views; whole sign-off run with ``--record`` (SIGNOFF PASS); the top stopped in detailed route
+     - +0.111 (sign-off +0.254)
+     - 0
+     - +0.051 (sign-off +0.057)
+     - 0
+     - 0 routing markers; strict antenna deck on the partition alone 1 SRAM input over (2 polygons)
+     - sign-off cell area 825,600
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
