@@ -49,7 +49,7 @@ r23 still fails.
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r21 and r23 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r21 and r23 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r21 and r23 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof and, since r21, by the bench's late-resolution run) | r21 sign-off, both levels |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run) | r21 sign-off, both levels |
 | RTL line and branch coverage | 90% | pass at both levels | r21 sign-off |
 | partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r21, `make check-targets` |
 | partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r21 sign-off |
