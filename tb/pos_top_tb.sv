@@ -443,7 +443,8 @@ module pos_top_tb;
     return !rst_n || (cycle < rst_rise_cycle + longint'(margin));
   endfunction
 
-  // Edges counted from the first edge that samples rst_n low (fall) or high (rise): ready is 0
+  // Edges counted from edge 1 of the reset (fall) or of its release (rise), the first edge that
+  // samples the new rst_n unless the synchronizer resolves late: ready is 0
   // from fall + 4 to rise + 3, map_tx_valid is 0 from fall + 5 until the word of the request
   // sampled at rise + 4, and tm_rx_valid is 0 from fall + 5 until the first used line word
   // (rise + 4) has passed the receive pipeline.
@@ -1361,6 +1362,25 @@ module pos_top_tb;
     return late;
   endfunction
 
+  // Edge 1 of a core reset or of its release is the edge at which the first flop of the core reset's
+  // synchronizer into clk takes the new value of rst_n (Isotherm-POS interface, section Resets). When that flop
+  // resolves late, the edge that the clock edge block counted as edge 1 moves to the next one. This runs 1 ps
+  // after the edge, once that block has counted the edge.
+  int late_reset_falls = 0;
+  int late_reset_rises = 0;
+
+  function automatic void core_reset_late();
+    if (rst_seen_low && rst_fall_cycle == cycle - 1) begin
+      rst_fall_cycle = cycle;
+      late_reset_falls++;
+    end else if (!rst_seen_low && rst_rise_cycle == cycle - 1) begin
+      rst_rise_cycle = cycle;
+      late_reset_rises++;
+    end else begin
+      fail("the core reset's synchronizer into clk resolved late at an edge where rst_n had not changed");
+    end
+  endfunction
+
   // The flop loads at the edge as usual and is written back to its old value 1 ps later, before its next edge.
   // A force through the edge would not do, because after the release the simulator shows the value last
   // assigned to the flop, not the forced one.
@@ -1370,6 +1390,7 @@ module pos_top_tb;
     if (late_edge(INDEX, old, CLEARING)) begin \
       #0.001; \
       FLOP = old; \
+      if (INDEX == 4) core_reset_late(); \
     end \
   end
 
@@ -1391,6 +1412,7 @@ module pos_top_tb;
         if (late_count[s] == 0) fail($sformatf("the %s synchronizer never resolved late", SYNC_NAMES[s]));
       end
     end
+    if (late_mask[4]) say($sformatf("edge 1 moved one edge later at %0d core reset assertions and %0d releases", late_reset_falls, late_reset_rises));
   endtask
 `else
   initial if ($test$plusargs("late_sync")) fail("+late_sync needs the bench compiled with LATE_RESOLUTION");
@@ -1927,6 +1949,11 @@ module pos_top_tb;
         if (apb) presetn <= 1'b1;
         if (core) begin
           @(posedge clk);
+`ifdef LATE_RESOLUTION
+          // With the core reset's synchronizer into clk selected, rst_n rises half a clk period after the edge,
+          // so that its release can resolve late as well.
+          if (late_mask[4]) #(period_ns / 2.0);
+`endif
           core_reset_end();
         end
       end
