@@ -413,15 +413,19 @@ released in any order and overlap in any way. Each must meet its own minimum len
 Timing at the ports
 -------------------
 
-Let edge 1 be the first ``clk`` edge that samples ``rst_n`` low. The reset passes the two synchronizer flops (edges 1
-and 2), the ``port_rst_n`` register (edge 3) and the partition's ``rst_q`` (edge 4).
+Let edge 1 be the first ``clk`` edge at which the first flop of the ``rst_n`` synchronizer into ``clk`` takes ``rst_n``
+low. That is the first edge that samples ``rst_n`` low, or the edge after it when the flop resolves late under the
+rule of section APB. In that case the pins show the reset, or its release, one ``clk`` period later. The reset passes
+the two synchronizer flops (edges 1 and 2), the ``port_rst_n`` register (edge 3) and the partition's ``rst_q``
+(edge 4).
 
 * ``tm_tx_ready`` falls at edge 4, the edge at which ``rst_q`` falls, so the last transfer is at edge 4. It and every
   word accepted before it are lost with the FIFO.
 * ``map_tx_valid`` and ``tm_rx_valid`` load 0 at edge 5 and stay 0 until the reset ends. Requests still in flight get
   no valid word, and requests and line words sampled from edge 5 on are ignored.
 
-Let edge 1 now be the first edge that samples ``rst_n`` high. ``rst_q`` and ``tm_tx_ready`` rise at edge 4.
+Let edge 1 now be the first edge at which that flop takes ``rst_n`` high. ``rst_q`` and ``tm_tx_ready`` rise at
+edge 4.
 
 * The first traffic manager transfer can take place at edge 5. Only a word with sop starts a frame on its channel.
 * A mapper request sampled at edge 5 is the first that gets a valid word, at edge 14. Requests sampled up to edge 4
