@@ -392,9 +392,9 @@ proof-apb-waits:
 	env -u MAKEFLAGS -u MFLAGS tests/proof/run_apb_waits.sh
 
 # LATE RESOLUTION IN THE BENCH
-# The reset_apb run with every synchronizer but the core reset's into clk resolving late wherever the interface's rule
-# allows, on the RTL, which must pass, and on the apb_slave line 87 mutant, which must fail on the wait states of an
-# access. The sign-off command's simulations run on netlists without the hierarchy that the injection reaches.
+# The reset_apb run with all six synchronizers resolving late wherever the interface's rule allows, on the RTL,
+# which must pass, and on the apb_slave line 87 mutant, which must fail on the wait states of an access. The
+# sign-off command's simulations run on netlists without the hierarchy that the injection reaches.
 .PHONY: late-resolution
 late-resolution:
 	tests/late_resolution/run.sh

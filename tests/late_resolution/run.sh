@@ -6,8 +6,8 @@ cd "$root"
 out=build/late_resolution
 run_seconds=300
 
-# Every synchronizer but the core reset's into clk (Top-level testbench, section Late resolution)
-late_mask=2f
+# All six synchronizers (Top-level testbench, section Late resolution)
+late_mask=3f
 plusargs=(+test=reset_apb "+late_sync=$late_mask" +period_ns=7.2337)
 
 fail() {
@@ -71,7 +71,7 @@ run() {
   timeout "$run_seconds" "$out/$name/bench" "${plusargs[@]}" > "$out/$name.log" 2>&1
   echo $? > "$out/$name.status"
   echo "$name: $(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | head -n 1) ($(( $(date +%s) - start )) s)"
-  grep 'late resolutions of the' "$out/$name.log" | sed 's/^/  /'
+  grep -E 'late resolutions of the|edge 1 moved' "$out/$name.log" | sed 's/^/  /'
 }
 
 build rtl rtl/apb_slave.sv
@@ -80,12 +80,15 @@ run rtl
 run mutant
 
 # VERDICTS
-# The RTL must pass every check of the run, and the mutant must fail on the wait states of an access.
+# The RTL must pass every check of the run, with edge 1 of at least one core reset and of one release moved by a
+# late resolution, and the mutant must fail on the wait states of an access.
 [ "$(cat "$out/rtl.status")" != 124 ] || fail "the RTL run did not finish in $run_seconds s"
 [ "$(cat "$out/mutant.status")" != 124 ] || fail "the mutant run did not finish in $run_seconds s"
 grep -q '^BENCH FAIL' "$out/rtl.log" && fail "the RTL run failed, see $out/rtl.log"
 [ "$(grep -v '^- ' "$out/rtl.log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] \
   || fail "the RTL run did not end with BENCH PASS, see $out/rtl.log"
+grep -qE '^edge 1 moved one edge later at [1-9][0-9]* core reset assertions and [1-9][0-9]* releases$' "$out/rtl.log" \
+  || fail "the RTL run moved edge 1 of no core reset assertion or of no release, see $out/rtl.log"
 grep -q '^BENCH PASS' "$out/mutant.log" && fail "the line 87 mutant passed, see $out/mutant.log"
 grep -qE '^BENCH FAIL reset_apb: APB access to [0-9a-f]{4} took [0-9]+ wait states after the slave took it' \
   "$out/mutant.log" || fail "the line 87 mutant failed elsewhere than on its wait states, see $out/mutant.log"
