@@ -112,6 +112,17 @@ Closed:
   (1,719 s). The rule is an assumption on the synchronizer flops (`tb/README.rst`, section APB wait-state proof).
 - TopMetal2 density: each level meets the kit's global 25 to 70% on its own plan: the partition fills TopMetal2
   only between the top's stripes, and the top's stripes take 40% (61.26% in r16's top GDS with fill).
+- Late resolution of the core reset's synchronizer into `clk`: the Isotherm-POS interface, section Resets, now
+  counts the port timing of a core reset and of its release from the edge at which that synchronizer's first flop
+  takes the new `rst_n`, the edge after the first sample when it resolves late under the rule of section APB. It
+  had counted from the first sample, and the RTL failed the bench's port checks with that synchronizer resolving
+  late (`+late_sync=10`: `tm_tx_ready is 1111 4 edges after rst_n fell`). In late-resolution runs the bench's edge
+  1 now follows the flop, and `make late-resolution` runs with all six synchronizers (`+late_sync=3f`): the RTL
+  passes with edge 1 moved at 156 core reset assertions and 156 releases (152 s on commit 6dc7f1d). Without the
+  define the bench preprocesses to the same text as before, and its eleven runs of `design.json`, built with
+  Verilator at `-O0`, all pass and print the same lines before and after, simulator line numbers and run times
+  aside. A late resolution of that synchronizer is run only in `reset_apb` (`tb/README.rst`, section Known
+  weaknesses).
 
 Open:
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
@@ -134,8 +145,8 @@ Open:
   and compactor by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
   states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule. The
-  bench now catches it too, with the synchronizers resolving late wherever that rule allows (`make
-  late-resolution`): on a copy of the RTL with the mutant, `+test=reset_apb +late_sync=2f` fails when a write of
+  bench now catches it too, with all six synchronizers resolving late wherever that rule allows (`make
+  late-resolution`): on a copy of the RTL with the mutant, `+test=reset_apb +late_sync=3f` fails when a write of
   port 1's `TX_THRESHOLD` cut by a core reset takes 8 wait states against the row's 7, while the RTL passes every
   check of the run; both pass without `+late_sync` (`tb/README.rst`, section Late resolution). The sign-off
   command's mutants check still names it, because that run reaches the synchronizer flops by hierarchical names,
@@ -144,10 +155,6 @@ Open:
   gives the draw and verdicts of r21: 30 of 30 and 18 of 20, with the same two survivors. The mutant also drives
   `apb_pslverr` high for one cycle while `apb_pready` is 0, which the RTL never does, but the interface leaves
   PSLVERR undefined outside the ready cycle, so no bench check reads it.
-- Late resolution of the core reset's synchronizer into `clk`: the Isotherm-POS interface, section Resets, counts
-  the port timing of a core reset from the first `clk` edge that samples `rst_n` low, as if that synchronizer never
-  resolved late, while its section APB lets it. With it resolving late the RTL fails the bench's port checks
-  (`+late_sync=10`: `tm_tx_ready is 1111 4 edges after rst_n fell`), so `make late-resolution` leaves it out.
 - Antennas across the partitions' edges: `make antenna-strict` (`flow/antenna_strict.sh`) runs the kit's antenna
   deck on the merged top GDS, made stricter at run time so that a diode or a driver counts only where it joins the
   gate's net at or below the metal being judged. It fails on every top built so far. r19's GDS had one gate at a
