@@ -121,8 +121,9 @@ Closed:
   passes with edge 1 moved at 156 core reset assertions and 156 releases (152 s on commit 6dc7f1d). Without the
   define the bench preprocesses to the same text as before, and its eleven runs of `design.json`, built with
   Verilator at `-O0`, all pass and print the same lines before and after, simulator line numbers and run times
-  aside. A late resolution of that synchronizer is run only in `reset_apb` (`tb/README.rst`, section Known
-  weaknesses).
+  aside. The top's `signoff run --only design,bench` on commit 3ab28e4 passes 14 of 14 and 15 of 15 items (75 s at
+  `-j 2`) with the figures of r21. A late resolution of that synchronizer is run only in `reset_apb`
+  (`tb/README.rst`, section Known weaknesses).
 
 Open:
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
