@@ -567,6 +567,18 @@ r22's ``eco.odb`` that moved 278 gates, most of them delay cells, 43 um on avera
 and left no gap. ``make port-diodes`` (``flow/check_port_diodes.tcl``) checks the final partition
 against the same distance.
 
+The partition's SRAM inputs get the same treatment as the top's long nets (``sram_guard_ratio`` and
+``sram_guard_fanout`` in its settings). Before global routing, each SRAM input whose net's half
+perimeter at Metal3's width is over 150 times the pin's gate area in the SRAM's LEF gets a diode in
+front of the pin, one for each net and SRAM, and none on a net that already has 8 loads. The kit's
+deck and OpenROAD's checker credit the driver whatever metal joins it, and in run r25 the strict
+deck found a gate inside ``u_ram_data0`` at 256.6 on Metal3. It lies above the pins ``A_ADDR[2]``
+and ``A_BIST_ADDR[3]``, and ``A_ADDR[2]``'s driver stands 220 um away. Run r26 places 83 such diodes
+and leaves 3 nets at the fanout limit without one. In its final partition 82 stand 10 to 33 um from
+their pins, outside the SRAMs' halo, and one is left on the driver's side of a buffer that the later
+repair put on its net. ``make antenna-strict-pos_port`` runs the strict deck on the partition's GDS
+alone.
+
 At the top, before global routing, each standard-cell gate of a long net also gets a diode beside
 it, where the net's half perimeter at Metal3's width is over 150 times the gate's area, the gates
 with the highest ratio first and no net beyond the fanout limit of 8. The detailed router picks

@@ -42,12 +42,13 @@ the partition's GDS alone shows them too (``runs/r25/antenna.txt``)::
     MISS  gate at (384.61, 1090.13) um: worst ratio 256.6, 5 rules from Ant.b_Metal3
     MISS  gate at (384.61, 1092.16) um: worst ratio 256.6, 5 rules from Ant.b_Metal3
 
-They lie inside ``u_tx_fifo.u_ram_data0``, above ``A_ADDR[2]``, whose driver stands 220 um away. The kit's deck
-and OpenROAD's checker both credit the driver whatever metal joins it, so the partition's sign-off passes its
+They lie inside ``u_tx_fifo.u_ram_data0``, above its pins ``A_ADDR[2]`` and ``A_BIST_ADDR[3]``. The net of
+``A_ADDR[2]`` has its driver 220 um away, and that of ``A_BIST_ADDR[3]`` runs 145 um. The kit's deck and
+OpenROAD's checker both credit the driver whatever metal joins it, so the partition's sign-off passes its
 antenna check. r21's partition GDS alone passed the strict deck, so this net's routing changed with the new
 placement. r26 puts a diode in front of each SRAM input whose net's estimated ratio is over 150 (83 diodes on
-r25's tree, ``A_ADDR[2]`` among them, and 3 nets left at the fanout limit), and ``make signoff`` now also runs
-the strict deck on the partition alone.
+r25's tree, ``A_ADDR[2]`` among them but not ``A_BIST_ADDR[3]``, and 3 nets left at the fanout limit), and
+``make signoff`` now also runs the strict deck on the partition alone.
 
 Not run
 -------
