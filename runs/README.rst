@@ -340,6 +340,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; strict antenna deck on the partition alone 1 SRAM input over (2 polygons)
      - sign-off cell area 825,600
+   * - r26 both levels, ``make signoff``, diodes after each repair and at SRAM inputs
+     - 17d9249
+     - pos_port
+     - filled, extracted, views; whole sign-off run with ``--record`` (SIGNOFF PASS); strict antenna deck on the partition alone passes
+     - +0.038 (sign-off +0.195)
+     - 0
+     - +0.051 (sign-off +0.067)
+     - 0
+     - 0 routing markers
+     - sign-off cell area 826,140
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

@@ -36,7 +36,10 @@ post-route round.
   `signoff lock` in the working checkout gives LOCK PASS.
 
 Both levels are signed off by the command. `signoff/pending` holds one row of our own, the strict antenna check of
-the merged top GDS, which no sign-off check covers (see Open). `make signoff` has not been run whole on this
+the merged top GDS, which no sign-off check covers (see Open). Run r26, `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone
+of 17d9249, rebuilds both levels with the partition's diodes after each repair and in front of its SRAM inputs.
+Its partition gives **SIGNOFF PASS** (setup +0.195 ns, hold +0.067 ns, 61.60 mW, `runs/r26/`), and the strict
+antenna deck passes on its GDS alone; its top was still in detailed routing when this was written. `make signoff` has not been run whole on this
 commit. On d6cb289 (r21) it failed on flat timing, which r23 closes, and on the strict antenna check, which
 r23 still fails.
 
@@ -83,8 +86,8 @@ Closed:
   +0.075 ns, worst hold +0.050 ns (fast; slow +0.199 ns)), where the top's own checks were run again (`runs/r23/own_checks.txt`).
   The strict antenna check fails (see Open).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit c1585be (5 steps, 949 s with `SIGNOFF_JOBS=4`, beside r23's sign-off run), with the bench's
-  per-row wait-state check.
+  fresh clone of commit 17d9249 (6 steps, 1,216 s with `SIGNOFF_JOBS=4`, beside run r26), with the bench's
+  late-resolution run.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
   d3889ce, r19 on b71a070, r21 on d6cb289).
 - Top timing after routing: r21's top finished 17 ps short on `u_port_regs1`, from a size-1 register driving
@@ -158,22 +161,18 @@ Open:
   PSLVERR undefined outside the ready cycle, so no bench check reads it.
 - Antennas across the partitions' edges: `make antenna-strict` (`flow/antenna_strict.sh`) runs the kit's antenna
   deck on the merged top GDS, made stricter at run time so that a diode or a driver counts only where it joins the
-  gate's net at or below the metal being judged. It fails on every top built so far. r19's GDS had one gate at a
-  ratio of 249.7, a hold delay cell behind `u_port3`'s `cfg_rx_cal[28]`, whose diode in the top joined the net
-  on Metal5 only. r21 gives the partition's abstract antenna values on every signal pin (`flow/lef_antenna.py`)
-  and puts a diode beside the gate behind each partition input before global routing. Its GDS has 3 gates over
-  200 on Metal4 (265.7 and 204.8 in `u_port3`, 220.7 in `u_port1`), and r23's GDS has the same three. Each is a hold delay cell
-  (`cfg_tx_cal[16]`, `bist_ren`) that the hold repair put between the port and the gate that the port's diode
-  stood beside, so the diode is 30 to 36 um away and joins above Metal4. The diodes must be placed after the last
-  hold repair, beside the gate then behind the port, or beside the port itself. The branch `port-diode-pin`
-  places them at the ports (run r24, partition only, record there): the partition still closes, but the
-  legalization leaves the diodes 10 to 119 um from their ports, and r21's stand up to 555 um from the nearest
-  gate on their nets. Neither placement puts the diode beside the gate, and why the rows near the ports have no
-  free site was not looked into. No top was built on it. The same check passes on r21's partition GDS alone. The sign-off command runs no antenna deck
-  on the merged GDS. Its antenna check at the top now judges the partitions' pins and passes, and so does
-  OpenROAD's checker in the flow, which credits a diode that joins the net on any metal (shown on r18's top with a
-  gate area set on that pin). The kit's own deck, unmodified, also credits a diode or driver on any metal. The
-  miss stands in `signoff/pending`.
+  gate's net at or below the metal being judged, and `make antenna-strict-pos_port` runs it on the partition's GDS
+  alone. The sign-off command runs no antenna deck on the merged GDS, and its antenna check, like OpenROAD's
+  checker and the kit's unmodified deck, credits a diode or driver that joins the net on any metal. The strict
+  check failed on every top up to r23. r21's and r23's GDS had 3 gates over 200 on Metal4, hold delay cells that
+  the hold repair had put between a partition input and the gate that the input's diode stood beside. From r25 the
+  partition puts the diodes in after each repair, beside the gate then on each input port's net
+  (`flow/port_diodes.tcl`, checked by `make port-diodes`), and r23's top streamed with r25's partition no longer
+  shows those gates. It shows a gate inside `u_ram_data0` at 256.6 on Metal3 instead, behind an address pin whose
+  driver stands 220 um away, which the partition's GDS alone shows too (`runs/r25_port_diodes_after_repair.rst`).
+  r26 puts a diode in front of each SRAM input on a long net, and the strict deck passes on r26's partition alone
+  (730 s at 4 threads). The merged top of r26 is still being built, so the row in `signoff/pending` stays until its
+  strict check passes.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness.
