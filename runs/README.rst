@@ -340,7 +340,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers; strict antenna deck on the partition alone 1 SRAM input over (2 polygons)
      - sign-off cell area 825,600
-   * - r26 both levels, ``make signoff``, diodes after each repair and at SRAM inputs
+   * - r26 both levels, ``make signoff``, diodes after each repair and at SRAM inputs (top stopped in detailed route)
      - 17d9249
      - pos_port
      - filled, extracted, views; whole sign-off run with ``--record`` (SIGNOFF PASS); strict antenna deck on the partition alone passes
@@ -350,6 +350,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers
      - sign-off cell area 826,140
+   * - r27 top, r23's routed top on r26's partition
+     - 9b6fe61
+     - pos_top
+     - filled, extracted; top's own checks; strict antenna deck on the merged GDS passes; whole sign-off run at ``-j 4``
+     - +0.075 (flat +0.046)
+     - 0
+     - +0.056 (flat +0.051)
+     - 0
+     - 0 routing markers (r23's wiring)
+     - as r23
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

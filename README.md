@@ -35,13 +35,16 @@ post-route round.
 - Both runs lay where no locked limits stand beside them, so they give the lock check as not applicable;
   `signoff lock` in the working checkout gives LOCK PASS.
 
-Both levels are signed off by the command. `signoff/pending` holds one row of our own, the strict antenna check of
-the merged top GDS, which no sign-off check covers (see Open). Run r26, `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone
-of 17d9249, rebuilds both levels with the partition's diodes after each repair and in front of its SRAM inputs.
+Both levels are signed off by the command. Run r26, `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of
+17d9249, rebuilt both levels with the partition's diodes put in after each repair and in front of its SRAM inputs.
 Its partition gives **SIGNOFF PASS** (setup +0.195 ns, hold +0.067 ns, 61.60 mW, `runs/r26/`), and the strict
-antenna deck passes on its GDS alone; its top was still in detailed routing when this was written. `make signoff` has not been run whole on this
-commit. On d6cb289 (r21) it failed on flat timing, which r23 closes, and on the strict antenna check, which
-r23 still fails.
+antenna deck passes on its GDS alone. Its top's detailed route had not converged after 82 minutes, and the run was
+stopped (`runs/r26_sram_diodes.rst`). Run r27 puts r26's partition under r23's routed top instead
+(`runs/r27_top_on_r26_partition.rst`): the strict antenna deck passes on that merged GDS, so `signoff/pending`
+holds no row. Flat timing, the scan flush, BIST and the four-state run of the final netlists pass there
+(`runs/r27/own_checks.txt`); its top's whole sign-off run was still going when this was written. `make signoff`
+has not yet finished a top on the present flow. On d6cb289 (r21) it failed on flat timing, which r23 closes, and
+on the strict antenna check, which r27 closes.
 
 ![Routed top of run r23: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
@@ -63,7 +66,7 @@ r23 still fails.
 | channels between partitions | at most 30 um | 24 um | r23, `make check-targets` |
 | top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83.3% of the core in partitions and the top's cells (sign-off's utilization), the rest of the rows decap and fill | r23 sign-off |
 | routing, LVS, DRC | clean | clean at both levels | r21 and r23 sign-off |
-| antenna | the kit's ratio limits | the sign-off command's check passes at both levels, at the top now with antenna values on the partition's pins; the kit's deck made stricter finds 3 gates over the ratio limit of 200, up to 265.7, in the merged top GDS (open) | r21 and r23 sign-off; `make antenna-strict` on r21's and r23's GDS |
+| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on the merged top GDS of r27 and on r26's partition alone (r21 and r23: 3 gates over, up to 265.7) | r21 and r23 sign-off; `make antenna-strict` on r27's GDS, `make antenna-strict-pos_port` in r26 |
 | BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r23, `make gate-bist` |
 | scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r21 and r23, `make scan-sim` |
 | four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r21 `make fourstate`; r23 `make fourstate-gate` |
@@ -89,7 +92,7 @@ Closed:
   fresh clone of commit 17d9249 (6 steps, 1,216 s with `SIGNOFF_JOBS=4`, beside run r26), with the bench's
   late-resolution run.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
-  d3889ce, r19 on b71a070, r21 on d6cb289).
+  d3889ce, r19 on b71a070, r21 on d6cb289; r26 on 17d9249 was stopped in the top's detailed route).
 - Top timing after routing: r21's top finished 17 ps short on `u_port_regs1`, from a size-1 register driving
   0.156 pF that no post-route round resizes. The top's third post-route round (`eco3`) first resizes each register
   that starts a path under the 0.1 ns margin (`flow/register_drive.tcl`). On r21's databases it resized two
@@ -136,7 +139,9 @@ Open:
   into.
 - The top's detailed route took 4,979 s at 12 threads in r21 (r19 6,537 s), most of it in the router's last
   iterations on a few markers, and in r21 its two post-route rounds took 2,454 s and 1,771 s more for the same
-  reason (r19 265 s and 11 s). A rip-up script (`flow/route_repair.tcl`) is written and untried.
+  reason (r19 265 s and 11 s). In r26 it was slower still: 169 markers after 18 iterations and 82 minutes, where
+  r21 had 68, one worker taking most of each 7 to 11 minute iteration, and the run was stopped. A rip-up script
+  (`flow/route_repair.tcl`) is written and untried.
 - The top's post-route rounds choose the clock delay cell at the mapper pins by hold alone. In r21 the first
   round chose a `sg13g2_buf_1`, the second round's extraction then read setup -0.540 ns with 9 slew misses, and
   that round went back to a `sg13g2_buf_8`.
@@ -163,16 +168,24 @@ Open:
   deck on the merged top GDS, made stricter at run time so that a diode or a driver counts only where it joins the
   gate's net at or below the metal being judged, and `make antenna-strict-pos_port` runs it on the partition's GDS
   alone. The sign-off command runs no antenna deck on the merged GDS, and its antenna check, like OpenROAD's
-  checker and the kit's unmodified deck, credits a diode or driver that joins the net on any metal. The strict
-  check failed on every top up to r23. r21's and r23's GDS had 3 gates over 200 on Metal4, hold delay cells that
-  the hold repair had put between a partition input and the gate that the input's diode stood beside. From r25 the
-  partition puts the diodes in after each repair, beside the gate then on each input port's net
-  (`flow/port_diodes.tcl`, checked by `make port-diodes`), and r23's top streamed with r25's partition no longer
-  shows those gates. It shows a gate inside `u_ram_data0` at 256.6 on Metal3 instead, behind an address pin whose
-  driver stands 220 um away, which the partition's GDS alone shows too (`runs/r25_port_diodes_after_repair.rst`).
-  r26 puts a diode in front of each SRAM input on a long net, and the strict deck passes on r26's partition alone
-  (730 s at 4 threads). The merged top of r26 is still being built, so the row in `signoff/pending` stays until its
-  strict check passes.
+  checker and the kit's unmodified deck, credits a diode or driver that joins the net on any metal. r21's and r23's
+  GDS had 3 gates over 200 on Metal4, hold delay cells that the hold repair had put between a partition input and
+  the gate that the input's diode stood beside. From r25 the partition puts the diodes in after each repair, beside
+  the gate then on each input port's net (`flow/port_diodes.tcl`, checked by `make port-diodes`), and from r26 a
+  diode in front of each SRAM input on a long net, after r25's partition showed a gate inside `u_ram_data0` at
+  256.6 on Metal3. The strict deck passes on r26's partition alone and on r27's merged GDS, which has r23's top
+  wiring. It has not yet run on a top routed on the present flow's partition views, and the top's own gates get no
+  port diodes, since the top has no level above it here. Three SRAM inputs' nets at the fanout limit have no diode,
+  and one SRAM diode ends on the driver's side of a later buffer (r26).
+- Scheduling of `make -j2 signoff`: a free job slot goes to the next ready part in make's list, so the top's flow
+  started behind the first two proofs (six minutes) and, after the partition's views, behind the strict antenna
+  deck on the partition (twelve minutes) in r26.
+- Memory: in r27 the top's sign-off run at `-j 8`, beside the strict antenna deck and flat timing, was ended by the
+  out-of-memory killer during its DRC decks (10 to 14 GB each, 47 GB on the machine); it passed its checks up to
+  then and was run again at `-j 4`. `make signoff` runs the same parts side by side at `SIGNOFF_JOBS` 8.
+- The partition's register clock arrivals came out 75 ps earlier at the slow corner in r26 than in r21 on the same
+  tree; the cause was not looked into. The padded legalization that makes room for the port diodes can move clock
+  buffers.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness.
@@ -187,7 +200,7 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the four-state run, the bench's late-resolution run on the RTL and on the `apb_slave` line 87 mutant, the partition's flow through global placement with its checks, the flow checks' own self-test, `signoff run --early` on both levels |
 | `make gds-pos_port views-pos_port` | the partition from synthesis to its filled GDS and its views, each stage rerun only when its inputs change |
 | `make gds-pos_top` | the top on the partition's views, to its GDS merged with the partition's |
-| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, the bench's late-resolution run, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the strict antenna check of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
+| `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, the bench's late-resolution run, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the port-diode check, the strict antenna check of the partition alone and of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
 | `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, eco3 (top only), finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
 | `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
