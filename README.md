@@ -36,7 +36,7 @@ post-route round.
   `signoff lock` in the working checkout gives LOCK PASS.
 
 Both levels are signed off by the command. Run r26, `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` on a fresh clone of
-17d9249, rebuilt both levels with the partition's diodes put in after each repair and in front of its SRAM inputs.
+17d9249, rebuilds both levels with the partition's diodes put in after each repair and in front of its SRAM inputs.
 Its partition gives **SIGNOFF PASS** (setup +0.195 ns, hold +0.067 ns, 61.60 mW, `runs/r26/`), and the strict
 antenna deck passes on its GDS alone. Its top's detailed route had not converged after 82 minutes, and the run was
 stopped (`runs/r26_sram_diodes.rst`). Run r27 puts r26's partition under r23's routed top instead
