@@ -44,5 +44,6 @@ machine's out-of-memory killer during its DRC decks (three ``klayout`` processes
 all). Its checks up to then passed. It was run again at ``-j 4`` with nothing beside it but the gate-level
 simulations (``runs/r27/pos_top_signoff.txt``).
 
-Not run on r27: the clock tree report, the targets check and the partition's own sign-off run (r26's stands).
+Not run on r27: the targets check's top half, which reads both levels' sign-off reports, and the partition's own sign-off run
+(r26's stands). The clock tree report passes (slow global skew 0.779 ns over 26,631 clock pins, against 0.726 ns in r23).
 r27 is not a build from a clean checkout: ``make signoff`` on this flow has yet to finish a top (r26).
