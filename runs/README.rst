@@ -353,7 +353,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r27 top, r23's routed top on r26's partition
      - 9b6fe61
      - pos_top
-     - filled, extracted; top's own checks; strict antenna deck on the merged GDS passes; whole sign-off run at ``-j 4``
+     - filled, extracted; top's own checks and the strict antenna deck on the merged GDS pass; whole sign-off run at ``-j 4`` SIGNOFF FAIL (a DRC deck killed for memory; lvs, levels and record without the partition's run)
      - +0.075 (flat +0.046)
      - 0
      - +0.056 (flat +0.051)

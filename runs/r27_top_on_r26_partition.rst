@@ -41,9 +41,26 @@ fast corner than r21's, against which r23's tree was balanced. Flat timing shows
 
 The top's first sign-off run, at ``-j 8`` beside the strict antenna deck and flat timing, was ended by the
 machine's out-of-memory killer during its DRC decks (three ``klayout`` processes of 10 to 14 GB each, 47 GB in
-all). Its checks up to then passed. It was run again at ``-j 4`` with nothing beside it but the gate-level
-simulations (``runs/r27/pos_top_signoff.txt``).
+all). It was run again at ``-j 4`` (``runs/r27/pos_top_signoff.txt``, 8,038 s), beside the gate-level simulations
+and, for part of it, the clock tree report. It gives **SIGNOFF FAIL** with 26 checks passed::
 
-Not run on r27: the targets check's top half, which reads both levels' sign-off reports, and the partition's own sign-off run
-(r26's stands). The clock tree report passes (slow global skew 0.779 ns over 26,631 clock pins, against 0.726 ns in r23).
+    ERROR drc          2 of 3 items passed, 8032 s
+            error run: klayout exited with -9: no output; see .../drc/extra4.log
+    ERROR lvs          10 of 11 items passed, 805 s
+            error inside/pos_port: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pos_port: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 46.466, recorded as 293.03 (within 5.86)
+
+None of the four is a miss of the layout. The out-of-memory killer ended five DRC ``klayout`` processes in the
+run (10 to 15 GB each), and the last, a deck of the ``extra`` group, was not run again. The other three
+failures come from the continuation: the build folder held r26's partition but not its sign-off run, so the
+command found no run of the partition's own for its GDS, could not take the partition as clean inside LVS, and
+counted the partitions at no power (46.466 mW for the top's own cells against 293.03 mW with the partitions).
+Setup (+0.229 ns) and hold (+0.064 ns) equal r23's top sign-off, and routing, antenna, IR drop, bench,
+coverage, mutants (the same two survivors) and gate-level simulation pass.
+
+Not run on r27: the targets check's top half, which reads both levels' sign-off reports, the partition's own
+sign-off run (r26's stands), and a DRC run of the merged top to its end. The clock tree report passes (slow global skew 0.779 ns over 26,631 clock pins, against 0.726 ns in r23).
 r27 is not a build from a clean checkout: ``make signoff`` on this flow has yet to finish a top (r26).

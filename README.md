@@ -41,9 +41,12 @@ Its partition gives **SIGNOFF PASS** (setup +0.195 ns, hold +0.067 ns, 61.60 mW,
 antenna deck passes on its GDS alone. Its top's detailed route had not converged after 82 minutes, and the run was
 stopped (`runs/r26_sram_diodes.rst`). Run r27 puts r26's partition under r23's routed top instead
 (`runs/r27_top_on_r26_partition.rst`): the strict antenna deck passes on that merged GDS, so `signoff/pending`
-holds no row. Flat timing, the scan flush, BIST and the four-state run of the final netlists pass there
-(`runs/r27/own_checks.txt`); its top's whole sign-off run was still going when this was written. `make signoff`
-has not yet finished a top on the present flow. On d6cb289 (r21) it failed on flat timing, which r23 closes, and
+holds no row. Flat timing (+0.046 ns setup, +0.051 ns hold), the clock tree report, the scan flush, BIST and the
+four-state run of the final netlists pass there (`runs/r27/own_checks.txt`). Its top's whole sign-off run gives
+**SIGNOFF FAIL** (`runs/r27/pos_top_signoff.txt`): setup +0.229 ns and hold +0.064 ns as in r23 and 26 checks
+pass, but a DRC deck was ended by the machine's out-of-memory killer, and lvs, levels and record failed because
+the continuation's build folder held r26's partition without its sign-off run. A whole top sign-off on r26's
+partition is therefore still open, and `make signoff` has not yet finished a top on the present flow. On d6cb289 (r21) it failed on flat timing, which r23 closes, and
 on the strict antenna check, which r27 closes.
 
 ![Routed top of run r23: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
