@@ -61,6 +61,11 @@ counted the partitions at no power (46.466 mW for the top's own cells against 29
 Setup (+0.229 ns) and hold (+0.064 ns) equal r23's top sign-off, and routing, antenna, IR drop, bench,
 coverage, mutants (the same two survivors) and gate-level simulation pass.
 
+With r26's partition sign-off folder copied into r27's build folder, ``signoff run --only lvs,levels,record``
+passes lvs (10 of 10, 546 s) and levels. Its record check gives ERROR, since a run of those checks alone writes no
+figure, so the top's power with the partitions was not read again. The DRC decks were not run again: at ``-j 8``
+alone they took about 40 minutes in r23, and less than an hour was left.
+
 Not run on r27: the targets check's top half, which reads both levels' sign-off reports, the partition's own
 sign-off run (r26's stands), and a DRC run of the merged top to its end. The clock tree report passes (slow global skew 0.779 ns over 26,631 clock pins, against 0.726 ns in r23).
 r27 is not a build from a clean checkout: ``make signoff`` on this flow has yet to finish a top (r26).

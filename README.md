@@ -45,8 +45,10 @@ holds no row. Flat timing (+0.046 ns setup, +0.051 ns hold), the clock tree repo
 four-state run of the final netlists pass there (`runs/r27/own_checks.txt`). Its top's whole sign-off run gives
 **SIGNOFF FAIL** (`runs/r27/pos_top_signoff.txt`): setup +0.229 ns and hold +0.064 ns as in r23 and 26 checks
 pass, but a DRC deck was ended by the machine's out-of-memory killer, and lvs, levels and record failed because
-the continuation's build folder held r26's partition without its sign-off run. A whole top sign-off on r26's
-partition is therefore still open, and `make signoff` has not yet finished a top on the present flow. On d6cb289 (r21) it failed on flat timing, which r23 closes, and
+the continuation's build folder held r26's partition without its sign-off run. With that run copied in, lvs and
+levels pass (`--only lvs,levels,record`; record gives no figure in such a run). The merged top's DRC was not run
+again, so a whole top sign-off on r26's partition is still open, and `make signoff` has not yet finished a top on
+the present flow. On d6cb289 (r21) it failed on flat timing, which r23 closes, and
 on the strict antenna check, which r27 closes.
 
 ![Routed top of run r23: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
