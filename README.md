@@ -137,6 +137,10 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
+- A whole top sign-off on the present flow's partition: r26 (`make signoff`) stopped in the top's detailed route,
+  and r27, r23's routed top on r26's partition, passes every sign-off check but the merged DRC, whose deck the
+  out-of-memory killer ended (lvs, levels and record as described above). The top's sign-off figures stand from
+  r23, on r21's partition.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
