@@ -253,7 +253,9 @@ picture-top: build/pos_top/final.odb
 # constraint checks of both levels.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_JOBS_pos_port ?= $(SIGNOFF_JOBS)
-SIGNOFF_JOBS_pos_top ?= $(SIGNOFF_JOBS)
+# Each DRC deck on the merged top takes 11 to 15 GB, and at 4 jobs beside other parts the out-of-memory
+# killer ended decks on the 48 GB machine (run r27).
+SIGNOFF_JOBS_pos_top ?= 3
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff fourstate late-resolution ci-flow flow-selftest ci-early
 
@@ -342,9 +344,14 @@ signoff:
 signoff-pos_port: build/pos_port/final.odb build/pos_port/final.gds
 	signoff run signoff/pos_port.toml --record -j $(SIGNOFF_JOBS_pos_port)
 
+# The top's sign-off run and the strict antenna deck both read the merged GDS with decks of 11 to 15 GB,
+# so they take turns on a lock.
+MERGED_GDS_LOCK := flock build/flow/merged_gds.lock
+
 signoff-pos_top: build/pos_top/final.odb build/pos_top/final.gds build/pos_port/final.gds \
 		build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
-	signoff run signoff/pos_top.toml --record -j $(SIGNOFF_JOBS_pos_top)
+	@mkdir -p build/flow
+	$(MERGED_GDS_LOCK) signoff run signoff/pos_top.toml --record -j $(SIGNOFF_JOBS_pos_top)
 
 # SCAN SHIFT SIMULATION
 # A flush through every chain of each level's final netlist, the partition alone and the top with
@@ -407,7 +414,8 @@ ANTENNA_THREADS ?= 4
 # judged the same way inside the merged GDS.
 .PHONY: antenna-strict antenna-strict-pos_port
 antenna-strict: build/pos_top/final.gds
-	$(FLOW_DIR)/antenna_strict.sh build/pos_top/final.gds pos_top build/flow/antenna_strict $(ANTENNA_THREADS)
+	@mkdir -p build/flow
+	$(MERGED_GDS_LOCK) $(FLOW_DIR)/antenna_strict.sh build/pos_top/final.gds pos_top build/flow/antenna_strict $(ANTENNA_THREADS)
 antenna-strict-pos_port: build/pos_port/final.gds
 	$(FLOW_DIR)/antenna_strict.sh build/pos_port/final.gds pos_port build/flow/antenna_strict_pos_port $(ANTENNA_THREADS)
 

@@ -41,8 +41,40 @@ keeps its setup at +0.038 ns, under the round's 0.1 ns margin, but sign-off read
      - 2.327 and 0.854 ns
 
 The partition's register clock arrivals came out 75 ps earlier at the slow corner than r21's on the same tree
-(the ``cts`` databases are equal byte for byte). The cause was not looked into. The padded legalization that
-makes room for the port diodes can move clock buffers.
+(the ``cts`` databases are equal byte for byte). The whole shift is in one net, ``clk``, from the clock port to
+the tree's two root buffers. r21's first global route in the grt stage sent it 220 um round along the south
+edge, where r21 had placed and legalized its 290 port diodes just before; r26 places its port diodes only after
+the repair, when ``clk`` already has its route, and routes it straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net ``clk`` in the final database
+     - r21
+     - r26
+   * - routed length (half perimeter 752 um)
+     - 975.6 um
+     - 753.9 um
+   * - capacitance in ``final_slow.spef``
+     - 121.5 fF
+     - 88.7 fF
+   * - arrival at ``clkbuf_0_clk/A``, slow
+     - 0.222 ns
+     - 0.176 ns
+   * - mean register clock arrival, slow and fast
+     - 2.402 and 0.886 ns
+     - 2.327 and 0.854 ns
+
+The port is driven by ``sg13g2_buf_4`` in the SDC, so the extra 33 fF and the slower slew into the root
+``sg13g2_buf_16`` cells reach every register alike, and the spread is unchanged (0.527 against 0.530 ns). With
+the two runs' parasitics of ``clk`` swapped between their SPEF files, each run's mean lands on the other's
+(2.326 and 2.403 ns at slow, in OpenROAD on the flow's extraction). The grt stage of each run, replayed to its
+first arrival report from its ``cts`` database at 2 threads, gives the logged means and the same route of
+``clk``, and r21's replayed without its port diodes routes it straight. The rest of the tree is the same in
+both runs to within 28 um of wire on any net, with no diode, hold buffer or non-default rule on a clock net.
+The router gives ``clk`` no priority, so the partition's latency can move by this much with the cells near
+the clock pin. Not tried: routing ``clk`` first, or a root buffer beside the clock pin. The sign-off
+command's extraction was not run on the swapped files.
 
 Parts of ``make signoff`` that passed before the run was stopped: the four-state run of the RTL (54 of 54), the
 expander, realignment and APB wait-state proofs, the late-resolution run, the partition's whole sign-off run, the

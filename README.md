@@ -191,10 +191,15 @@ Open:
   deck on the partition (twelve minutes) in r26.
 - Memory: in r27 the top's sign-off run at `-j 8`, beside the strict antenna deck and flat timing, was ended by the
   out-of-memory killer during its DRC decks (10 to 14 GB each, 47 GB on the machine); it passed its checks up to
-  then and was run again at `-j 4`. `make signoff` runs the same parts side by side at `SIGNOFF_JOBS` 8.
+  then and was run again at `-j 4`, where the killer still ended a deck. `make signoff` now runs the top's
+  sign-off at 3 jobs (`SIGNOFF_JOBS_pos_top`), and that run and the strict antenna deck of the merged top take
+  turns on a lock; no whole `make signoff` has run with that yet.
 - The partition's register clock arrivals came out 75 ps earlier at the slow corner in r26 than in r21 on the same
-  tree; the cause was not looked into. The padded legalization that makes room for the port diodes can move clock
-  buffers.
+  tree. The cause is the route of the net `clk` from the clock port to the tree's root buffers: r21's global
+  route sent it 220 um round the port diodes that it had just placed near the clock pin (121.5 fF against
+  88.7 fF), and the router gives that net no priority, so the latency can move with the cells near the pin
+  (`runs/r26_sram_diodes.rst`). Routing `clk` first or a root buffer beside the pin would hold it; neither is
+  built.
 - Four-state run simulates three RX files as copies patched for Icarus; X-optimism can hide a missing reset whose
   X only reaches an if or case. The gate-level run on the final netlists (`make fourstate-gate`) has neither
   weakness.
