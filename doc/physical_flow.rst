@@ -773,6 +773,11 @@ Own checks at sign-off
        net at or below the metal judged, on the merged top GDS; no other check judges a net across a partition's
        edge
 
+The top's sign-off run and ``antenna-strict`` both read the merged GDS with KLayout decks of 11 to 15 GB
+each, so they take turns on a lock (``flock``), and the top's sign-off runs at 3 jobs
+(``SIGNOFF_JOBS_pos_top``). At 8 jobs beside the strict deck, and at 4 beside the gate-level simulations,
+the out-of-memory killer ended DRC decks on the 48 GB machine (run r27).
+
 Each has a self-test on bad inputs (``make scan-selftest``, the gate-level fault run,
 ``make flat-selftest``, ``make targets-selftest``, ``make flow-selftest``,
 ``make fourstate-gate-selftest``, and a task of each proof that must fail); the strict antenna check
