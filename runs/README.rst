@@ -353,7 +353,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r27 top, r23's routed top on r26's partition
      - 9b6fe61
      - pos_top
-     - filled, extracted; top's own checks and the strict antenna deck on the merged GDS pass; whole sign-off run at ``-j 4`` SIGNOFF FAIL (a DRC deck killed for memory; lvs, levels and record without the partition's run)
+     - filled, extracted; top's own checks and the strict antenna deck on the merged GDS pass; whole sign-off run at ``-j 4`` SIGNOFF FAIL (a DRC deck killed for memory; lvs, levels and record without the partition's run), again at ``-j 2`` on 461800a with the partition's run in its build folder SIGNOFF PASS (setup +0.229, hold +0.064)
      - +0.075 (flat +0.046)
      - 0
      - +0.056 (flat +0.051)

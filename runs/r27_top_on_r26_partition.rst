@@ -66,6 +66,26 @@ passes lvs (10 of 10, 546 s) and levels. Its record check gives ERROR, since a r
 figure, so the top's power with the partitions was not read again. The DRC decks were not run again: at ``-j 8``
 alone they took about 40 minutes in r23, and less than an hour was left.
 
-Not run on r27: the targets check's top half, which reads both levels' sign-off reports, the partition's own
-sign-off run (r26's stands), and a DRC run of the merged top to its end. The clock tree report passes (slow global skew 0.779 ns over 26,631 clock pins, against 0.726 ns in r23).
-r27 is not a build from a clean checkout: ``make signoff`` on this flow has yet to finish a top (r26).
+The clock tree report passes (slow global skew 0.779 ns over 26,631 clock pins, against 0.726 ns in r23).
+
+Whole sign-off again
+--------------------
+
+With the partition's sign-off run in place, the top's whole ``signoff run signoff/pos_top.toml --record -j 2`` was
+run again on the same build folder from a checkout of 461800a (the bench differs from 9b6fe61 only inside the
+late-resolution define), beside the top's detailed route of run r28 at 12 threads. It gives **SIGNOFF PASS**
+with 29 checks passed in 5,673 s (``runs/r27/pos_top_signoff_pass.txt``)::
+
+    PASS  drc          3 of 3 items passed, 5554 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=292.87 period_ns=7.2337 setup_slack_ns=0.22856 hold_slack_ns=0.063705 ...
+    SIGNOFF PASS pos_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Static drop reads 0.433% on VDD and 0.647% on VSS. The machine's memory in use peaked at 28 GB of 47 with both
+runs going (one reading a minute). The targets check, run as ``make check-targets`` runs it on the two levels'
+final databases and whole sign-off reports, passes at both levels: the partition as in r26, and at the top the
+24 um channels, decap 79.33%, spares 4.32% (311 groups, worst point 79.3 um) and the drops added to 0.726%
+(0.907% at 1.25 times the power, against 2%). The run was made by hand, since ``make`` would rebuild the top
+from its floorplan on the new views.
+
+r27 is not a build from a clean checkout: ``make signoff`` on this flow has yet to finish a top (r26, r28).

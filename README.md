@@ -42,14 +42,15 @@ antenna deck passes on its GDS alone. Its top's detailed route had not converged
 stopped (`runs/r26_sram_diodes.rst`). Run r27 puts r26's partition under r23's routed top instead
 (`runs/r27_top_on_r26_partition.rst`): the strict antenna deck passes on that merged GDS, so `signoff/pending`
 holds no row. Flat timing (+0.046 ns setup, +0.051 ns hold), the clock tree report, the scan flush, BIST and the
-four-state run of the final netlists pass there (`runs/r27/own_checks.txt`). Its top's whole sign-off run gives
-**SIGNOFF FAIL** (`runs/r27/pos_top_signoff.txt`): setup +0.229 ns and hold +0.064 ns as in r23 and 26 checks
-pass, but a DRC deck was ended by the machine's out-of-memory killer, and lvs, levels and record failed because
-the continuation's build folder held r26's partition without its sign-off run. With that run copied in, lvs and
-levels pass (`--only lvs,levels,record`; record gives no figure in such a run). The merged top's DRC was not run
-again, so a whole top sign-off on r26's partition is still open, and `make signoff` has not yet finished a top on
-the present flow. On d6cb289 (r21) it failed on flat timing, which r23 closes, and
-on the strict antenna check, which r27 closes.
+four-state run of the final netlists pass there (`runs/r27/own_checks.txt`). Its top's first whole sign-off run
+gave SIGNOFF FAIL (`runs/r27/pos_top_signoff.txt`), from a DRC deck that the out-of-memory killer ended and from
+the partition's sign-off run missing in the continuation's build folder. Run again at `-j 2` with that run in
+place, on a checkout of 461800a, the top's whole `signoff run signoff/pos_top.toml --record` gives **SIGNOFF
+PASS** (setup +0.229 ns, hold +0.064 ns, 292.87 mW, static drop 0.647%, DRC and LVS clean;
+`runs/r27/pos_top_signoff_pass.txt`), and the targets check passes at both levels. So both levels are signed
+off on the present flow's partition, with r23's top wiring. `make signoff` has not yet finished a top on the
+present flow: r26 stopped in the top's detailed route, and r28 continues r26's build folder from there. On
+d6cb289 (r21) it failed on flat timing, which r23 closes, and on the strict antenna check, which r27 closes.
 
 ![Routed top of run r23: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
@@ -137,10 +138,8 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
-- A whole top sign-off on the present flow's partition: r26 (`make signoff`) stopped in the top's detailed route,
-  and r27, r23's routed top on r26's partition, passes every sign-off check but the merged DRC, whose deck the
-  out-of-memory killer ended (lvs, levels and record as described above). The top's sign-off figures stand from
-  r23, on r21's partition.
+- `make signoff` has not finished a top on the present flow's partition views. r26 stopped in the top's detailed
+  route, and r27's signed-off top is r23's wiring with r26's partition put under it by hand.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
