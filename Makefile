@@ -131,7 +131,7 @@ build/$(1)/grt.odb: build/$(1)/grt.hash
 	$$(call run,grt,$(1),$(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 build/$(1)/route.hash: FORCE build/$(1)/grt.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/grt.odb $(FLOW_DIR)/droute.tcl $$($(1)_COMMON) $(FAST_VIEWS)
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/grt.odb $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/route_repair.tcl $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/route.odb: build/$(1)/route.hash
 	$$(call run,route,$(1),$(OPENROAD) $(FLOW_DIR)/droute.tcl)
 

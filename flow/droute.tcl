@@ -8,9 +8,22 @@ read_db $out/grt.odb
 set ::clock_tree_built 1
 prepare_design constraints/$level.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+source $::env(FLOW_DIR)/route_repair.tcl
+
+# A level that gives route_repair_after stops the router after that many iterations and routes the
+# nets that its markers name again from scratch, since the router can spend a quarter of an hour an
+# iteration on one marker that it no longer moves.
+proc route_block {out} {
+  if {[info exists ::route_repair_after]} {
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::route_repair_after -verbose 1
+    repair_route_markers $out/route_drc.rpt $::route_repair_rounds $::route_repair_iterations
+  } else {
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+  }
+}
 
 # DETAILED ROUTING
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+route_block $out
 
 # ANTENNAS AFTER DETAILED ROUTING
 # A net still over the ratio gets a diode and the router runs again, at most twice unless the
@@ -22,11 +35,11 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $out
   repair_antennas $antenna_diode -iterations 1
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  route_block $out
 }
 check_antennas -report_file $out/antenna.rpt
 set antenna_violations [ant::antenna_violation_count]
-set drc_violations [drt::detailed_route_num_drvs]
+set drc_violations [route_marker_count $out/route_drc.rpt]
 
 # CHECKS
 global_connect

@@ -1,10 +1,6 @@
-# Rip-up and reroute of the nets that the detailed router's markers name.
-#
-# The router can spend long iterations on a few markers in tiles that it no longer changes (run
-# r16's top: 17 markers from the 20th iteration to the 46th, up to 20 minutes an iteration). Each
-# round removes the wires of every signal net that a marker names, routes those nets again
-# globally and in detail, and reads the markers again; the caller judges what is left. No stage
-# sources this yet: it is untried.
+# Rip-up and reroute of the nets that the detailed router's markers name. Each round removes the
+# wires of every signal net that a marker names, routes those nets again globally and in detail,
+# and reads the markers again; the caller judges what is left.
 
 # The router's marker count, from its report
 proc route_marker_count {report} {

@@ -102,3 +102,8 @@ set antenna_guard_fanout 8
 # Each round reroutes the whole top (close to an hour at 9 threads in r12)
 set antenna_rounds 3
 set route_iterations 64
+# In r28 the router was down to one marker at its 40th iteration and then spent over 15 minutes on each
+# stubborn-tile iteration, so it stops there and the markers' nets are routed again (flow/droute.tcl).
+set route_repair_after 40
+set route_repair_rounds 3
+set route_repair_iterations 20
