@@ -891,8 +891,11 @@ by ``make signoff`` in one command with every checkpoint equal; both whole sign-
   flow's estimates of drop before then are pessimistic by that much.
 * The top's detailed route took 8,995 s on r16 against 7,017 s on r15, most of it in stubborn-tile
   iterations of up to 20 minutes for the last 17 markers, and its first post-route round's route
-  took 38 minutes for 12 nets. ``flow/route_repair.tcl`` (rip-up and reroute of the nets that the
-  markers name) is written but not yet sourced by any stage.
+  took 38 minutes for 12 nets. r26's and r28's top route, equal iteration for iteration at 12 threads, was
+  down to one marker at the 40th iteration and then took over 15 minutes for each stubborn-tile
+  iteration. The top's route now stops after 40 iterations and routes the nets that the markers name
+  again (``route_repair_after`` in its settings, ``flow/route_repair.tcl``); the partition's route is
+  unchanged.
 * ``flow/place.tcl`` still says that a port meeting only a block's pins keeps its plain wire; at
   the top the floorplan now buffers every such port first, so the case no longer arises there.
   The comment is shared with the partition, whose place stage would rerun on any change.
