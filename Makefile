@@ -138,7 +138,7 @@ build/$(1)/route.odb: build/$(1)/route.hash
 # Post-route timing repair on the routed block's own extraction, in two rounds: each round's
 # new wires are extracted again before the next
 build/$(1)/eco.hash: FORCE build/$(1)/route.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_diodes.tcl $(FLOW_DIR)/clock_arrivals.tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_diodes.tcl $(FLOW_DIR)/decap_room.tcl $(FLOW_DIR)/clock_arrivals.tcl \
 		$(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	$$(call run,eco1_extract,$(1),ODB=build/$(1)/route.odb SPEF=build/$(1)/eco1.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
@@ -152,7 +152,7 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 # round's database: registers that start paths under the margin are resized first
 # (flow/register_drive.tcl), then the round runs as before
 build/$(1)/eco3.hash: FORCE build/$(1)/eco.odb
-	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/register_drive.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_diodes.tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ build/$(1)/eco.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/register_drive.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_diodes.tcl $(FLOW_DIR)/decap_room.tcl \
 		$(FLOW_DIR)/clock_arrivals.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_hook.tcl) $$($(1)_COMMON) $(FAST_VIEWS)
 build/$(1)/eco3.odb: build/$(1)/eco3.hash
 	$$(call run,drive_extract,$(1),ODB=build/$(1)/eco.odb SPEF=build/$(1)/drive.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)

@@ -8,6 +8,7 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
 source $::env(FLOW_DIR)/port_diodes.tcl
+source $::env(FLOW_DIR)/decap_room.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -133,7 +134,7 @@ if {[info exists port_diodes] && $port_diodes} {
     }
   }
 }
-detailed_placement
+legalize_changed $changed locked
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

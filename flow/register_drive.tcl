@@ -1,5 +1,6 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/decap_room.tcl
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
 set out $::env(OUT_DIR)
@@ -69,7 +70,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+legalize_changed $changed locked
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
