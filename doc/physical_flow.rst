@@ -635,6 +635,15 @@ their pins lose their wires, and global and detailed routing run again on those 
 same antenna rounds as the route stage. Without a miss a round passes its input on unchanged.
 A round stops on any routing marker or antenna violation left.
 
+Where a new or resized cell finds no free site, the decap cells within 10 um of each changed cell
+(and one row above and below) are removed and the legalization runs again (``flow/decap_room.tcl``,
+also used by the top's register resizing). The decap that the ``grt`` stage inserts fills whole
+regions at the top's west end: in run r28 the rows within 240 um of a hold buffer at (285, 213) um
+were 97% used, 44% of them by decap, and the first round stopped with DPL-0036. The fallback
+removed 24 decap cells there, and the largest move was 2.7 um. The 9% decap share leaves a point
+of margin over the 8% target for such removals, and the top's finish stage fills the free sites
+with decap again.
+
 At the top a third round runs as a stage of its own (``eco3``, on ``eco.odb``). It first resizes
 each register that starts a path under the 0.1 ns margin to the next drive strength of its own cell
 (``flow/register_drive.tcl``), since the repair sizes no register, and routes the resized cells'
