@@ -360,6 +360,26 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers (r23's wiring)
      - as r23
+   * - r28 top, r26's build continued by ``make`` (post-route rounds not finished)
+     - 461800a, with 7d81136's legalization change
+     - pos_top
+     - routed clean in 9,105 s (43 iterations and two antenna rounds); first post-route round legalized after removing 24 decap cells, its route at 71 markers after 19 iterations
+     - +0.284 (global-route parasitics)
+     - not read
+     - -0.116 (before post-route repair)
+     - 0
+     - 0 routing markers after the route stage
+     - not measured
+   * - r29 top, route stopped after 40 iterations with marker repair (not finished)
+     - 5bd2fc1, then 7d81136
+     - pos_top
+     - partition route and top floorplan to global route rerun, each equal to r26's; detailed route equal to r28's through the 40th iteration, then repair of the last marker's two nets
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - repair running
+     - not measured
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

@@ -49,8 +49,13 @@ place, on a checkout of 461800a, the top's whole `signoff run signoff/pos_top.to
 PASS** (setup +0.229 ns, hold +0.064 ns, 292.87 mW, static drop 0.647%, DRC and LVS clean;
 `runs/r27/pos_top_signoff_pass.txt`), and the targets check passes at both levels. So both levels are signed
 off on the present flow's partition, with r23's top wiring. `make signoff` has not yet finished a top on the
-present flow: r26 stopped in the top's detailed route, and r28 continues r26's build folder from there. On
-d6cb289 (r21) it failed on flat timing, which r23 closes, and on the strict antenna check, which r27 closes.
+present flow: r26 stopped in the top's detailed route, and runs r28 and r29 continue r26's build folder with
+`make` (`runs/r28_r29_top_present_flow.rst`). Where a stage ran again there because a script changed, it gave
+r26's database byte for byte. r28's top routed clean after 9,105 s, and its first post-route round then found
+no site for a hold buffer in the decap-filled west end; a post-route round now removes the decap next to such a
+cell, and r28 went on from there. Neither run had finished the top's post-route rounds when this was written. On
+d6cb289 (r21) `make signoff` failed on flat timing, which r23 closes, and on the strict antenna check, which r27
+closes.
 
 ![Routed top of run r23: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
@@ -93,10 +98,11 @@ Closed:
   proof, the stream-out self-test, the clock tree report and the expander, realignment and APB wait-state proofs
   pass (`runs/r21/own_checks.txt`). Flat timing failed there by 17 ps and passes on r23's databases (slow setup
   +0.075 ns, worst hold +0.050 ns (fast; slow +0.199 ns)), where the top's own checks were run again (`runs/r23/own_checks.txt`).
-  The strict antenna check fails (see Open).
+  The strict antenna check failed on r21's and r23's merged GDS (3 gates) and passes on r27's, where flat
+  timing, the scan flush, gate-level BIST and four-state and the targets check pass too (`runs/r27/`).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit 17d9249 (6 steps, 1,216 s with `SIGNOFF_JOBS=4`, beside run r26), with the bench's
-  late-resolution run.
+  fresh clone of commit 7d81136 (6 steps, 1,165 s with `SIGNOFF_JOBS=4`, beside runs r28 and r29), with the
+  bench's late-resolution run.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
   d3889ce, r19 on b71a070, r21 on d6cb289; r26 on 17d9249 was stopped in the top's detailed route).
 - Top timing after routing: r21's top finished 17 ps short on `u_port_regs1`, from a size-1 register driving
@@ -139,7 +145,8 @@ Closed:
 
 Open:
 - `make signoff` has not finished a top on the present flow's partition views. r26 stopped in the top's detailed
-  route, and r27's signed-off top is r23's wiring with r26's partition put under it by hand.
+  route, and r27's signed-off top is r23's wiring with r26's partition put under it by hand. r28 and r29 were
+  still in the top's post-route stages when this was written.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
@@ -148,8 +155,12 @@ Open:
 - The top's detailed route took 4,979 s at 12 threads in r21 (r19 6,537 s), most of it in the router's last
   iterations on a few markers, and in r21 its two post-route rounds took 2,454 s and 1,771 s more for the same
   reason (r19 265 s and 11 s). In r26 it was slower still: 169 markers after 18 iterations and 82 minutes, where
-  r21 had 68, one worker taking most of each 7 to 11 minute iteration, and the run was stopped. A rip-up script
-  (`flow/route_repair.tcl`) is written and untried.
+  r21 had 68, one worker taking most of each 7 to 11 minute iteration, and the run was stopped. r28 repeated r26's
+  route iteration for iteration and routed clean at the 43rd, after 18.6 minutes on its last marker. The top's
+  route now stops after 40 iterations and routes the markers' nets again (`flow/route_repair.tcl`); in r29 that
+  repair was running on one marker when this was written. The post-route rounds are slow for the same reason:
+  r28's first round routed 40 nets again from 4,680 markers and was at 71 after about 100 minutes, since the
+  spine's Metal2 and Metal3 are crowded with the neighbor bus and the traffic-manager buses.
 - The top's post-route rounds choose the clock delay cell at the mapper pins by hold alone. In r21 the first
   round chose a `sg13g2_buf_1`, the second round's extraction then read setup -0.540 ns with 9 slew misses, and
   that round went back to a `sg13g2_buf_8`.
