@@ -63,6 +63,8 @@ shorts) and was at 71 after 19 iterations and about 100 minutes, with iterations
 round started from 970 markers after 29 nets and took 39 minutes. The spine's Metal2 and Metal3 carry the
 neighbor bus and the traffic-manager buses, so a net routed again there crosses many others.
 
+Excerpts of the logs are in ``runs/r28/logs.txt``.
+
 Not reached
 -----------
 
