@@ -60,8 +60,10 @@ passed with a largest move of 2.7 um. r28 went on with that change alone put on 
 
 The round then routed 40 nets again. The detailed route started from 4,680 markers (1,964 Metal3 and 932 Metal2
 shorts) and was at 71 after 19 iterations and about 100 minutes, with iterations of 5 to 14 minutes. r21's first
-round started from 970 markers after 29 nets and took 39 minutes. The spine's Metal2 and Metal3 carry the
-neighbor bus and the traffic-manager buses, so a net routed again there crosses many others.
+round started from 970 markers after 29 nets and took 39 minutes. Most markers are Metal3 and Metal2 shorts, and
+the spine's Metal2 and Metal3 carry the neighbor bus and the traffic-manager buses, which we take to be the cause;
+the spine's own track usage was not measured (Metal3 is 44.7% used over the whole top at global route, with no
+overflow).
 
 Excerpts of the logs are in ``runs/r28/logs.txt``.
 

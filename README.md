@@ -159,8 +159,9 @@ Open:
   route iteration for iteration and routed clean at the 43rd, after 18.6 minutes on its last marker. The top's
   route now stops after 40 iterations and routes the markers' nets again (`flow/route_repair.tcl`); in r29 that
   repair was running on one marker when this was written. The post-route rounds are slow for the same reason:
-  r28's first round routed 40 nets again from 4,680 markers and was at 71 after about 100 minutes, since the
-  spine's Metal2 and Metal3 are crowded with the neighbor bus and the traffic-manager buses.
+  r28's first round routed 40 nets again from 4,680 markers and was at 71 after about 100 minutes. The likely
+  cause is the crowding of the spine's Metal2 and Metal3 by the neighbor bus and the traffic-manager buses; the
+  spine's own usage was not measured (Metal3 is 44.7% used over the whole top at global route).
 - The top's post-route rounds choose the clock delay cell at the mapper pins by hold alone. In r21 the first
   round chose a `sg13g2_buf_1`, the second round's extraction then read setup -0.540 ns with 9 slew misses, and
   that round went back to a `sg13g2_buf_8`.
