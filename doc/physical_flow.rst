@@ -904,7 +904,11 @@ by ``make signoff`` in one command with every checkpoint equal; both whole sign-
   down to one marker at the 40th iteration and then took over 15 minutes for each stubborn-tile
   iteration. The top's route now stops after 40 iterations and routes the nets that the markers name
   again (``route_repair_after`` in its settings, ``flow/route_repair.tcl``); the partition's route is
-  unchanged.
+  unchanged. In r29 that stop came where r28's had one marker left, a Metal3 short between the clock
+  net ``clknet_leaf_108_clk_regs`` and the C1 pin of the ``sg13g2_a221oi_1`` beside it, and three
+  rounds on the two nets that it names left it in place. Later rounds now also take the nets on the
+  pins of the cells within 3 um of a marker in the second round and 6 um in the third (29 and 52
+  nets there, counted on r29's database); no route has run with them yet.
 * ``flow/place.tcl`` still says that a port meeting only a block's pins keeps its plain wire; at
   the top the floorplan now buffers every such port first, so the case no longer arises there.
   The comment is shared with the partition, whose place stage would rerun on any change.
