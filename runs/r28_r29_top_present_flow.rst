@@ -48,6 +48,19 @@ iteration and routes the two nets that the marker names (``_05390_`` and the clo
     r28 and r29 on: 87 66 49 46 43 40 37 36 35 34 34 16 16 16 2 2 2 2 2 2 1 1
     r28 on: 1 1 0 (18.6 minutes); r29: stops, repairs
 
+The three repair rounds, each a detailed route of up to 20 iterations, left that marker where it was::
+
+    route repair: round 3, 1 markers, 2 signal nets named: _05390_ clknet_leaf_108_clk_regs
+    violation type: Short
+        srcs: net:_05390_ net:clknet_leaf_108_clk_regs
+        bbox = (2616.8600, 229.6400) - (2617.0600, 229.8400) on Layer Metal3
+
+``_05390_`` ends at the C1 pin of the ``sg13g2_a221oi_1`` ``_10238_``, just above the short, so the clock
+wire and that pin's access compete for one spot. Since 7f2c97a the second and third rounds also take the nets on
+the pins of the cells within 3 and 6 um of a marker (29 and 52 nets here, counted on r29's global-route
+database); no route has run with that yet. r29 went on into its first antenna round with the marker left, and
+its route stage was expected to stop on it.
+
 First post-route round
 ---------------------
 
