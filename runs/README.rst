@@ -378,7 +378,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - not reached
      - not reached
      - 0
-     - 1 marker after three repair rounds on its two nets
+     - 1 marker after three repair rounds on its two nets; route stage stopped on it
      - not measured
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish

@@ -58,8 +58,14 @@ The three repair rounds, each a detailed route of up to 20 iterations, left that
 ``_05390_`` ends at the C1 pin of the ``sg13g2_a221oi_1`` ``_10238_``, just above the short, so the clock
 wire and that pin's access compete for one spot. Since 7f2c97a the second and third rounds also take the nets on
 the pins of the cells within 3 and 6 um of a marker (29 and 52 nets here, counted on r29's global-route
-database); no route has run with that yet. r29 went on into its first antenna round with the marker left, and
-its route stage was expected to stop on it.
+database). r29 went on into its antenna rounds with the marker left, and its route stage stopped on it
+(``CHECK route: 1 DRC violations``, ``route_failed.odb`` written).
+
+On that ``route_failed.odb``, a scratch session ran the second round by hand with the 3 um reach: 30 nets
+routed again, starting from 300 markers and down to 7 after 12 iterations of the detailed route (about 18
+minutes at 12 threads), where the session was left running at the time of writing. Rerouting in this part of
+the spine spreads to the nets around it, as in the post-route round, so the wider rounds are not yet shown to
+clear a marker.
 
 First post-route round
 ---------------------
