@@ -62,7 +62,7 @@ database). r29 went on into its antenna rounds with the marker left, and its rou
 (``CHECK route: 1 DRC violations``, ``route_failed.odb`` written).
 
 On that ``route_failed.odb``, a scratch session ran the second round by hand with the 3 um reach: 30 nets
-routed again, starting from 300 markers and down to 7 after 12 iterations of the detailed route (about 18
+routed again, starting from 300 markers and down to 7 after 11 iterations of the detailed route (about 18
 minutes at 12 threads), where the session was left running at the time of writing. Rerouting in this part of
 the spine spreads to the nets around it, as in the post-route round, so the wider rounds are not yet shown to
 clear a marker.

@@ -160,7 +160,7 @@ Open:
   route now stops after 40 iterations and routes the markers' nets again (`flow/route_repair.tcl`). In r29 three
   rounds on the two nets that the last marker names left it in place (a Metal3 short between a clock net and a
   cell pin beside it), and r29's route stage stopped on it. Later rounds now take the nets of the cells near a
-  marker as well; tried by hand on r29's stopped database, that second round went from 300 markers to 7 in 12
+  marker as well; tried by hand on r29's stopped database, that second round went from 300 markers to 7 in 11
   iterations, so it is not yet shown to clear a marker. The post-route rounds are slow for the same reason:
   r28's first round routed 40 nets again from 4,680 markers and was at 71 after about 100 minutes. The likely
   cause is the crowding of the spine's Metal2 and Metal3 by the neighbor bus and the traffic-manager buses; the
