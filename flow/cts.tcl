@@ -141,8 +141,37 @@ if {[info exists clock_sink_reach]} {
     }
     set name [[$iterm getInst] getName]
     if {$best eq "NULL"} {
-      puts [format "outlying clock sink %s, %.1f um from its driver on %s: no leaf of its branch within %.0f um has room, left" \
-        $name [expr {$distance / double($dbu)}] [$net getName] $clock_sink_reach]
+      # No leaf in reach: the register gets a leaf buffer of its own beside it, a sibling of its
+      # leaf (same driver, same cell), so that it keeps the leaves' depth and the long wire runs
+      # from the lightly loaded driver of the leaves instead. r33 left u_nb_pipe.stage2_valid_reg
+      # on a leaf 658 um away among port 2's registers, past which only the gated stage-two tree
+      # has leaves, and sign-off read its clock 0.565 ns after the port registers' mean.
+      set leaf_driver [clock_driver $net]
+      set parent [[$leaf_driver findITerm A] getNet]
+      set parent_loads 0
+      foreach parent_iterm [$parent getITerms] {
+        if {[$parent_iterm isInputSignal]} {
+          incr parent_loads
+        }
+      }
+      if {![string match clkbuf_leaf_* [$leaf_driver getName]] || $parent_loads >= $clock_cluster_size} {
+        puts [format "outlying clock sink %s, %.1f um from its driver on %s: no leaf of its branch within %.0f um has room, and its leaf's driver has %d loads, left" \
+          $name [expr {$distance / double($dbu)}] [$net getName] $clock_sink_reach $parent_loads]
+        continue
+      }
+      set own_name clkbuf_leaf_own_${moved}_[$root getName]
+      set own_buffer [odb::dbInst_create $block [$leaf_driver getMaster] $own_name]
+      set own_net [odb::dbNet_create $block clknet_leaf_own_${moved}_[$root getName]]
+      $own_net setSigType CLOCK
+      [$own_buffer findITerm A] connect $parent
+      [$own_buffer findITerm X] connect $own_net
+      $iterm disconnect
+      $iterm connect $own_net
+      $own_buffer setLocation $x $y
+      $own_buffer setPlacementStatus PLACED
+      puts [format "outlying clock sink %s, %.1f um from its driver on %s: no leaf of its branch within %.0f um has room, clocked by %s of its own beside it, a sibling of %s" \
+        $name [expr {$distance / double($dbu)}] [$net getName] $clock_sink_reach $own_name [$leaf_driver getName]]
+      incr moved
       continue
     }
     $iterm disconnect
@@ -152,7 +181,7 @@ if {[info exists clock_sink_reach]} {
       $name [expr {$distance / double($dbu)}] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     incr moved
   }
-  puts "outlying clock sinks: [llength $far_sinks] farther than $clock_sink_reach um from their driver, $moved moved"
+  puts "outlying clock sinks: [llength $far_sinks] farther than $clock_sink_reach um from their driver, $moved moved or given a leaf"
 }
 
 # Each SRAM is clocked by a buffer of its own beside its pins, a sibling of the nearest leaf

@@ -73,9 +73,10 @@ set clock_cluster_size 8        ;# Liberty's fanout limit
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 # A register farther than this from the buffer that drives its clock moves to the nearest leaf of
-# its branch with room (flow/cts.tcl, OUTLYING SINKS). r30's tree left one 1,128 um from its leaf
-# buffer, whose clock slew sign-off read at 227 ps (typ) against 150 ps, and one at 658 um; at 150 um
-# the rule found 59 registers, most within 350 um of their buffer, where sign-off read no slew over.
+# its branch with room, or else gets a leaf buffer of its own (flow/cts.tcl, OUTLYING SINKS). r30's
+# tree left one 1,128 um from its leaf buffer, whose clock slew sign-off read at 227 ps (typ)
+# against 150 ps, and one at 658 um; at 150 um the rule found 59 registers, most within 350 um of
+# their buffer, where sign-off read no slew over.
 set clock_sink_reach 400
 set hold_margin 0.05
 # Clock wires while the partitions' branch and the delay chain are balanced (flow/pos_top/clock_hook.tcl):
