@@ -306,9 +306,9 @@ fourstate-gate-selftest: build/pos_top/final.v build/pos_port/final.v
 	tests/fourstate/gate.sh --selftest --top build/pos_top/final.v --port build/pos_port/final.v
 
 # TARGETS THAT SIGN-OFF DOES NOT JUDGE
-# The IR split reads both levels' sign-off reports, so this runs after their whole runs.
+# The IR split reads both levels' sign-off reports, so make signoff runs this after both whole runs.
 .PHONY: check-targets targets-selftest
-check-targets: build/pos_port/final.odb build/pos_top/final.odb $(if $(SIGNOFF_WHOLE),| signoff-pos_port signoff-pos_top)
+check-targets: build/pos_port/final.odb build/pos_top/final.odb
 	status=0; \
 	openroad -python -exit $(FLOW_DIR)/check_targets.py --level pos_port --odb build/pos_port/final.odb || status=1; \
 	openroad -python -exit $(FLOW_DIR)/check_targets.py --level pos_top --odb build/pos_top/final.odb \
@@ -348,27 +348,34 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # 1. the flows of both levels, in a make of their own outside make's job slots (an explicit -j1
 #    takes a sub-make out of them), and beside them the parts that read the RTL alone, in the
 #    job slots (SIGNOFF_RTL_PARTS);
-# 2. once the flows are built, every other part (SIGNOFF_PARTS), side by side under make -j.
+# 2. once the flows are built, the top's whole run and then the strict antenna deck of the merged
+#    top in a make of their own outside the job slots (SIGNOFF_TOP_PARTS), and beside them every
+#    other part in the job slots (SIGNOFF_PARTS);
+# 3. once both are done, the targets check, which reads both whole runs' reports.
 # Every part whose inputs were built runs (make -k), and the target fails if any part or flow
-# failed; with a flow failed, step 2 does not run. Inside step 2 the targets check waits for both
-# whole runs, whose reports it reads, and the strict antenna check of the merged top for the top's.
-# The flows come first because they and the top's whole run are the longest chain: with every part
-# in one make -j2, a freed job slot went to whichever part make reached first, and the top's flow
-# waited behind proofs and the partition's strict antenna deck (r26) or did not start while two
-# proofs ran (r30 and r31, first tries).
+# failed; with a flow failed, steps 2 and 3 do not run.
+# The flows and the top's whole run are the longest chain, so neither waits for a job slot: with
+# every part in one make -j2, a freed slot went to whichever part make reached first, and the top's
+# flow waited behind proofs and the partition's strict antenna deck (r26), did not start while two
+# proofs ran (r30 and r31, first tries), or the top's whole run waited 49 minutes behind the
+# partition's parts (r32).
 SIGNOFF_FLOWS := gds-pos_port views-pos_port gds-pos_top
 SIGNOFF_RTL_PARTS := fourstate proof-expander proof-realign proof-apb-waits late-resolution
-SIGNOFF_PARTS := signoff-pos_top antenna-strict signoff-pos_port flat-timing clock-tree fourstate-gate scan-sim gate-bist \
-	check-targets antenna-strict-pos_port port-diodes scan-inputs stream-selftest
-.PHONY: signoff $(SIGNOFF_PARTS) $(SIGNOFF_RTL_PARTS)
+SIGNOFF_TOP_PARTS := signoff-pos_top antenna-strict
+SIGNOFF_PARTS := signoff-pos_port flat-timing clock-tree fourstate-gate scan-sim gate-bist \
+	antenna-strict-pos_port port-diodes scan-inputs stream-selftest
+.PHONY: signoff $(SIGNOFF_TOP_PARTS) $(SIGNOFF_PARTS) $(SIGNOFF_RTL_PARTS)
 signoff:
 	@status=0; \
 	$(MAKE) -j1 --no-print-directory $(SIGNOFF_FLOWS) & flows=$$!; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_RTL_PARTS) || status=1; \
 	if wait $$flows; then \
-	  $(MAKE) --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_PARTS) || status=1; \
+	  $(MAKE) -j1 --no-print-directory -k SIGNOFF_WHOLE=1 $(SIGNOFF_TOP_PARTS) & top=$$!; \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_PARTS) || status=1; \
+	  wait $$top || status=1; \
+	  $(MAKE) --no-print-directory check-targets || status=1; \
 	else \
-	  echo "signoff: a flow failed, so these parts were not run: $(SIGNOFF_PARTS)"; status=1; \
+	  echo "signoff: a flow failed, so these parts were not run: $(SIGNOFF_TOP_PARTS) $(SIGNOFF_PARTS) check-targets"; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: every part passed"; \
 	else echo "signoff: failed, see the parts and flows that make names above"; exit 1; fi

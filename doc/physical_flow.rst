@@ -771,11 +771,15 @@ Own checks at sign-off
 ``make signoff`` runs both levels' whole sign-off runs and these, and fails if any fails. It
 builds the flows of both levels first, in a make of their own outside make's job slots (an
 explicit ``-j1`` takes a sub-make out of them), and beside them, in the job slots, the parts that
-read the RTL alone (four-state run, proofs, late-resolution run). Once the flows are built, every
-other part runs, side by side under ``make -j``. With every part in one ``make -j2``, a freed slot
+read the RTL alone (four-state run, proofs, late-resolution run). Once the flows are built, the
+top's whole run and then the strict antenna deck of the merged top run in a second make of their
+own outside the job slots, and every other part beside them under ``make -j``; the targets check,
+which reads both whole runs' reports, runs last. With every part in one ``make -j2``, a freed slot
 went to whichever part make reached first: in r26 the top's flow waited behind two proofs and the
-partition's strict antenna deck, and in r30's and r31's first tries both slots went to the
-four-state run and the proofs while no flow ran, with the top's parts first in the list as well.
+partition's strict antenna deck, in r30's and r31's first tries both slots went to the four-state
+run and the proofs while no flow ran, with the top's parts first in the list as well, and in r32
+the top's whole run waited 49 minutes for a slot behind the partition's parts. The three-step
+order was written after r33 and has not yet had a whole ``make signoff`` run.
 
 .. list-table::
    :header-rows: 1
