@@ -52,3 +52,6 @@ within 400 um had room, and the long wire puts it late. The other 25 pass, among
 stands in ``signoff/pending``. A leaf of its own for such a register, a sibling of the nearest
 leaf of its branch, or a larger reach when no leaf has room, is the next step; neither is built.
 
+The session ended before ``mutants`` reported, and the run ended with it: r33 has 26 of the top's
+27 checks, and no ``report.json``. Run r34 builds the next step (``runs/r34_own_leaf.rst``).
+
