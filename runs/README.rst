@@ -413,12 +413,22 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r33 top, outlying registers moved to a leaf of their branch (r32's build copied)
      - 32ffca1
      - pos_top
-     - top from its floorplan to the filled GDS; route clean after 7 iterations and one antenna round; first post-route round repaired hold (99 nets, 394 s); top whole run fails ``clocks`` on the port registers' spread (0.565 ns at ``u_nb_pipe.stage2_valid_reg``), slew items pass, DRC, LVS, IR and gate-level simulation pass; mutants not reported when recorded
+     - top from its floorplan to the filled GDS; route clean after 7 iterations and one antenna round; first post-route round repaired hold (99 nets, 394 s); top whole run fails ``clocks`` on the port registers' spread (0.565 ns at ``u_nb_pipe.stage2_valid_reg``), slew items pass, DRC, LVS, IR and gate-level simulation pass; mutants not reported (the session ended first)
      - +0.128
      - 0
      - +0.053
      - 0
      - 0 routing markers; drc and lvs pass
+     - not recorded
+   * - r34 top, a leaf buffer of its own for the outlying register (r33's build copied)
+     - ef9b853
+     - pos_top
+     - top from its floorplan to the filled GDS; route clean after 12 iterations with one antenna round; ``signoff --only clocks,slack``: port registers' spread 0.258 ns, clock slew 76.7 ps, slack 30 of 30 (setup +0.364, hold +0.057); the pending row's removal asked for
+     - +0.188
+     - 0
+     - +0.019
+     - 0
+     - 0 routing markers
      - not recorded
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
