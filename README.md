@@ -40,8 +40,12 @@ them `slack` (setup +0.298 ns, hold +0.060 ns in its timing tables), `electrical
 nearest leaf of its branch with room instead (32ffca1). Run r33 builds the top on that (`runs/r33_clock_leaf_move.rst`):
 its clock slew items pass, and `clocks` still fails on one item, `u_nb_pipe.stage2_valid_reg` 0.565 ns after the
 port registers' mean at slow, a register 658 um from its leaf for which no leaf of its branch within 400 um has
-room; its other 25 checks that had reported when this was written pass, DRC, LVS, IR and gate-level simulation
-among them, and only mutants had not reported.
+room; its other 25 checks that had reported pass, DRC, LVS, IR and gate-level simulation among them, and the
+session ended before mutants reported. The clock tree stage now gives such a register a leaf buffer of its own
+beside it, a sibling of its leaf (ef9b853). Run r34 builds the top on that (`runs/r34_own_leaf.rst`), and
+sign-off's `clocks` check passes on it (port registers' spread 0.258 ns at slow against 0.5 ns, clock slew
+76.7 ps at typ against 150 ps), as does `slack` (setup +0.364 ns, hold +0.057 ns); those two were the only checks
+run on r34, and the pending row is removed (be7e878), so `signoff/pending` is empty.
 
 Run r30 (`runs/r30_spine_via_arrays.rst`) found why the top's detailed routes of r26 to r29 took hours: each
 Metal1 rail met the spine's 12 um TopMetal1 straps through a via stack as wide as the strap, whose pads on Metal2
@@ -67,7 +71,7 @@ are the slow top routes that r30 explains.
 |---|---|---|---|
 | core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.195 ns; top +0.298 ns; flat +0.055 ns | r32 sign-off (the top's run by hand, its timing tables); r32 `make flat-timing` |
 | hold, every corner | slack >= 0 | partition +0.067 ns; top +0.060 ns; flat +0.050 ns (fast; slow +0.187 ns) | r32 sign-off (the top's run by hand, its timing tables); r32 `make flat-timing` |
-| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | slew: none over at the top in r33 (r32: 153 ps at 4 pins of one leaf); spread **missed at the top**: 0.565 ns at `u_nb_pipe.stage2_valid_reg` (r32 0.548 ns); the partition passes | r32 and r33 sign-off, `signoff/pending` |
+| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | top: slew 76.7 ps, spread 0.258 ns (r33: 0.565 ns at `u_nb_pipe.stage2_valid_reg`; r32: 153 ps at 4 pins of one leaf); the partition passes | r34 sign-off (`--only clocks,slack`); r32 and r33 sign-off |
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r21 and r23 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r21 and r23 sign-off, bench |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r21 and r23 sign-off, bench |
@@ -125,6 +129,13 @@ Closed:
   no functional round repaired them, and r30's top missed hold there by 0.019 ns at the fast corner. The top's
   `eco_shift` round times the shift mode with `scan_en` at 1, reads its constraints again after the extraction
   and repairs hold under 0.05 ns (r32: 2 hold buffers).
+- Clock slew and the port registers' spread at the top: the tree builder clustered two registers far from their
+  leaf buffers (r30: 1,128 um and 658 um), and sign-off read 227 ps of clock slew at the first (typ, against
+  150 ps). The clock tree stage moves a register over 400 um from its clock's driver to the nearest leaf of its
+  branch with room within 400 um (32ffca1, r33), or else gives it a leaf buffer of its own beside it, a sibling of
+  its leaf (ef9b853, r34). On r34's top, sign-off's `clocks` check passes: slew 76.7 ps, the port registers'
+  spread 0.258 ns at slow against 0.5 ns (r33: 0.565 ns at `u_nb_pipe.stage2_valid_reg`, which only the gated
+  stage-two tree's leaves were near).
 - Antenna rounds at the top: r31's three rounds after the detailed route left one violation that the third
   round's reroute made; with five rounds r32's route was clean after the fourth.
 - Top timing after routing: r21's top finished 17 ps short on `u_port_regs1`, from a size-1 register driving
@@ -166,18 +177,11 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
-- The top's whole run fails the `clocks` check (`signoff/pending`). On r32 the clock tree stage's buffers beside two
-  registers far from their leaf buffers left four registers at 153 ps of clock slew (typ, against 150 ps) and one
-  port register 0.548 ns after the port registers' mean (slow, against 0.5 ns). From 32ffca1 the stage moves such
-  a register to the nearest leaf of its branch with room within 400 um; on r33 that closes the slew, and
-  `u_nb_pipe.stage2_valid_reg`, 658 um from its leaf with no leaf of its branch with room in reach, is 0.565 ns
-  after the mean (r30 was within the limit with it there). A leaf of its own for such a register, a sibling of the
-  nearest leaf of its branch, is the next step; it is not built. r33's top run had not finished when this was
-  written (mutants not reported).
 - `make signoff` in one command has not finished on the present flow: in r32 its top's whole run waited 49 minutes
   for a job slot and then on the lock behind a strict antenna deck run by hand on the same GDS, and make was
   stopped; the top's whole run of the same database, run by hand with its own output folder, gave the result
-  above, and the targets check was run by hand on it.
+  above, and the targets check was run by hand on it. The top's whole run on the present flow (r34's clock tree)
+  has run only its `clocks` and `slack` checks.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
@@ -240,9 +244,10 @@ Open:
 - Scheduling of `make -j2 signoff`: a free job slot goes to whichever part make reaches, so in r26 the top's flow
   started behind two proofs and the partition's strict antenna deck, and in r30's and r31's first tries no flow
   stage ran while two proofs did. From 4887c89 the flows are built first, in a make outside the job slots, beside
-  the RTL-only parts. In the second step the stamps of the top's stages are checked again, one job at a time, and
-  in r32 the partition's whole run and its strict antenna deck took both slots first, so the top's whole run
-  started about 49 minutes after the flows ended.
+  the RTL-only parts. In r32's second step the partition's whole run and its strict antenna deck took both slots
+  first, so the top's whole run started about 49 minutes after the flows ended. From 2a0c43e the top's whole run
+  and the strict antenna deck of the merged top run in a make of their own outside the job slots, and the targets
+  check after both whole runs; that order has not yet finished a whole `make signoff`.
 - Memory: in r27 the top's sign-off run at `-j 8`, beside the strict antenna deck and flat timing, was ended by the
   out-of-memory killer during its DRC decks (10 to 14 GB each, 47 GB on the machine); it passed its checks up to
   then and was run again at `-j 4`, where the killer still ended a deck. `make signoff` now runs the top's
