@@ -532,6 +532,17 @@ of the spine. So at the top:
 * Each post-route round sizes the chain's last cell again, and then the delay cell at each
   partition's clock pin, for the best hold through the partitions' mapper pins at both corners on
   the extracted wires (``flow/pos_top/eco_hook.tcl``).
+* The tree builder's clusters can leave a register far from its leaf buffer: r30's top clocked
+  ``u_port_regs0.cfg_rx_cal[21]_reg`` from a leaf 1,128 um away (227 ps of clock slew at typ at
+  sign-off, against 150 ps) and ``u_nb_pipe.stage2_valid_reg`` from one 658 um away. With
+  ``clock_sink_reach`` set (400 um at the top), ``flow/cts.tcl`` moves each register farther than
+  that from its clock's driver to the nearest leaf of the same branch root with fewer than 8 sinks
+  within the reach. Where there is none, the register gets a leaf buffer of its own beside it, of
+  its leaf's cell and driven by its leaf's driver, so that it keeps the leaves' depth. The valid
+  register needs that: the leaves near it all belong to the gated stage-two tree. Buffering it
+  beside the register at the end of the long leaf wire (r32) left it 0.548 ns after the port
+  registers' mean, leaving it there (r33) 0.565 ns, against sign-off's 0.5 ns; its own leaf (r34)
+  puts the worst port register at 0.258 ns.
 * Top ports wired only to a partition pin are left to the partition's own hold (they are
   ``dont_touch`` for repair), and take no diode: their top wire is the 10 um margin.
 
