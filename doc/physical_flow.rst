@@ -539,10 +539,10 @@ of the spine. So at the top:
   that from its clock's driver to the nearest leaf of the same branch root with fewer than 8 sinks
   within the reach. Where there is none, the register gets a leaf buffer of its own beside it, of
   its leaf's cell and driven by its leaf's driver, so that it keeps the leaves' depth. The valid
-  register needs that: the leaves near it all belong to the gated stage-two tree. Buffering it
-  beside the register at the end of the long leaf wire (r32) left it 0.548 ns after the port
-  registers' mean, leaving it there (r33) 0.565 ns, against sign-off's 0.5 ns; its own leaf (r34)
-  puts the worst port register at 0.258 ns.
+  register needs that: the leaves near it all belong to the gated stage-two tree. Buffered at the
+  end of the long leaf wire (r32), it was 0.548 ns after the port registers' mean, and left on
+  that leaf (r33) 0.565 ns, against sign-off's 0.5 ns; with its own leaf (r34) the worst port
+  register is 0.258 ns from the mean.
 * Top ports wired only to a partition pin are left to the partition's own hold (they are
   ``dont_touch`` for repair), and take no diode: their top wire is the 10 um margin.
 
