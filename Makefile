@@ -38,10 +38,12 @@ FORCE:
 # A stage that fails leaves no output behind that would pass for a good one.
 .DELETE_ON_ERROR:
 
+# Two makes can check it at once (make signoff's second step), so each writes a file of its own
+# first: with one shared name, r35's two makes removed each other's file and the top's failed.
 $(TOOLS): FORCE
 	@mkdir -p $(dir $@)
-	@{ yosys -V; openroad -version; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; { yosys -V; openroad -version; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # run STAGE LEVEL COMMAND: run a stage with its log and its run time under build/LEVEL
 define run
