@@ -350,9 +350,9 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # 1. the flows of both levels, in a make of their own outside make's job slots (an explicit -j1
 #    takes a sub-make out of them), and beside them the parts that read the RTL alone, in the
 #    job slots (SIGNOFF_RTL_PARTS);
-# 2. once the flows are built, the top's whole run and then the strict antenna deck of the merged
-#    top in a make of their own outside the job slots (SIGNOFF_TOP_PARTS), and beside them every
-#    other part in the job slots (SIGNOFF_PARTS);
+# 2. once the flows are built, the partition's whole run, the top's whole run and the strict
+#    antenna deck of the merged top, one after the other in a make of their own outside the job
+#    slots (SIGNOFF_TOP_PARTS), and beside them every other part in the job slots (SIGNOFF_PARTS);
 # 3. once both are done, the targets check, which reads both whole runs' reports.
 # Every part whose inputs were built runs (make -k), and the target fails if any part or flow
 # failed; with a flow failed, steps 2 and 3 do not run.
@@ -360,11 +360,14 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 # every part in one make -j2, a freed slot went to whichever part make reached first, and the top's
 # flow waited behind proofs and the partition's strict antenna deck (r26), did not start while two
 # proofs ran (r30 and r31, first tries), or the top's whole run waited 49 minutes behind the
-# partition's parts (r32).
+# partition's parts (r32). The top's whole run follows the partition's, because it checks a
+# partition inside the merged GDS unless that partition's own run has passed: in r35 it started
+# beside the partition's run, one of its DRC decks grew to 25.7 GB on the flat GDS and the
+# out-of-memory killer ended it.
 SIGNOFF_FLOWS := gds-pos_port views-pos_port gds-pos_top
 SIGNOFF_RTL_PARTS := fourstate proof-expander proof-realign proof-apb-waits late-resolution
-SIGNOFF_TOP_PARTS := signoff-pos_top antenna-strict
-SIGNOFF_PARTS := signoff-pos_port flat-timing clock-tree fourstate-gate scan-sim gate-bist \
+SIGNOFF_TOP_PARTS := signoff-pos_port signoff-pos_top antenna-strict
+SIGNOFF_PARTS := flat-timing clock-tree fourstate-gate scan-sim gate-bist \
 	antenna-strict-pos_port port-diodes scan-inputs stream-selftest
 .PHONY: signoff $(SIGNOFF_TOP_PARTS) $(SIGNOFF_PARTS) $(SIGNOFF_RTL_PARTS)
 signoff:

@@ -783,14 +783,17 @@ Own checks at sign-off
 builds the flows of both levels first, in a make of their own outside make's job slots (an
 explicit ``-j1`` takes a sub-make out of them), and beside them, in the job slots, the parts that
 read the RTL alone (four-state run, proofs, late-resolution run). Once the flows are built, the
-top's whole run and then the strict antenna deck of the merged top run in a second make of their
-own outside the job slots, and every other part beside them under ``make -j``; the targets check,
-which reads both whole runs' reports, runs last. With every part in one ``make -j2``, a freed slot
-went to whichever part make reached first: in r26 the top's flow waited behind two proofs and the
-partition's strict antenna deck, in r30's and r31's first tries both slots went to the four-state
-run and the proofs while no flow ran, with the top's parts first in the list as well, and in r32
-the top's whole run waited 49 minutes for a slot behind the partition's parts. The three-step
-order was written after r33 and has not yet had a whole ``make signoff`` run.
+partition's whole run, the top's whole run and the strict antenna deck of the merged top run one
+after the other in a second make of their own outside the job slots, and every other part beside
+them under ``make -j``; the targets check, which reads both whole runs' reports, runs last. With
+every part in one ``make -j2``, a freed slot went to whichever part make reached first: in r26 the
+top's flow waited behind two proofs and the partition's strict antenna deck, in r30's and r31's
+first tries both slots went to the four-state run and the proofs while no flow ran, and in r32 the
+top's whole run waited 49 minutes for a slot behind the partition's parts. The top's whole run
+follows the partition's because the command checks a partition's layout inside the merged GDS
+unless that partition's own run has passed: in r35 the top's run started beside the partition's,
+checked the merged GDS flat, and one of its DRC decks grew to 25.7 GB before the out-of-memory
+killer ended it. This order (7bf9486 and later) has not yet had a whole ``make signoff`` run.
 
 .. list-table::
    :header-rows: 1
