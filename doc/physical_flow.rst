@@ -793,7 +793,7 @@ top's whole run waited 49 minutes for a slot behind the partition's parts. The t
 follows the partition's because the command checks a partition's layout inside the merged GDS
 unless that partition's own run has passed: in r35 the top's run started beside the partition's,
 checked the merged GDS flat, and one of its DRC decks grew to 25.7 GB before the out-of-memory
-killer ended it. This order (7bf9486 and later) has not yet had a whole ``make signoff`` run.
+killer ended it. This order (bd2a22b) has not yet had a whole ``make signoff`` run.
 
 .. list-table::
    :header-rows: 1
