@@ -430,10 +430,30 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers
      - not recorded
+   * - r35 ``make signoff`` from an empty build folder
+     - 2a0c43e (records-only commits and 7bf9486 pulled before any sign-off run)
+     - pos_port, pos_top
+     - both flows to GDS (partition equal to r26, top equal to r34); partition whole run SIGNOFF PASS; every own check passes; the top's whole run did not start (tools-file race between step 2's two makes); started by hand beside the partition's run it checked the merged GDS flat and lost a DRC deck to the out-of-memory killer (21 checks passed, ``clocks`` and ``slack`` among them); started again by hand after the partition's
+     - +0.188 (flat +0.036)
+     - 0
+     - +0.019 (flat +0.019)
+     - 0
+     - 0 routing markers
+     - not recorded
+   * - r36 ``make signoff`` from an empty build folder
+     - 7bf9486
+     - pos_port, pos_top
+     - partition flow and RTL-only parts pass; top route ended by the out-of-memory killer beside r35's top DRC decks; not resumed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not recorded
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
 whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
-placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r30's,
+placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r35's,
 drawn by ``make picture-top``. ``runs/signoff.csv`` is written by
 ``signoff run signoff/LEVEL.toml --record`` and committed as the command wrote it.

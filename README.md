@@ -18,59 +18,51 @@ RTL freeze: the RTL is frozen at commit 01ce01c, whose change gives the two lane
 core reset (found by the gate-level four-state run; built first on the branch `lane-reset` as run r18). The freeze
 before it stood at f9cd1d0. Later fixes to the frozen design are made on the layout, as scripted stages.
 
-Figures below come from run r32 unless a row names another (`runs/r31_r32_make_signoff.rst`, excerpts in
-`runs/r32/`). Run r31 is `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` in a fresh clone with an empty build folder;
-its checkout moved from 4887c89 to 757eec7 before any stage that reads a changed file ran, and every partition
-checkpoint equals r26's byte for byte, up to the final database, netlist, abstract and timing views. r31's top
-route stopped on one antenna violation, and run r32 continues r31's build folder with the same command on
-90b5a5a, which gives the top five antenna rounds. r32's partition whole run gives **SIGNOFF PASS** (setup +0.195 ns,
-hold +0.067 ns, 61.6 mW), and every own check passes on r32's netlists and databases: flat timing (slow setup
-+0.055 ns, worst hold +0.050 ns at fast), the clock tree report, the scan flush of every chain at both levels, BIST
-of all twelve SRAMs on the final netlists, the four-state runs of the RTL (54 of 54) and of the final netlists (53
-of 53), the three proofs, the late-resolution run, the strict antenna deck on the partition alone and on the
-merged top (0 gates each), port diodes and scan inputs. The top's whole run fails the `clocks` check (listed in
-`signoff/pending`): four registers on one leaf read 153 ps of clock slew at typ against 150 ps, and
-`u_nb_pipe.stage2_valid_reg` lies 0.548 ns after the port registers' mean clock arrival at slow against 0.5 ns,
-both from the buffers that the clock tree stage put beside two registers far from their leaf buffers. That run, made by hand on r32's
-database with its own output folder, passed 22 checks before it was stopped to give its cores to run r33, among
-them `slack` (setup +0.298 ns, hold +0.060 ns in its timing tables), `electrical`, `routing`, `antenna`, `equiv`,
-`ir` and `power`; its LVS, DRC, gate-level simulation and mutants checks had not reported
-(`runs/r32/top_signoff_partial.txt`). So
-`make signoff` has not yet passed on the present flow. The clock tree stage now moves such a register to the
-nearest leaf of its branch with room instead (32ffca1). Run r33 builds the top on that (`runs/r33_clock_leaf_move.rst`):
-its clock slew items pass, and `clocks` still fails on one item, `u_nb_pipe.stage2_valid_reg` 0.565 ns after the
-port registers' mean at slow, a register 658 um from its leaf for which no leaf of its branch within 400 um has
-room; its other 25 checks that had reported pass, DRC, LVS, IR and gate-level simulation among them, and the
-session ended before mutants reported. The clock tree stage now gives such a register a leaf buffer of its own
-beside it, a sibling of its leaf (ef9b853). Run r34 builds the top on that (`runs/r34_own_leaf.rst`), and
-sign-off's `clocks` check passes on it (port registers' spread 0.258 ns at slow against 0.5 ns, clock slew
-76.7 ps at typ against 150 ps), as does `slack` (setup +0.364 ns, hold +0.057 ns); those two were the only checks
-run on r34, and the pending row is removed (be7e878), so `signoff/pending` is empty.
+Figures below come from run r35 unless a row names another (`runs/r35_r36_make_signoff.rst`, excerpts in
+`runs/r35/`). Run r35 is `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` in a fresh clone of 2a0c43e with an empty
+build folder; every partition checkpoint equals r26's byte for byte up to the final database, netlist, abstract and
+timing views, and the top's final database and netlist equal those of run r34. The partition's whole run gives
+**SIGNOFF PASS** (setup +0.195 ns, hold +0.067 ns, 61.6 mW), and every own check passes on r35's netlists and
+databases: flat timing (slow setup +0.036 ns, worst hold +0.019 ns at fast), the clock tree report, the scan flush
+of every chain at both levels, BIST of all twelve SRAMs on the final netlists, the four-state runs of the RTL (54 of
+54) and of the final netlists (53 of 53), the three proofs, the late-resolution run, the strict antenna deck on the
+partition alone (0 gates), port diodes, scan inputs and the stream-out self-test. `make signoff` itself failed: in
+its second step the top's make and the parts' make removed each other's temporary tools file, so the top's whole
+run did not start (fixed in 7bf9486), and the targets check then lacked the top's report. Started by hand beside
+the partition's run, the top's whole run checked the merged GDS flat, with no passing partition report yet, and
+the out-of-memory killer ended one of its DRC decks at 25.7 GB; it had passed 21 checks, `clocks` (16 of 16) and
+`slack` (30 of 30) among them (`runs/r35/top_signoff_first.txt`). `make signoff` now runs the partition's whole
+run before the top's (bd2a22b). The top's whole run was started again by hand at 11:14 on r35's databases;
+its result is not in this commit. Run r36 (`make signoff` on 7bf9486 from an empty folder) lost its top route to
+the out-of-memory killer beside r35's DRC decks and was not resumed. So `make signoff` has not yet passed in
+one command on the present flow.
+
+The top's clock tree now gives a register that lies over 400 um from its leaf buffer, with no leaf of its branch
+in reach that has room, a leaf buffer of its own beside it (ef9b853). On run r34 (`runs/r34_own_leaf.rst`), whose
+top r35 reproduces, sign-off's `clocks` check passes (the port registers' spread 0.258 ns at slow against 0.5 ns,
+clock slew 76.7 ps at typ against 150 ps), and `signoff/pending` is empty. r33 (`runs/r33_clock_leaf_move.rst`)
+had missed by 0.565 ns at `u_nb_pipe.stage2_valid_reg`, whose only near leaves belong to the gated stage-two tree.
 
 Run r30 (`runs/r30_spine_via_arrays.rst`) found why the top's detailed routes of r26 to r29 took hours: each
 Metal1 rail met the spine's 12 um TopMetal1 straps through a via stack as wide as the strap, whose pads on Metal2
 to Metal5 cut every vertical track under a strap at every rail, over half of the spine's width. Held to six cut
-columns (fb3ddd7), the top routed clean after 8 iterations in 948 s, against r28's 43 iterations and 9,105 s, and
-its post-route rounds found nothing to repair. r30's partition gave **SIGNOFF PASS** with r26's figures, and its
-top **SIGNOFF FAIL** on two checks that no stage aimed at: hold in the shift mode at the fast corner into the
-partitions' scan inputs (-0.019 ns at `u_port3/scan_in[0]`), which the top's functional constraints make false,
-and the clock slew of one register (227 ps at typ against 150 ps), which the tree builder had clustered 1,128 um
-from its leaf buffer. The top now takes a post-route round in the shift mode (`eco_shift`), which closes the first
-(r32's `slack` check passes), and the clock tree stage now moves a register over 400 um from its clock's
-driver to a leaf of its branch, which closes the second in r33 (above). The commits after 32ffca1 change the
-records alone.
+columns (fb3ddd7), the top routed clean after 8 iterations in 948 s, against r28's 43 iterations and 9,105 s.
+r30's top missed two checks that no stage aimed at then: hold in the shift mode at the fast corner into the
+partitions' scan inputs (-0.019 ns), which the top's post-route round in the shift mode (`eco_shift`) now closes,
+and the clock slew of one register (227 ps at typ against 150 ps), which the clock tree's rule for outlying
+registers now closes (r33, r34).
 
 Earlier runs signed both levels off on earlier flows: r21 (both levels, d6cb289), r23 (the top, 802bd28), r26
 (the partition, 17d9249) and r27 (r26's partition under r23's top wiring, 461800a) each gave SIGNOFF PASS at
 their levels; their records and excerpts are in `runs/`. Runs r28 and r29 (`runs/r28_r29_top_present_flow.rst`)
 are the slow top routes that r30 explains.
 
-![Routed top of run r30: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
+![Routed top of run r35: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.195 ns; top +0.298 ns; flat +0.055 ns | r32 sign-off (the top's run by hand, its timing tables); r32 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.060 ns; flat +0.050 ns (fast; slow +0.187 ns) | r32 sign-off (the top's run by hand, its timing tables); r32 `make flat-timing` |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.195 ns; top +0.364 ns; flat +0.036 ns | r35 sign-off (partition); r34 sign-off `--only clocks,slack` (top, the database that r35 reproduces); r35 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.057 ns; flat +0.019 ns (fast; slow +0.177 ns) | r35 sign-off (partition); r34 sign-off `--only clocks,slack` (top); r35 `make flat-timing` |
 | clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | top: slew 76.7 ps, spread 0.258 ns (r33: 0.565 ns at `u_nb_pipe.stage2_valid_reg`; r32: 153 ps at 4 pins of one leaf); the partition passes | r34 sign-off (`--only clocks,slack`); r32 and r33 sign-off |
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r21 and r23 sign-off, bench |
 | slot request to transmit word | at most 12 cycles | 9 | r21 and r23 sign-off, bench |
@@ -86,10 +78,10 @@ are the slow top routes that r30 explains.
 | channels between partitions | at most 30 um | 24 um | r23, `make check-targets` |
 | top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83.3% of the core in partitions and the top's cells (sign-off's utilization), the rest of the rows decap and fill | r23 sign-off |
 | routing, LVS, DRC | clean | clean at both levels | r21 and r23 sign-off |
-| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r32's merged top GDS and on its partition alone (r21 and r23: 3 gates over, up to 265.7) | r32 sign-off; `make antenna-strict` (by hand) and `make antenna-strict-pos_port` in r32 |
-| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r32, `make gate-bist` |
-| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r32, `make scan-sim` |
-| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r32 `make fourstate` and `make fourstate-gate` |
+| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r35's partition alone and on r32's merged top GDS (r21 and r23: 3 gates over, up to 265.7); not yet run on r35's merged top | r35 sign-off; `make antenna-strict-pos_port` in r35, `make antenna-strict` (by hand) in r32 |
+| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r35, `make gate-bist` |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r35, `make scan-sim` |
+| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r35 `make fourstate` and `make fourstate-gate` |
 
 Closed:
 - RTL of every unit at full size; RTL freeze at 01ce01c.
@@ -110,12 +102,13 @@ Closed:
   The strict antenna check failed on r21's and r23's merged GDS (3 gates) and passes on r27's, where flat
   timing, the scan flush, gate-level BIST and four-state and the targets check pass too (`runs/r27/`).
 - Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit b6d1ba5 (6 steps, 1,563 s with `SIGNOFF_JOBS=4`, beside runs r30 and r31), with the
-  bench's late-resolution run. The commits after it change the flow's post-route rounds, clock tree stage and
-  top settings, the `signoff` target and the records, none of which CI runs.
+  fresh clone of commit be7e878 (6 steps, 1,533 s with `SIGNOFF_JOBS=4`, beside run r35), with the bench's
+  late-resolution run. The commits after it change the `signoff` target, the tools file's recipe and the records,
+  none of which CI runs.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
-  d3889ce, r19 on b71a070, r21 on d6cb289; r31 and r32 from an empty build folder on the present flow, whose top fails the
-  `clocks` check (`runs/r31_r32_make_signoff.rst`); r26 on 17d9249 was stopped in the top's detailed route).
+  d3889ce, r19 on b71a070, r21 on d6cb289; r26 on 17d9249 was stopped in the top's detailed route). On the
+  present flow it has rebuilt both levels from an empty build folder (r31, r35), but has not yet passed in one
+  command (Open).
 - The top's detailed route: r26 to r29 took hours on a few markers (r28: 43 iterations, 9,105 s at 12 threads,
   and its first post-route round at 71 markers after about 100 minutes). The cause was the spine's power grid:
   each Metal1 rail met the 12 um TopMetal1 straps through a via stack as wide as the strap, whose pads cut every
@@ -177,11 +170,13 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
-- `make signoff` in one command has not finished on the present flow: in r32 its top's whole run waited 49 minutes
-  for a job slot and then on the lock behind a strict antenna deck run by hand on the same GDS, and make was
-  stopped; the top's whole run of the same database, run by hand with its own output folder, gave the result
-  above, and the targets check was run by hand on it. The top's whole run on the present flow (r34's clock tree)
-  has run only its `clocks` and `slack` checks.
+- `make signoff` in one command has not passed on the present flow. In r32 its top's whole run waited 49 minutes
+  for a job slot and make was stopped. In r35 (above) the top's make in step 2 failed on a tools-file race, and
+  the top's whole run, started by hand beside the partition's, lost a DRC deck to the out-of-memory killer on
+  the flat merged GDS; the top's whole run on r35's databases was started again by hand after the partition's
+  run had passed, and the strict antenna deck of r35's merged top and the targets check wait for it. The
+  order of bd2a22b (the partition's whole run, then the top's, then the strict deck, in a make of their own)
+  has not had a whole run.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
