@@ -45,6 +45,10 @@ whole run. With no passing report of the partition yet, the command checked the 
 signoff`` (bd2a22b). The top's whole run was started again by hand at 11:14, with the
 partition's passing report in place.
 
+The strict antenna deck of the merged top (``flow/antenna_strict.sh``, the script of ``make
+antenna-strict``) was run by hand beside that run, outside the merged GDS's lock and with an
+out-of-memory score of 1000: 0 gates, 2,481 s at 4 threads (``runs/r35/antenna_strict_top.txt``).
+
 r36
 ---
 
