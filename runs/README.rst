@@ -433,7 +433,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r35 ``make signoff`` from an empty build folder
      - 2a0c43e (records-only commits and 7bf9486 pulled before any sign-off run)
      - pos_port, pos_top
-     - both flows to GDS (partition equal to r26, top equal to r34); partition whole run SIGNOFF PASS; every own check passes; the top's whole run did not start (tools-file race between step 2's two makes); started by hand beside the partition's run it checked the merged GDS flat and lost a DRC deck to the out-of-memory killer (21 checks passed, ``clocks`` and ``slack`` among them); started again by hand after the partition's
+     - both flows to GDS (partition equal to r26, top equal to r34); partition whole run SIGNOFF PASS; every own check passes; the top's whole run did not start (tools-file race between step 2's two makes); started by hand beside the partition's run it checked the merged GDS flat and lost a DRC deck to the out-of-memory killer (21 checks passed, ``clocks`` and ``slack`` among them); started again by hand after the partition's, it gives SIGNOFF PASS (29 checks, 5,760 s); strict antenna deck on the merged top and the targets check pass (by hand)
      - +0.188 (flat +0.036)
      - 0
      - +0.019 (flat +0.019)

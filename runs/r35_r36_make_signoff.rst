@@ -43,7 +43,17 @@ whole run. With no passing report of the partition yet, the command checked the 
 (30 of 30) among them (``runs/r35/top_signoff_first.txt``); it was stopped at 11:13, since its
 ``drc`` check could no longer pass. The top's run now follows the partition's in ``make
 signoff`` (bd2a22b). The top's whole run was started again by hand at 11:14, with the
-partition's passing report in place.
+partition's passing report in place, and gives **SIGNOFF PASS** in 5,760 s at 3 jobs, 29 checks
+passed (``runs/r35/pos_top_signoff.txt``): setup +0.240 ns and hold +0.057 ns (the run's
+figures), the port registers' spread 0.258 ns and clock slew 76.7 ps, 292.5 mW, static drop 0.508%
+on VDD and 0.662% on VSS, DRC and LVS clean, gate-level simulation, coverage (lines 99.6%,
+branches 99.0%) and mutants (30 of 30, and 18 of 20 of the control set, the two survivors of r21).
+The strict antenna deck that make then started was stopped, since the same script had passed by
+hand (below). ``make check-targets``, run by hand after both whole runs, passes every item at both
+levels (``runs/r35/targets.txt``): the partition's outline, utilization, decap and spare cells as
+in r32, the top's channels (24 um), decap and spare cells, and the drops added, 0.742% against
+1.60% (0.927% at 1.25 times the power against 2%). ``runs/signoff.csv`` holds the figures that
+both whole runs recorded.
 
 The strict antenna deck of the merged top (``flow/antenna_strict.sh``, the script of ``make
 antenna-strict``) was run by hand beside that run, outside the merged GDS's lock and with an

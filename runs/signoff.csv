@@ -2,31 +2,31 @@ name,figure,value
 pos_port,bench_nb_latency_cycles,3
 pos_port,bench_port_gbps,9.9516
 pos_port,bench_tx_latency_cycles,9
-pos_port,cell_area_um2,826394
+pos_port,cell_area_um2,826140
 pos_port,core_area_um2,2.04917e+06
 pos_port,die_area_um2,2.09387e+06
 pos_port,excepted_endpoints,0
 pos_port,exceptions,2
-pos_port,hold_slack_ns,0.067384
+pos_port,hold_slack_ns,0.066991
 pos_port,period_ns,7.2337
-pos_port,power_mw,61.5944
-pos_port,setup_slack_ns,0.192734
+pos_port,power_mw,61.6
+pos_port,setup_slack_ns,0.194893
 pos_port,synth_cells,41132
 pos_port,timed_endpoints,24926
-pos_port,wire_length_um,2.69587e+06
+pos_port,wire_length_um,2.67445e+06
 pos_top,bench_nb_latency_cycles,3
 pos_top,bench_port_gbps,9.9516
 pos_top,bench_tx_latency_cycles,9
-pos_top,cell_area_um2,404684
+pos_top,cell_area_um2,405756
 pos_top,core_area_um2,1.05421e+07
 pos_top,die_area_um2,1.07344e+07
 pos_top,excepted_endpoints,384
 pos_top,exceptions,15
-pos_top,hold_slack_ns,0.063705
+pos_top,hold_slack_ns,0.057059
 pos_top,max_delays_ns,7.2337
 pos_top,period_ns,7.2337
-pos_top,power_mw,293.033
-pos_top,setup_slack_ns,0.145297
+pos_top,power_mw,292.497
+pos_top,setup_slack_ns,0.239991
 pos_top,synth_cells,11895
 pos_top,timed_endpoints,15338
-pos_top,wire_length_um,4.08694e+06
+pos_top,wire_length_um,3.97844e+06
