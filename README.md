@@ -32,8 +32,10 @@ run did not start (fixed in 7bf9486), and the targets check then lacked the top'
 the partition's run, the top's whole run checked the merged GDS flat, with no passing partition report yet, and
 the out-of-memory killer ended one of its DRC decks at 25.7 GB; it had passed 21 checks, `clocks` (16 of 16) and
 `slack` (30 of 30) among them (`runs/r35/top_signoff_first.txt`). `make signoff` now runs the partition's whole
-run before the top's (bd2a22b). The top's whole run was started again by hand at 11:14 on r35's databases;
-its result is not in this commit. Run r36 (`make signoff` on 7bf9486 from an empty folder) lost its top route to
+run before the top's (bd2a22b). Started again by hand once the partition's run had passed, the top's whole
+run on r35's databases gives **SIGNOFF PASS** (setup +0.240 ns, hold +0.057 ns, 292.5 mW, drop 0.662%;
+`runs/r35/pos_top_signoff.txt`), and by hand the strict antenna deck on the merged top (0 gates) and the targets
+check (every item at both levels, drops added 0.742%) pass. Run r36 (`make signoff` on 7bf9486 from an empty folder) lost its top route to
 the out-of-memory killer beside r35's DRC decks and was not resumed. So `make signoff` has not yet passed in
 one command on the present flow.
 
@@ -61,23 +63,23 @@ are the slow top routes that r30 explains.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.195 ns; top +0.364 ns; flat +0.036 ns | r35 sign-off (partition); r34 sign-off `--only clocks,slack` (top, the database that r35 reproduces); r35 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.057 ns; flat +0.019 ns (fast; slow +0.177 ns) | r35 sign-off (partition); r34 sign-off `--only clocks,slack` (top); r35 `make flat-timing` |
-| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | top: slew 76.7 ps, spread 0.258 ns (r33: 0.565 ns at `u_nb_pipe.stage2_valid_reg`; r32: 153 ps at 4 pins of one leaf); the partition passes | r34 sign-off (`--only clocks,slack`); r32 and r33 sign-off |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r21 and r23 sign-off, bench |
-| slot request to transmit word | at most 12 cycles | 9 | r21 and r23 sign-off, bench |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | r21 and r23 sign-off, bench |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run) | r21 sign-off, both levels |
-| RTL line and branch coverage | 90% | pass at both levels | r21 sign-off |
-| partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r21, `make check-targets` |
-| partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r21 sign-off |
-| static IR drop, each level | 0.8% at the workload's power | partition 0.080%; top 0.647% with each partition's 61.59 mW at its pins; 0.727% added, and 0.909% at 1.25 times the power, against 2% | r21 and r23 sign-off; r23 `make check-targets` |
-| power at the workload | none given | partition 61.59 mW; top 293.04 mW with the four partitions | r21 and r23 sign-off |
-| decap | 8% of row area | partition 9.00%; top 79.33% (its free rows are filled with decap for the kit's Activ density) | r21 and r23, `make check-targets` |
-| spare-cell groups | 2% of instances, 100 um reach | partition 2.84%, 161 groups, worst point 78.4 um; top 4.32%, 311 groups, worst point 79.3 um | r21 and r23, `make check-targets` |
-| channels between partitions | at most 30 um | 24 um | r23, `make check-targets` |
-| top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83.3% of the core in partitions and the top's cells (sign-off's utilization), the rest of the rows decap and fill | r23 sign-off |
-| routing, LVS, DRC | clean | clean at both levels | r21 and r23 sign-off |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.195 ns; top +0.240 ns; flat +0.036 ns | r35 sign-off, both levels; r35 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.057 ns; flat +0.019 ns (fast; slow +0.177 ns) | r35 sign-off, both levels; r35 `make flat-timing` |
+| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | top: slew 76.7 ps, spread 0.258 ns (r33: 0.565 ns at `u_nb_pipe.stage2_valid_reg`; r32: 153 ps at 4 pins of one leaf); partition: slew 96.1 ps, spread 0.178 ns | r35 sign-off, both levels |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r35 sign-off, bench, both levels |
+| slot request to transmit word | at most 12 cycles | 9 | r35 sign-off, bench, both levels |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r35 sign-off, bench, both levels |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run) | r35 sign-off, both levels (the draw and survivors of r21) |
+| RTL line and branch coverage | 90% | partition 100% of lines and branches; top 99.6% of lines, 99.0% of branches | r35 sign-off, both levels |
+| partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r35, `make check-targets` |
+| partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r35 sign-off |
+| static IR drop, each level | 0.8% at the workload's power | partition 0.079%; top 0.662% (VSS; VDD 0.508%) with each partition's 61.60 mW at its pins; 0.742% added, and 0.927% at 1.25 times the power, against 2% | r35 sign-off, both levels; r35 `make check-targets` |
+| power at the workload | none given | partition 61.60 mW; top 292.5 mW with the four partitions | r35 sign-off, both levels |
+| decap | 8% of row area | partition 9.00%; top 79.27% (its free rows are filled with decap for the kit's Activ density) | r35, `make check-targets` |
+| spare-cell groups | 2% of instances, 100 um reach | partition 2.84%, 161 groups, worst point 78.4 um; top 4.31%, 311 groups, worst point 76.0 um | r35, `make check-targets` |
+| channels between partitions | at most 30 um | 24 um | r35, `make check-targets` |
+| top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83.3% of the core in partitions and the top's cells (sign-off's utilization), the rest of the rows decap and fill | r35 sign-off |
+| routing, LVS, DRC | clean | clean at both levels | r35 sign-off, both levels |
 | antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r35's partition alone and on r35's merged top GDS (0 gates each; r21 and r23: 3 gates over, up to 265.7) | r35 sign-off; `make antenna-strict-pos_port` in r35, and the same script on the merged top by hand (`runs/r35/antenna_strict_top.txt`) |
 | BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r35, `make gate-bist` |
 | scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r35, `make scan-sim` |
@@ -174,8 +176,8 @@ Open:
   for a job slot and make was stopped. In r35 (above) the top's make in step 2 failed on a tools-file race, and
   the top's whole run, started by hand beside the partition's, lost a DRC deck to the out-of-memory killer on
   the flat merged GDS; the top's whole run on r35's databases was started again by hand after the partition's
-  run had passed, and the targets check waits for it. The strict antenna deck of r35's merged top was run by hand
-  beside it, outside the merged GDS's lock, and passes (0 gates, 2,481 s). The
+  run had passed and gives SIGNOFF PASS, and the strict antenna deck of r35's merged top (run by hand beside it,
+  outside the merged GDS's lock) and the targets check pass. The
   order of bd2a22b (the partition's whole run, then the top's, then the strict deck, in a make of their own)
   has not had a whole run.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
