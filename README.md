@@ -251,7 +251,10 @@ Open:
   then and was run again at `-j 4`, where the killer still ended a deck. `make signoff` now runs the top's
   sign-off at 3 jobs (`SIGNOFF_JOBS_pos_top`), and that run and the strict antenna deck of the merged top take
   turns on a lock. In r30 the top's run at 3 jobs, beside the partition's run, our own checks, the CI run and
-  r31's flow, used at most 25.3 GB.
+  r31's flow, used at most 25.3 GB. In r35 the top's run, started by hand beside the partition's before that had passed,
+  checked the merged GDS flat, and the killer ended a DRC deck at 25.7 GB and, earlier, run r36's top route
+  beside it; `make signoff` now runs the partition's whole run, the top's and the strict deck one after the other
+  (bd2a22b), which no whole run has yet tried.
 - The partition's register clock arrivals came out 75 ps earlier at the slow corner in r26 than in r21 on the same
   tree. The cause is the route of the net `clk` from the clock port to the tree's root buffers: r21's global
   route sent it 220 um round the port diodes that it had just placed near the clock pin (121.5 fF against
