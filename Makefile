@@ -336,11 +336,14 @@ define flat_run
 	  grep -h '^SUMMARY' $$log || true; \
 	done; done; done; exit $$status
 endef
-.PHONY: flat-timing clock-tree flat-selftest
+.PHONY: flat-timing clock-tree clock-edge-selftest flat-selftest
 flat-timing: $(FLAT_INPUTS)
 	$(call flat_run,flat_timing)
 clock-tree: $(FLAT_INPUTS)
 	$(call flat_run,clock_tree_report)
+	python3 $(FLOW_DIR)/check_clock_edge.py --dir build/flat
+clock-edge-selftest: clock-tree
+	$(FLOW_DIR)/clock_edge_selftest.sh build/flat
 flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.odb
 	$(FLOW_DIR)/flat_selftest.sh
 
@@ -367,8 +370,8 @@ flat-selftest: build/pos_top/place.v build/pos_port/place.v build/pos_port/cts.o
 SIGNOFF_FLOWS := gds-pos_port views-pos_port gds-pos_top
 SIGNOFF_RTL_PARTS := fourstate proof-expander proof-realign proof-apb-waits late-resolution
 SIGNOFF_TOP_PARTS := signoff-pos_port signoff-pos_top antenna-strict
-SIGNOFF_PARTS := flat-timing clock-tree fourstate-gate scan-sim gate-bist \
-	antenna-strict-pos_port port-diodes scan-inputs stream-selftest
+SIGNOFF_PARTS := flat-timing clock-tree clock-edge-selftest fourstate-gate scan-sim gate-bist \
+	antenna-strict-pos_port port-diodes scan-inputs stream-selftest power-sources-selftest
 .PHONY: signoff $(SIGNOFF_TOP_PARTS) $(SIGNOFF_PARTS) $(SIGNOFF_RTL_PARTS)
 signoff:
 	@status=0; \
@@ -395,7 +398,16 @@ MERGED_GDS_LOCK := flock build/flow/merged_gds.lock
 signoff-pos_top: build/pos_top/final.odb build/pos_top/final.gds build/pos_port/final.gds \
 		build/pos_port/final.lef build/pos_port/final_slow.lib build/pos_port/final_typ.lib build/pos_port/final_fast.lib
 	@mkdir -p build/flow
+	python3 $(FLOW_DIR)/power_sources.py --log build/pos_top/pdn.log --table signoff/pos_top.sources.toml
 	$(MERGED_GDS_LOCK) signoff run signoff/pos_top.toml --record -j $(SIGNOFF_JOBS_pos_top)
+
+# IR FEED POINTS
+# The top's sign-off feeds its IR analysis at the tap pins that the power-grid stage prints.
+.PHONY: power-sources power-sources-selftest
+power-sources: build/pos_top/pdn.odb
+	python3 $(FLOW_DIR)/power_sources.py --log build/pos_top/pdn.log --table signoff/pos_top.sources.toml --write
+power-sources-selftest: build/pos_top/pdn.odb
+	$(FLOW_DIR)/power_sources_selftest.sh
 
 # SCAN SHIFT SIMULATION
 # A flush through every chain of each level's final netlist, the partition alone and the top with

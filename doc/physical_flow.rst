@@ -274,8 +274,10 @@ TopMetal2 stripes 22 um wide every 55 um across the die (the contract of
 ``flow/pos_port/top_stripes.tcl``), which carry power only. A macro grid joins TopMetal2 to each
 partition's TopMetal1 supply pins with vias alone. The chip ring's taps are TopMetal2 stubs at 1/6,
 1/2 and 5/6 of the width on the north and south edges, the nets' only pins, and sign-off feeds the
-rails there (``[power]`` in ``signoff/pos_top.toml``): 0.641% on VSS and 0.50% on VDD in run r16,
-with each partition drawing its own run's power.
+rails there. ``flow/power_sources.py`` writes the feed points, the tap pins' centres, from the tap
+lines of the power-grid stage into ``signoff/pos_top.sources.toml``, which the top's configuration
+includes, and the top's sign-off target fails while the two differ. Each partition draws its own
+run's power.
 
 Scan
 ====
@@ -529,8 +531,13 @@ of the spine. So at the top:
   back afterwards. The branch is mostly long wire, and on the flow's estimate r12's partition pins
   arrived 0.36 ns later than their extraction showed, so the top lagged the partitions and the
   mapper outputs missed hold by 0.44 ns at slow (run r13 record).
-* Each post-route round sizes the chain's last cell again, and then the delay cell at each
-  partition's clock pin, for the best hold through the partitions' mapper pins at both corners on
+* A partition is closed with an ``sg13g2_buf_4`` driving its clock pin. The hook puts an
+  ``sg13g2_buf_16`` (``clkedge_*``) beside each partition's clock pin, driving it alone, so that
+  the edge there is no slower than the partition assumes. ``make clock-tree`` compares the slew at
+  the loads of each partition's clock pin in the flat design with the partition's own at every
+  corner and mode, and fails where the top's edge is slower.
+* Each post-route round sizes the chain's last cell again, and then the last delay cell ahead of
+  each partition's edge buffer, for the best hold through the partitions' mapper pins at both corners on
   the extracted wires (``flow/pos_top/eco_hook.tcl``).
 * The tree builder's clusters can leave a register far from its leaf buffer: r30's top clocked
   ``u_port_regs0.cfg_rx_cal[21]_reg`` from a leaf 1,128 um away (227 ps of clock slew at typ at
@@ -768,8 +775,8 @@ static analysis of the top's own cells read 0.48% on VDD with six columns agains
   trim removed those straps and then stopped on the band's rails (PDN-0179, scratch trial).
 * Taps: 30 um stubs, VDD 20 um west and VSS 20 um east of each position, ending in the nets' only
   pins. VDD is outermost in the south and VSS in the north; the inner rail's stub passes the
-  outer row through a 40 um gap. ``signoff/pos_top.toml`` gives the pins' centres as power
-  sources.
+  outer row through a 40 um gap. ``signoff/pos_top.sources.toml`` gives the pins' centres as
+  power sources.
 * The grid study (scratch, on the trial placement with 20 mW of top power spread by cell area)
   read 0.61% on VDD and 0.64% on VSS at 100 mW a partition with 8 um straps, against 0.76% and
   0.83% with 4 um straps. The analysis draws each partition's current at its strap midpoints,
@@ -812,8 +819,9 @@ killer ended it. This order (bd2a22b) has not yet had a whole ``make signoff`` r
    * - ``flat-timing``, ``clock-tree``
      - ``flow/flat_timing.tcl``, ``flow/clock_tree_report.tcl``
      - both levels flat in sta with ``read_spef -path`` per partition, each mode and corner; clock
-       arrival and spread at every register and SRAM clock pin of both levels, and clock-tree slew
-       against any ``set_max_transition -clock_path`` (none is set)
+       arrival and spread at every register and SRAM clock pin of both levels, clock-tree slew
+       against any ``set_max_transition -clock_path`` (none is set), and the clock edge at each
+       partition's clock loads against the partition's own (``flow/check_clock_edge.py``)
    * - ``check-targets``
      - ``flow/check_targets.py``
      - outline, channels, decap, spare cells and the IR split across the levels' reports
@@ -823,6 +831,13 @@ killer ended it. This order (bd2a22b) has not yet had a whole ``make signoff`` r
    * - ``stream-selftest``
      - ``flow/stream.py``
      - stream-out stops on a missing cell layout
+   * - ``clock-edge-selftest``
+     - ``flow/clock_edge_selftest.sh``
+     - the clock-edge check fails on a partition edge made 0.5 ns slower and on a missing table
+   * - ``power-sources-selftest``
+     - ``flow/power_sources_selftest.sh``
+     - the feed-point check fails on a point 1.28 um off its tap, on a log without tap lines and on
+       a missing table
    * - ``fourstate``
      - ``tests/fourstate/run.sh``
      - no control output unknown after reset, from all-unknown registers

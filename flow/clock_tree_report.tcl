@@ -46,6 +46,34 @@ foreach pin $clock_network {
   puts $table [format "%s %s %s %.4f %.4f" [get_full_name $pin] $clock_names [string map {" " _} $group] $arrival $slew]
 }
 close $table
+
+# PARTITION CLOCK EDGE
+# Slew at the loads of the partition's clock port, alone (the edge its constraints assume) and in
+# each partition of the flat top (the edge the top delivers): flow/check_clock_edge.py compares them.
+set edge_table [open $out/clock_edge_${level}_${mode}_${corner}.txt w]
+puts $edge_table "# partition pin slew_ns"
+foreach part [expr {$level eq "flat" ? $partitions : {-}}] {
+  set net [get_nets -quiet [expr {$part eq "-" ? "clk" : "$part/clk"}]]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    close $edge_table
+    error "FAIL clock tree: no load on the clock net of [expr {$part eq "-" ? $top : $part}]"
+  }
+  foreach pin $loads {
+    set name [get_full_name $pin]
+    if {$part ne "-"} {
+      set name [string range $name [string length $part/] end]
+    }
+    puts $edge_table [format "%s %s %.4f" $part $name [get_property $pin slew_max]]
+  }
+}
+close $edge_table
+
 if {[llength $shared]} {
   error "FAIL clock tree: [llength $shared] sinks are reached by more than one clock, such as [lindex $shared 0]"
 }

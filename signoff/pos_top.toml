@@ -1,4 +1,5 @@
-include = "signoff/pos_top.limits.toml"
+# The feed points of the IR analysis follow the layout's taps (flow/power_sources.py).
+include = ["signoff/pos_top.limits.toml", "signoff/pos_top.sources.toml"]
 design = "design.json"
 
 # The partition's views: "final" after routing; "pos_port" names the placed views of the trial flow, for early runs.
@@ -80,10 +81,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# The chip ring feeds each rail at three TopMetal2 taps on the north edge and three on the south,
-# at 1/6, 1/2 and 5/6 of the die width, VDD 20 um west and VSS 20 um east of each position. The
-# points are the tap pins' centres that flow/pos_top/pdn.tcl prints for the 7163.52 x 1496.88 um die
-# with the north band.
-[power]
-sources.VDD = [["TopMetal2", 1173.92, 5.67], ["TopMetal2", 3561.76, 5.67], ["TopMetal2", 5949.6, 5.67], ["TopMetal2", 1173.92, 1491.21], ["TopMetal2", 3561.76, 1491.21], ["TopMetal2", 5949.6, 1491.21]]
-sources.VSS = [["TopMetal2", 1213.92, 5.67], ["TopMetal2", 3601.76, 5.67], ["TopMetal2", 5989.6, 5.67], ["TopMetal2", 1213.92, 1491.21], ["TopMetal2", 3601.76, 1491.21], ["TopMetal2", 5989.6, 1491.21]]

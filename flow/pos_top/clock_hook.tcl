@@ -100,6 +100,25 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
 }
+
+# PARTITION CLOCK EDGE
+# A partition is closed with an sg13g2_buf_4 driving its clock pin, and the delay cells above give
+# a slower edge. A buffer beside each pin drives it alone, to keep the edge there no slower than the
+# partition assumes. The clock-tree report compares the two at every corner.
+foreach pin $partition_pins {
+  set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm clk]
+  set pin_box [$iterm getBBox]
+  insert_buffer -buffer_cell $partition_edge_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 4.0}]] \
+    -buffer_name clkedge_[$inst getName] -net_name clkedge_net_[$inst getName]
+  set driver [[$iterm getNet] getITerms]
+  set driver [lmap other $driver {expr {[$other isOutputSignal] ? $other : [continue]}}]
+  if {[llength $driver] != 1 || [[[[lindex $driver 0] getInst] getMaster] getName] ne $partition_edge_buffer} {
+    error "CHECK clock tree: no $partition_edge_buffer drives [get_full_name $pin]"
+  }
+  puts "partition clock edge: [[[lindex $driver 0] getInst] getName] drives [get_full_name $pin]"
+}
 detailed_placement
 estimate_parasitics -placement
 foreach pin $partition_pins {

@@ -3,8 +3,8 @@
 # so their hold rests mostly on the top's registers meeting the partitions' at both corners (the
 # band's rows take hold buffers for what is left at the inputs). The clock hook sized the delay cells on estimates; each round sizes them again on the extracted
 # wires, for the best hold through those pins at the worse corner: first the last cell of the
-# register tree's delay chain, against all four partitions, then the cell at each partition's
-# clock pin, against that partition's pins.
+# register tree's delay chain, against all four partitions, then the last delay cell ahead of each
+# partition's edge buffer, against that partition's pins.
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 proc mapper_hold {pins} {
@@ -62,6 +62,16 @@ foreach partition [$block getInsts] {
   }
   set driver NULL
   foreach iterm [[[$partition findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkedge_* [$driver getName]]} {
+    error "CHECK eco: no edge buffer drives the clock pin of [$partition getName]"
+  }
+  set edge $driver
+  set driver NULL
+  foreach iterm [[[$edge findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
@@ -187,7 +197,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
-    # a partition's clock pin: its cell is sized for the mapper pins' hold above
+    # a partition's clock pin, which its own edge buffer drives (flow/pos_top/clock_hook.tcl)
     continue
   }
   lassign [$inst getLocation] x y

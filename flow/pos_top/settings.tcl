@@ -68,6 +68,7 @@ set scan_skip {{\.stage1(\\\[[0-9]+\\\])?_reg$}}
 # CLOCK TREE
 set clock_port clk
 set clock_root_buffer sg13g2_buf_16
+set partition_edge_buffer sg13g2_buf_16   ;# at each partition's clock pin
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8        ;# Liberty's fanout limit
 set clock_cluster_diameter 60
