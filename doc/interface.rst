@@ -72,17 +72,18 @@ value seen before the edge. The fields of a word are:
 Words of one channel's frame arrive in order and may interleave with other channels' words. A frame may have any
 length from one byte. Frames shorter than 5 payload bytes are sent as they are, but a receiver takes them as runts.
 The traffic manager must end a frame with eop before it sends the next sop on that channel. If it does not, and the
-first frame has not started on the line, its words are released with the new sop and the two go out as one frame with
-a bad FCS.
+first frame is still held (not yet released), its words are released with the new sop and the two go out as one frame
+with a bad FCS. A sop on a channel whose released frame has no eop gives an outcome on that channel that is free,
+since the traffic manager breaks its rule there.
 
 ``tm_tx_ready`` is a register with one bit per channel. A channel's bit is 1 before edge E when the partition is out
 of reset, BIST does not hold the port, and the channel's words kept up to edge E - 2 and not yet read number at most
 R - 2. Ready therefore falls for lack of space at R - 1 words, and a region never holds more than R words.
 
 A frame is held until its eop word is accepted or its own accepted words reach the start level
-``min(max(TX_THRESHOLD, 1), R - 1)``, which is 63 words. From then on it is sent at the
-channel's slots without a gap while its words keep arriving. The derivation is in the Isotherm-POS specification,
-section Transmit path.
+``min(max(TX_THRESHOLD, 1), R - 1)``, 16 words after reset (the clamp R - 1 is 63 words). From then on it is sent at
+the channel's slots without a gap while its words keep arriving. A word transferred at edge A can be read for a
+request sampled at edge A + 1 or later. The derivation is in the Isotherm-POS specification, section Transmit path.
 
 Traffic manager receive
 =======================
@@ -138,15 +139,19 @@ cases, after its wait states:
 * a write to a calendar register of a direction whose commit bit is set (decided in ``port_regs``),
 * the core reset arrives, as seen in ``pclk``, while the access waits.
 
+Such a cut access ends with PSLVERR at the third ``pclk`` edge after the first that samples ``rst_n`` low, one edge
+later when that synchronizer resolves late, unless its acknowledge comes first. It never takes more wait states than
+its row's worst case.
+
 A read or write that ends with PSLVERR returns 0 on ``apb_prdata``. A write of 1 to ``BIST_CTRL`` while BIST runs,
 and a write of 0 to a W1S bit, have no effect and end without error. Reserved bits read 0 and ignore writes.
 
-The number of wait states varies with the phase of the two clocks. Let P0 be the ``pclk`` edge that starts the
-access. The request toggle is picked up at the first ``clk`` edge after P0, or at the second when its synchronizer
-resolves late, and put on the register bus two edges later. Node k answers 2k + 3 edges after that, with k = 0 for
-``mbist_ctrl`` and k = 1 + I for port I. The acknowledge then takes two ``pclk`` edges through its synchronizer, and
-``apb_pready`` is registered one edge later. An access therefore has ``p / 20 ns + 2`` wait states, where p is the
-time from P0 to the first ``pclk`` edge that samples the acknowledge.
+The number of wait states varies with the phase of the two clocks. Let P0 be the ``pclk`` edge that starts the access.
+The request toggle is picked up at the first ``clk`` edge after P0, or at the second when its synchronizer resolves
+late (the pickup edge T), and put on the register bus two edges later. Node k answers 2k + 3 edges after that, with
+k = 0 for ``mbist_ctrl`` and k = 1 + I for port I. The acknowledge then takes two ``pclk`` edges through its
+synchronizer, and ``apb_pready`` is registered one edge later. An access therefore has ``p / 20 ns + 2`` wait states,
+where p is the time from P0 to the first ``pclk`` edge that samples the acknowledge.
 
 =======================  ===============  ===========  ===========
 Registers                Node response    Wait states  Worst case
@@ -158,14 +163,16 @@ port 2                   11               6 or 7       8
 port 3                   13               7 or 8       9
 =======================  ===============  ===========  ===========
 
-The node response counts ``clk`` edges from the pickup of the toggle to the acknowledge. The worst case has both
-synchronizers resolving late. A synchronizer's first flop resolves late, taking its input one edge of its clock
-later, only for a change of its input less than one ``clk`` period (7.2337 ns) before that edge. An older change
-has met the flop's setup time: every path between the two clocks is bounded to one ``clk`` period, and the reset
-pins are asynchronous inputs whose changes are counted from the pin. The same rule holds for the synchronizers of
-``rst_n`` and ``presetn``. Under it the table holds for every access, an access that a core reset cuts included,
-and no access takes more than 9 wait states. A synchronizer that resolved late for an older change, which a met
-setup time excludes, would let an access cut by a core reset take one wait state more than its row, 10 at port 3.
+The node response counts ``clk`` edges from the pickup of the toggle to the acknowledge. Port I's slice takes an
+access in the cycle after edge T + 4 + I. A counter read returns the counter's value in that cycle. A write takes
+effect at edge T + 5 + I. The worst case has both synchronizers resolving late. A synchronizer's first flop resolves
+late, taking its input one edge of its clock later, only for a change of its input less than one ``clk`` period
+(7.2337 ns) before that edge. An older change has met the flop's setup time: every path between the two clocks is
+bounded to one ``clk`` period, and the reset pins are asynchronous inputs whose changes are counted from the pin. The
+same rule holds for the synchronizers of ``rst_n`` and ``presetn``. Under it the table holds for every access, an
+access that a core reset cuts included, and no access takes more than 9 wait states. A synchronizer that resolved late
+for an older change, which a met setup time excludes, would let an access cut by a core reset take one wait state more
+than its row, 10 at port 3.
 
 Ports of pos_top
 ================
@@ -326,7 +333,9 @@ a request with ``map_tx_slot`` = 0, and for receive a line word with ``map_rx_va
 The partition pulses ``cfg_tx_cal_loaded`` or ``cfg_rx_cal_loaded`` for one cycle after it loads, and ``port_regs``
 clears the commit bit on that pulse. While a commit bit is 1, writes to that direction's calendar registers end with
 PSLVERR and leave the bank unchanged, and reads return the programmed bank. Software polls ``CAL_COMMIT`` until the
-bit reads 0. A direction whose mapper never presents slot 0 keeps its commit pending until a core reset.
+bit reads 0. A ``CAL_COMMIT`` bit set by a write whose pickup edge was T is registered in the partition at edge T + 6
++ I, and the first slot 0 (request or valid line word) sampled at or after that edge loads the bank. A direction whose
+mapper never presents slot 0 keeps its commit pending until a core reset.
 
 Every channel keeps its context across a change. A frame in progress carries on at the channel's slots in the new
 calendar, and a channel that has lost all its slots holds its frame until it gets one again.
@@ -363,7 +372,8 @@ Traffic sees BIST as follows:
 * a released frame may still start while its channel keeps reading, and frames still waiting when the channel stops
   are lost without being counted,
 * the first slot of each channel after BIST carries flags, and every channel discards words until its next word with
-  sop,
+  sop. That slot is the channel's first request sampled at or after the edge two before ``tm_tx_ready`` rises. On a
+  port without traffic, ready is low for 2,582 cycles,
 * the scrambler states are kept, and receive traffic, the neighbor bus and the counters carry on.
 
 Registers stay accessible during BIST. A core reset during BIST stops it and clears ``BIST_STATUS``. It drops
@@ -486,9 +496,9 @@ Transmit underrun
 -----------------
 
 An underrun happens when a slot of a channel's frame in progress would have fewer than nine of its bytes and not its
-end, because its next word was not in the FIFO when the slot was scheduled. The line carries the frame's remaining
-bytes, 0x7D 0x7E 0x7E and flags. Up to two bytes of 0x7D 0x7E 0x7E can fall in the channel's next slot.
-``TX_ABORTS`` counts the abort.
+end, because its next word was not in the FIFO when the slot was scheduled (transferred at an edge before the one that
+sampled the slot's request). The line carries the frame's remaining bytes, 0x7D 0x7E 0x7E and flags. Up to two bytes
+of 0x7D 0x7E 0x7E can fall in the channel's next slot. ``TX_ABORTS`` counts the abort.
 
 Receive aborts, errors and runts
 --------------------------------
@@ -536,7 +546,8 @@ Requests that meet
    * - Calendar load during BIST
      - Performed at the next slot 0. BIST does not stop the slots.
    * - ``TX_THRESHOLD`` write while a frame is held
-     - The new value applies from the cycle it reaches the partition.
+     - The new start level applies to words accepted from edge T + 7 + I, T being the write's pickup edge (section
+       APB). A frame already held with that many words is released by its next accepted word.
    * - A word of an aborted frame accepted in the cycle the underrun is found
      - Kept, then dropped at the read side and sent as flags.
    * - A sop accepted before the abort of the channel's previous frame is known

@@ -231,9 +231,10 @@ A released frame's later words are readable as they are written. The clamp equal
 than its region is released at the latest when ready falls on its own words, and the channel cannot hang. Words of
 earlier frames that share the region are already released and drain at the channel's slots.
 
-A sop that arrives while a frame is still held (no eop was sent) releases the held words with it. The two frames then
-go out as one frame, which fails its FCS at the far end. A word with a channel code of N or more is dropped whatever
-ready shows.
+A sop that arrives while a frame is still held (not yet released) releases the held words with it. The two frames then
+go out as one frame, which fails its FCS at the far end. A sop on a channel whose released frame has no eop gives an
+outcome on that channel that is free, since the traffic manager breaks its rule there. A word with a channel code of N
+or more is dropped whatever ready shows.
 
 Read rule and realignment buffer depth
 --------------------------------------
@@ -341,8 +342,10 @@ escapes fill the channel's share of the line to at most::
      - 97.2%
      - 99.7%
 
-For every other length each read gives 9 line bytes or more, and the line can be full. All-flag data is not limited by
-this bound, because every word then fills two slots. The workload run of the testbench uses all-flag data.
+For every other length each read gives 9 line bytes or more, and the line can be full. All-flag data fills the line
+except at a last word of one data byte whose FCS needs no escape. That word gives 7 line bytes, and read into an empty
+buffer it leaves two idle flags in its slot. The workload run of the testbench uses all-flag data and carries 9.9516
+Gb/s a port (sign-off bench of run r35).
 
 Receive path
 ============
