@@ -503,8 +503,8 @@ of 0x7D 0x7E 0x7E can fall in the channel's next slot. ``TX_ABORTS`` counts the 
 Receive aborts, errors and runts
 --------------------------------
 
-* Every 0x7D is removed and the byte after it is restored with XOR 0x20. In 0x7D 0x7D x the second 0x7D is also an
-  escape, so x is restored.
+* Every 0x7D that is not itself escaped is removed, and the byte after it is restored with XOR 0x20, so 0x7D 0x7D is
+  the data byte 0x5D and 0x7D 0x7D 0x7E ends the frame after that byte (RFC 1662, section 4.2).
 * An abort (0x7D 0x7E) ends the open frame, and its 0x7E opens the next one. A frame with bytes already delivered is
   ended with ``tm_rx_eop`` and ``tm_rx_err``. A frame with no byte delivered is dropped, whatever its length.
 * A frame of at least 9 bytes that ends on a flag with a bad FCS is delivered with ``tm_rx_err`` and counted in

@@ -390,8 +390,9 @@ with the word in R5, and takes the context being written instead when that word 
 Delineation
 -----------
 
-Every 0x7D is removed and the byte after it is restored with XOR 0x20. A 0x7D that follows a 0x7D is itself an escape,
-so in 0x7D 0x7D x the byte x is restored. 0x7D 0x7E is an abort. Its 0x7E is also a flag and opens the next frame.
+Every 0x7D that is not itself escaped is removed, and the byte after it is restored with XOR 0x20, so 0x7D 0x7D is the
+data byte 0x5D and 0x7D 0x7D 0x7E ends the frame after that byte (RFC 1662, section 4.2). An escape followed by 0x7E is
+an abort. Its 0x7E is also a flag and opens the next frame.
 After reset a channel hunts, discarding bytes until its first flag (an abort's 0x7E included).
 
 Packing and emission

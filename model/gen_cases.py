@@ -2,6 +2,7 @@
 import os
 import random
 import sys
+import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -24,6 +25,7 @@ OP_WAIT = 0x07
 OP_READ_RANGE = 0x08
 
 RX_FILE_PORT = 1
+KIND_LISTED = 4   # payload from the case's bytes file, the seed giving its offset
 
 
 def write_hex(name, lines):
@@ -101,7 +103,19 @@ def rx_case(rng, prefix, items_per_channel, calendar):
         stream, frames = rx_item_stream(rng, channel, items_per_channel, preamble)
         streams[channel] = stream
         expected += frames
+    return write_rx_case(prefix, streams, expected, calendar)
 
+
+def record_content(entry, listed):
+    """The bytes that the receiver must deliver for one expected record."""
+    channel, kind, length, seed, fcs, verdict, content_length, has_fcs = entry
+    payload = bytes(listed[seed:seed + length]) if kind == KIND_LISTED else m.pattern(kind, seed, length)
+    if has_fcs:
+        payload += m.fcs_bytes(fcs)
+    return payload[:content_length]
+
+
+def write_rx_case(prefix, streams, expected, calendar, listed=b""):
     # Every channel must reach its last flag, then some idle rounds flush the receiver.
     slots = [calendar.count(channel) for channel in range(m.NUM_CHANNELS)]
     rounds = max(-(-len(streams[c]) // (m.LANES * slots[c])) for c in streams) + 4
@@ -121,7 +135,7 @@ def rx_case(rng, prefix, items_per_channel, calendar):
         seen = receivers[channel].frames
         assert len(mine) == len(seen), (channel, len(mine), len(seen))
         for entry, (verdict, content) in zip(mine, seen):
-            assert entry[5] == verdict and entry[6] == len(content)
+            assert entry[5] == verdict and record_content(entry, listed) == content
         for key in counts:
             counts[key] += receivers[channel].counts[key]
 
@@ -131,7 +145,119 @@ def rx_case(rng, prefix, items_per_channel, calendar):
         value |= (seed << 88) | (fcs << 56) | (verdict << 48) | (content_length << 32) | (has_fcs << 24)
         lines.append("%040x" % value)
     write_hex(prefix + "_expect.hex", lines)
+    if listed:
+        write_hex(prefix + "_bytes.hex", ["%02x" % value for value in listed])
     return counts, len(words)
+
+
+# ESCAPED ESCAPES
+# These frames also send 0x5D escaped, as 0x7D 0x7D.  The byte after an escape is data even when it
+# is 0x7D (RFC 1662, section 4.2), so 0x7D 0x7D 0x7E is the data byte 0x5D and a closing flag.
+
+ESCAPED = (m.FLAG, m.ESCAPE, m.ESCAPE ^ 0x20)
+PLAIN = [value for value in range(256) if value not in ESCAPED]
+
+
+def escape_all(content):
+    out = bytearray()
+    for value in content:
+        if value in ESCAPED:
+            out += bytes((m.ESCAPE, value ^ 0x20))
+        else:
+            out.append(value)
+    return bytes(out)
+
+
+def plain_bytes(rng, length):
+    return bytes(rng.choice(PLAIN) for _ in range(length))
+
+
+def payload_with(rng, length, index, inserted):
+    payload = bytearray(plain_bytes(rng, length))
+    payload[index:index + len(inserted)] = inserted
+    return bytes(payload)
+
+
+# Searched with zlib.crc32, which gives the same FCS, since two bytes of 0x5D take about 65,000 tries.
+def payload_ending_fcs(rng, length, ending):
+    while True:
+        payload = plain_bytes(rng, length)
+        if m.fcs_bytes(zlib.crc32(payload)).endswith(ending):
+            assert m.fcs_bytes(m.fcs32(payload)).endswith(ending)
+            return payload
+
+
+class EscapeStream:
+    """One channel's line bytes, each frame placed so that a chosen 0x7D falls in a chosen lane."""
+
+    def __init__(self, channel, listed):
+        self.channel = channel
+        self.listed = listed
+        self.line = bytearray((m.FLAG,) * 11)
+        self.expected = []
+
+    def frame(self, payload, index, lane):
+        """Payload and FCS, with the escape of content byte index (a 0x5D) in lane. Returns its line position."""
+        content = payload + m.fcs_bytes(m.fcs32(payload))
+        assert content[index] == 0x5D
+        offset = len(escape_all(content[:index]))
+        self.line += bytes((m.FLAG,)) * ((lane - len(self.line) - offset) % m.LANES)
+        position = len(self.line) + offset
+        self.line += escape_all(content) + bytes((m.FLAG,))
+        assert self.line[position:position + 2] == bytes((m.ESCAPE, m.ESCAPE)) and position % m.LANES == lane
+        self.expected.append((self.channel, KIND_LISTED, len(payload), len(self.listed), m.fcs32(payload),
+                              m.VERDICT_GOOD, len(content), 1))
+        self.listed += payload
+        return position
+
+    def ending(self, payload, lane):
+        """A frame whose FCS ends in 0x5D, with the first pair of its line's end in lane."""
+        content = payload + m.fcs_bytes(m.fcs32(payload))
+        position = self.frame(payload, len(content.rstrip(b"\x5d")), lane)
+        assert self.line[-3:] == bytes((m.ESCAPE, m.ESCAPE, m.FLAG))
+        return position
+
+
+def rx_escape_case(calendar):
+    rng = random.Random("rx_escapes")
+    listed = bytearray()
+    last_lane = m.LANES - 1
+
+    # Channel 0: a pair inside a frame, one before the closing flag, one across two line words
+    zero = EscapeStream(0, listed)
+    zero.frame(bytes.fromhex("11225d33445566778899"), 2, 3)
+    zero.ending(payload_ending_fcs(rng, 8, b"\x5d"), 4)
+    split = zero.frame(payload_with(rng, 12, 6, b"\x5d"), 6, last_lane)
+    assert split % m.LANES == last_lane and zero.line[split + 1] == m.ESCAPE
+
+    # The same in every other lane
+    for lane in range(m.LANES):
+        if lane not in (3, last_lane):
+            length = rng.randrange(5, 16)
+            index = rng.randrange(length)
+            zero.frame(payload_with(rng, length, index, b"\x5d"), index, lane)
+    for lane in range(m.LANES):
+        if lane != 4:
+            zero.ending(payload_ending_fcs(rng, rng.randrange(5, 16), b"\x5d"), lane)
+    streams = {0: bytes(zero.line)}
+    expected = list(zero.expected)
+
+    # Other channels: pairs beside other escapes, and a frame that ends in two pairs
+    for channel in range(1, m.NUM_CHANNELS):
+        stream = EscapeStream(channel, listed)
+        for inserted, lane in ((b"\x5d\x5d", 7), (b"\x5d\x5d", last_lane), (b"\x5d\x7e", last_lane),
+                               (b"\x7d\x5d", 0), (b"\x5d\x7d", last_lane), (b"\x7e\x5d", channel % m.LANES)):
+            index = rng.randrange(8)
+            payload = payload_with(rng, rng.randrange(max(index + 2, 5), 16), index, inserted)
+            stream.frame(payload, payload.index(0x5D), lane)
+        stream.ending(payload_ending_fcs(rng, rng.randrange(5, 12), b"\x5d\x5d"), (last_lane + channel) % m.LANES)
+        assert stream.line[-5:] == bytes((m.ESCAPE,) * 4 + (m.FLAG,))
+        streams[channel] = bytes(stream.line)
+        expected += stream.expected
+
+    counts = write_rx_case("rx_escapes", streams, expected, calendar, listed)[0]
+    assert counts["frames"] == len(expected) and counts["aborts"] == counts["crc_errors"] == counts["runts"] == 0
+    return counts
 
 
 # APB SCRIPTS
@@ -408,6 +534,13 @@ def main():
     script = Script(registers)
     counter_checks(script, registers, (), [], rx_counts)
     script.save("counters_gaps.hex")
+
+    # Frames with 0x5D sent escaped, on every port after one more core reset.
+    escape_counts = rx_escape_case(reset_cal)
+    registers.core_reset()
+    script = Script(registers)
+    counter_checks(script, registers, (), [], escape_counts)
+    script.save("counters_escapes.hex")
 
     # Frames longer than a FIFO region, with the start threshold above the region size.
     frames = []

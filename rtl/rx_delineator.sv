@@ -30,7 +30,7 @@ module rx_delineator
 
   // CHANNEL STATE
   logic [NUM_CHANNELS-1:0] select;
-  logic                    escape_state [NUM_CHANNELS];   // last byte was 0x7D
+  logic                    escape_state [NUM_CHANNELS];   // last byte was a 0x7D not itself escaped
   logic                    synced_state [NUM_CHANNELS];   // a flag was seen since reset
   logic [3:0]              length_state [NUM_CHANNELS];   // open frame length, saturated at 9
   logic                    escape_read;
@@ -62,17 +62,20 @@ module rx_delineator
   logic [LANES-1:0] last_segment;
   logic             any_flag;
 
-  // A 0x7D always escapes the byte after it, even another 0x7D, and is itself removed.
+  // As RFC 1662, section 4.2: a 0x7D that is not itself escaped is removed and escapes the byte
+  // after it, which is data restored with XOR 0x20 (0x7D 0x7D is the data byte 0x5D), or an abort
+  // when it is a flag.
+  logic escape_run;   // the byte before this lane was a removed 0x7D
+
   always_comb begin
+    escape_run = escape_read;
     for (int i = 0; i < LANES; i++) begin
       lane_byte[i] = in_data[71 - 8*i -: 8];
       flag[i] = lane_byte[i] == FLAG;
-      escape[i] = lane_byte[i] == ESCAPE;
+      pending[i] = escape_run;
+      escape[i] = lane_byte[i] == ESCAPE && !escape_run;
       data_lane[i] = !flag[i] && !escape[i];
-    end
-    pending[0] = escape_read;
-    for (int i = 1; i < LANES; i++) begin
-      pending[i] = escape[i-1];
+      escape_run = escape[i];
     end
     abort = flag & pending;
     for (int i = 0; i < LANES; i++) begin

@@ -13,6 +13,7 @@ module pos_top_tb;
   localparam int MAX_BYTES = 1 << 18;
   localparam int MAX_LINE = 4096;
   localparam int MAX_RX_WORDS = 2048;
+  localparam int MAX_LISTED = 4096;
   localparam int MAX_SCRIPT = 512;
   localparam int HISTORY = 64;
   localparam int MAX_ORDINALS = 256;
@@ -258,6 +259,7 @@ module pos_top_tb;
   int           num_rx_records = 0;
   logic [79:0]  rx_words [MAX_RX_WORDS];
   int           num_rx_words = 0;
+  logic [7:0]   rx_listed [MAX_LISTED];   // payload bytes of kind 4, the seed giving the offset
 
   int           obj_off [MAX_OBJECTS];
   int           obj_len [MAX_OBJECTS];
@@ -279,7 +281,7 @@ module pos_top_tb;
     return crc;
   endfunction
 
-  // Payload bytes from (kind, seed, length), as model/pos_model.py makes them.
+  // Payload bytes from (kind, seed, length), as model/pos_model.py makes them, or listed for kind 4.
   function automatic void add_content(input int object, input int kind, input logic [31:0] seed, input int length,
                                       input bit with_fcs, input logic [31:0] fcs, input int keep);
     logic [31:0] state;
@@ -292,6 +294,7 @@ module pos_top_tb;
       case (kind)
         1: value = FLAG;
         3: value = seed[7:0] + 8'(i);
+        4: value = rx_listed[int'(seed) + i];
         default: begin
           state = xorshift(state);
           if (kind == 2 && state[1:0] == 2'd0) value = FLAG;
@@ -360,6 +363,12 @@ module pos_top_tb;
     num_rx_words = 0;
     while (num_rx_words < MAX_RX_WORDS && rx_words[num_rx_words][76]) num_rx_words++;
     if (num_rx_records == 0 || num_rx_words == 0) fail({"receive case ", prefix, " unread"});
+  endtask
+
+  // Payload bytes that a receive case lists, read before its records.
+  task automatic load_rx_listed(input string prefix);
+    for (int i = 0; i < MAX_LISTED; i++) rx_listed[i] = '0;
+    $readmemh({"tests/cases/", prefix, "_bytes.hex"}, rx_listed);
   endtask
 
   // CALENDAR SHADOWS
@@ -2215,6 +2224,30 @@ module pos_top_tb;
     end
   endtask
 
+  // Frames that send 0x5D as 0x7D 0x7D, inside a frame, before its closing flag and across two
+  // line words, on every port after one more core reset. The escaped byte is data even when it is
+  // 0x7D (RFC 1662, section 4.2), so every frame must arrive whole with no error and count as good.
+  task automatic check_escaped_escapes();
+    for (int p = 0; p < PORTS; p++) rx_source[p] = RX_SOURCE_OFF;
+    core_reset(real'(params[6]));
+    wait_cycles(24);
+    load_rx_listed("rx_escapes");
+    load_rx_file("rx_escapes");
+    for (int p = 0; p < PORTS; p++) begin
+      rx_bytes_seen[p] = 0;
+      rx_gaps[p] = 1'b0;
+      start_rx_file(p);
+    end
+    drain(300, 1'b1);
+    final_checks();
+    run_script("counters_escapes.hex");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] value;
+      read_counter(p, 4, value);
+      if (value != 32'(rx_bytes_seen[p])) fail($sformatf("port %0d RX_BYTES %0d after the escaped escapes, delivered %0d", p, value, rx_bytes_seen[p]));
+    end
+  endtask
+
   task automatic run_counters();
     rx_file_port = RX_FILE_PORT;
     start(1'b0);
@@ -2267,6 +2300,7 @@ module pos_top_tb;
       if (value != 32'(rx_bytes_seen[p])) fail($sformatf("port %0d RX_BYTES %0d after the gapped file, delivered %0d", p, value, rx_bytes_seen[p]));
     end
     check_runt_burst();
+    check_escaped_escapes();
   endtask
 
   task automatic run_long_frames();
