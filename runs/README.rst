@@ -450,10 +450,20 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 
      - 
      - not recorded
+   * - r37 receive escape repair, partition clock-pin buffers, IR feed points from the taps, from an empty build folder
+     - 0d60a96 to 0a2fc50 (receive change first uncommitted, the same content)
+     - pos_port, pos_top
+     - both flows to GDS (smaller partition: die 1759.68 x 1179.36 um, top die 7130.88 x 1493.10 um); the targets of ``make signoff`` by hand; partition whole run SIGNOFF PASS (+0.167, +0.069, 61.80 mW); top whole run 23 checks passed and none failed when recorded (DRC, IR, gate-level simulation and mutants running); clock-edge check passes; flat timing misses by 0.007 ns inside the partitions; strict antenna deck 0 gates at both levels; APB wait-state proof timed out beside the sign-off runs
+     - partition -0.007, top +0.107 (flat -0.007)
+     - partition -0.007, top 0
+     - partition +0.051, top +0.064 (flat +0.051)
+     - 0
+     - 0 routing markers
+     - 825,740 (partition, sign-off)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
 whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
-placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r35's,
+placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r37's,
 drawn by ``make picture-top``. ``runs/signoff.csv`` is written by
 ``signoff run signoff/LEVEL.toml --record`` and committed as the command wrote it.

@@ -14,79 +14,83 @@ brown, ingress pink, scrambler and map interface purple, receive units blue.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 01ce01c, whose change gives the two lane pin registers of `rx_tm_if` the
-core reset (found by the gate-level four-state run; built first on the branch `lane-reset` as run r18). The freeze
-before it stood at f9cd1d0. Later fixes to the frozen design are made on the layout, as scripted stages.
+RTL: the receive side decodes escapes as RFC 1662, section 4.2 has it (commit 0d60a96): a 0x7D that is not itself
+escaped is removed and the byte after it restored, so 0x7D 0x7D is the data byte 0x5D and 0x7D 0x7D 0x7E ends a
+good frame. Before, `rx_delineator` took the second 0x7D of a pair as another escape, which dropped the 0x5D and
+turned such frames into FCS errors or aborts. The bench's `counters` run now ends with a model file of frames that
+send 0x5D as 0x7D 0x7D; it fails on the previous RTL at both levels and passes on this one. The RTL freeze before
+this change stood at 01ce01c.
 
-Figures below come from run r35 unless a row names another (`runs/r35_r36_make_signoff.rst`, excerpts in
-`runs/r35/`). Run r35 is `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` in a fresh clone of 2a0c43e with an empty
-build folder; every partition checkpoint equals r26's byte for byte up to the final database, netlist, abstract and
-timing views, and the top's final database and netlist equal those of run r34. The partition's whole run gives
-**SIGNOFF PASS** (setup +0.195 ns, hold +0.067 ns, 61.6 mW), and every own check passes on r35's netlists and
-databases: flat timing (slow setup +0.036 ns, worst hold +0.019 ns at fast), the clock tree report, the scan flush
-of every chain at both levels, BIST of all twelve SRAMs on the final netlists, the four-state runs of the RTL (54 of
-54) and of the final netlists (53 of 53), the three proofs, the late-resolution run, the strict antenna deck on the
-partition alone (0 gates), port diodes, scan inputs and the stream-out self-test. `make signoff` itself failed: in
-its second step the top's make and the parts' make removed each other's temporary tools file, so the top's whole
-run did not start (fixed in 7bf9486), and the targets check then lacked the top's report. Started by hand beside
-the partition's run, the top's whole run checked the merged GDS flat, with no passing partition report yet, and
-the out-of-memory killer ended one of its DRC decks at 25.7 GB; it had passed 21 checks, `clocks` (16 of 16) and
-`slack` (30 of 30) among them (`runs/r35/top_signoff_first.txt`). `make signoff` now runs the partition's whole
-run before the top's (bd2a22b). Started again by hand once the partition's run had passed, the top's whole
-run on r35's databases gives **SIGNOFF PASS** (setup +0.240 ns, hold +0.057 ns, 292.5 mW, drop 0.662%;
-`runs/r35/pos_top_signoff.txt`), and by hand the strict antenna deck on the merged top (0 gates) and the targets
-check (every item at both levels, drops added 0.742%) pass. Run r36 (`make signoff` on 7bf9486 from an empty folder) lost its top route to
-the out-of-memory killer beside r35's DRC decks and was not resumed. So `make signoff` has not yet passed in
-one command on the present flow.
+Figures below come from run r37 unless a row names another (`runs/r37_escape_clock_edge.rst`, excerpts in
+`runs/r37/`). Run r37 laid both levels out again from an empty build folder for that change and two more: the top
+puts an `sg13g2_buf_16` beside each partition's clock pin, so that the edge there is no slower than the
+partition's constraints assume (`make clock-tree` now fails where it is, and passes on r37: 0.101 ns at slow
+against 0.239 ns assumed, where r35 read 0.488 ns at typ against 0.150 ns), and the top's sign-off feeds its IR
+analysis at the taps that the power-grid stage draws (`signoff/pos_top.sources.toml`, written by
+`make power-sources` and checked against that stage's log by the top's sign-off target). The smaller partition
+gave a smaller outline, so the taps moved with the die. The partition's whole run gives **SIGNOFF PASS** (setup
++0.167 ns, hold +0.069 ns, 61.80 mW), and the top's whole run (`make signoff-pos_top`, 3 jobs) had passed 23 checks and failed none when this was written, `slack` (30 of 30), `clocks` (16 of 16), `bench`, `coverage`, `lvs`, `routing` and `power` among them, with DRC, IR, gate-level simulation and mutants still running. The strict antenna deck on r37's merged top passes (0 gates), and so does every own check run on r37 but flat timing
+and the APB wait-state proof (below). r37 ran the targets of `make signoff` by hand, in an order
+that let the partition's whole run overlap the top's flow, from a fresh clone of commits 0d60a96 to 0a2fc50
+(the run record gives the order); `make signoff` itself was not run on these commits.
 
-The top's clock tree now gives a register that lies over 400 um from its leaf buffer, with no leaf of its branch
-in reach that has room, a leaf buffer of its own beside it (ef9b853). On run r34 (`runs/r34_own_leaf.rst`), whose
-top r35 reproduces, sign-off's `clocks` check passes (the port registers' spread 0.258 ns at slow against 0.5 ns,
-clock slew 76.7 ps at typ against 150 ps), and `signoff/pending` is empty. r33 (`runs/r33_clock_leaf_move.rst`)
-had missed by 0.565 ns at `u_nb_pipe.stage2_valid_reg`, whose only near leaves belong to the gated stage-two tree.
+Not closed in r37: flat timing (`make flat-timing`, both levels flat on the flow's own extraction) misses setup by
+0.007 ns at the slow corner on one path inside each partition (`u_tx_fifo.ram_q[60]_reg` to
+`u_tx_sched.in_flight_bytes[1][6]_reg`), the same path and slack that the partition's finish stage reads; the
+partition's sign-off run, on its own extraction, reads +0.167 ns. The APB wait-state proof (`make
+proof-apb-waits`) did not finish its task `table_pins` within its time limit beside the sign-off runs (1,486 to
+1,719 s alone before) and so failed; it was started again alone. The CI run on 0d60a96 fails its flow self-test
+(below, Open).
 
-Run r30 (`runs/r30_spine_via_arrays.rst`) found why the top's detailed routes of r26 to r29 took hours: each
-Metal1 rail met the spine's 12 um TopMetal1 straps through a via stack as wide as the strap, whose pads on Metal2
-to Metal5 cut every vertical track under a strap at every rail, over half of the spine's width. Held to six cut
-columns (fb3ddd7), the top routed clean after 8 iterations in 948 s, against r28's 43 iterations and 9,105 s.
-r30's top missed two checks that no stage aimed at then: hold in the shift mode at the fast corner into the
-partitions' scan inputs (-0.019 ns), which the top's post-route round in the shift mode (`eco_shift`) now closes,
-and the clock slew of one register (227 ps at typ against 150 ps), which the clock tree's rule for outlying
-registers now closes (r33, r34).
+Earlier runs signed both levels off on earlier flows and the RTL before 0d60a96: r21 (both levels, d6cb289), r23
+(the top, 802bd28), r26 (the partition, 17d9249), r27 (r26's partition under r23's top wiring, 461800a) and r35
+(both levels, 2a0c43e, `runs/r35_r36_make_signoff.rst`) each gave SIGNOFF PASS at their levels. Run r30
+(`runs/r30_spine_via_arrays.rst`) found why the top's detailed routes of r26 to r29 took hours (the spine's via
+arrays), and r33 and r34 (`runs/r34_own_leaf.rst`) closed the clock slew of outlying registers at the top.
 
-Earlier runs signed both levels off on earlier flows: r21 (both levels, d6cb289), r23 (the top, 802bd28), r26
-(the partition, 17d9249) and r27 (r26's partition under r23's top wiring, 461800a) each gave SIGNOFF PASS at
-their levels; their records and excerpts are in `runs/`. Runs r28 and r29 (`runs/r28_r29_top_present_flow.rst`)
-are the slow top routes that r30 explains.
-
-![Routed top of run r35: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
+![Routed top of run r37: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.195 ns; top +0.240 ns; flat +0.036 ns | r35 sign-off, both levels; r35 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.067 ns; top +0.057 ns; flat +0.019 ns (fast; slow +0.177 ns) | r35 sign-off, both levels; r35 `make flat-timing` |
-| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | top: slew 76.7 ps, spread 0.258 ns (r33: 0.565 ns at `u_nb_pipe.stage2_valid_reg`; r32: 153 ps at 4 pins of one leaf); partition: slew 96.1 ps, spread 0.178 ns | r35 sign-off, both levels |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r35 sign-off, bench, both levels |
-| slot request to transmit word | at most 12 cycles | 9 | r35 sign-off, bench, both levels |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | r35 sign-off, bench, both levels |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 18 of 20 (survivors in `rx_realign`, proved equivalent, and `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run) | r35 sign-off, both levels (the draw and survivors of r21) |
-| RTL line and branch coverage | 90% | partition 100% of lines and branches; top 99.6% of lines, 99.0% of branches | r35 sign-off, both levels |
-| partition outline | 1.5:1 at 52% utilization | die 1769.76 x 1183.14 um, core 1754.40 x 1168.02 um (1.5020:1), 52.4% (60.2% with decap) | r35, `make check-targets` |
-| partition cells | 40,000 planned, at most 60,000 | 33,293 logic cells, buffers and ties aside (41,132 synthesized) | r35 sign-off |
-| static IR drop, each level | 0.8% at the workload's power | partition 0.079%; top 0.662% (VSS; VDD 0.508%) with each partition's 61.60 mW at its pins; 0.742% added, and 0.927% at 1.25 times the power, against 2% | r35 sign-off, both levels; r35 `make check-targets` |
-| power at the workload | none given | partition 61.60 mW; top 292.5 mW with the four partitions | r35 sign-off, both levels |
-| decap | 8% of row area | partition 9.00%; top 79.27% (its free rows are filled with decap for the kit's Activ density) | r35, `make check-targets` |
-| spare-cell groups | 2% of instances, 100 um reach | partition 2.84%, 161 groups, worst point 78.4 um; top 4.31%, 311 groups, worst point 76.0 um | r35, `make check-targets` |
-| channels between partitions | at most 30 um | 24 um | r35, `make check-targets` |
-| top outline | none given | die 7171.20 x 1496.88 um, core 7151.04 x 1474.20 um; 83.3% of the core in partitions and the top's cells (sign-off's utilization), the rest of the rows decap and fill | r35 sign-off |
-| routing, LVS, DRC | clean | clean at both levels | r35 sign-off, both levels |
-| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r35's partition alone and on r35's merged top GDS (0 gates each; r21 and r23: 3 gates over, up to 265.7) | r35 sign-off; `make antenna-strict-pos_port` in r35, and the same script on the merged top by hand (`runs/r35/antenna_strict_top.txt`) |
-| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r35, `make gate-bist` |
-| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r35, `make scan-sim` |
-| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r35 `make fourstate` and `make fourstate-gate` |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.167 ns; top: sign-off's `slack` check passes (30 of 30), figure not yet read (the run had not ended when this was written); flat -0.007 ns inside each partition (Open) | r37 sign-off, both levels; r37 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.069 ns; top: `slack` passes, figure not yet read (the run had not ended when this was written); flat +0.051 ns (fast; slow +0.202 ns) | r37 sign-off, both levels; r37 `make flat-timing` |
+| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | partition: slew 87.9 ps, spread 0.121 ns; top: `clocks` passes (16 of 16), figure not yet read (the run had not ended when this was written) | r37 sign-off, both levels |
+| clock edge at each partition's clock loads | no slower than the partition's constraints assume | 0.101, 0.076 and 0.062 ns at slow, typ and fast against 0.239, 0.150 and 0.098 ns (r35: 0.488 ns at typ) | r37 `make clock-tree` |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r37 sign-off, bench, both levels |
+| slot request to transmit word | at most 12 cycles | 9 | r37 sign-off, bench, both levels |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r37 sign-off, bench, both levels |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top not yet run (r35: 30 of 30 and 18 of 20) | r37 sign-off, both levels (the draw and survivors of r21) |
+| RTL line and branch coverage | 90% | partition 100% of lines and branches; top: `coverage` passes, figure not yet read (the run had not ended when this was written) | r37 sign-off, both levels |
+| partition outline | 1.5:1 at 52% utilization | die 1759.68 x 1179.36 um, core 1744.32 x 1164.24 um (1.4983:1); the targets check reads the top's whole run and has not yet run on r37 | r37 floorplan; `make check-targets`, not yet run on r37 |
+| partition cells | 40,000 planned, at most 60,000 | 32,138 logic cells, buffers and ties aside (39,841 synthesized) | r37 sign-off |
+| static IR drop, each level | 0.8% at the workload's power | partition 0.075% (VSS; VDD 0.042%); top not yet run (r35: 0.662%) | r37 sign-off, both levels |
+| power at the workload | none given | partition 61.80 mW; top figure not yet read (the run had not ended when this was written) | r37 sign-off, both levels |
+| decap, spare-cell groups, channels | 8% of row area; 2% of instances, 100 um reach; at most 30 um | not yet checked on r37 (r35: partition decap 9.00%, 2.84% spares, worst point 78.4 um; top 79.27%, 4.31%, 76.0 um; channels 24 um) | `make check-targets`, not yet run on r37 |
+| top outline | none given | die 7130.88 x 1493.10 um, core 7110.72 x 1470.42 um | r37 floorplan |
+| routing, LVS, DRC | clean | partition clean; top: `routing` and `lvs` pass, DRC not yet ended | r37 sign-off, both levels |
+| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r37's partition alone and on r37's merged top GDS (0 gates each; r21 and r23: 3 gates over, up to 265.7) | r37 sign-off; r37 `make antenna-strict-pos_port`, and the same script on the merged top by hand (`runs/r37/antenna_strict_top.txt`) |
+| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r37, `make gate-bist` |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r37, `make scan-sim` |
+| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r37 `make fourstate` and `make fourstate-gate` |
 
 Closed:
-- RTL of every unit at full size; RTL freeze at 01ce01c.
+- RTL of every unit at full size; the receive escape repair (0d60a96) after the freeze at 01ce01c.
+- Receive escapes as RFC 1662, section 4.2: an escaped 0x7D is data (0x5D), and 0x7D 0x7D 0x7E ends a good frame
+  (0d60a96). The bench's `counters` run sends 39 such frames a port from a model file, with the pair inside frames
+  in every lane, before the closing flag, split over two line words and beside other escapes; the run fails on the
+  previous `rx_delineator` at both levels ("byte 2 is 13, expected 5d") and passes on the repair, as do both
+  levels' whole sign-off runs of r37.
+- Clock edge at the partitions: the top drives each partition's clock pin from an `sg13g2_buf_16` of its own
+  beside the pin (`clkedge_*`, 78322ff). `make clock-tree` compares the slew at the loads of each partition's clock
+  net in the flat design with the partition's own at every corner and mode and fails where the top's is slower
+  (`flow/check_clock_edge.py`; `make clock-edge-selftest` shows it failing on a 0.5 ns slower edge and a missing
+  table). r37: 0.101, 0.076 and 0.062 ns delivered at slow, typ and fast against 0.239, 0.150 and 0.098 ns assumed
+  (r35 read 0.488 ns at typ; r35's databases were not kept, so the check itself was not run on them).
+- IR feed points: `signoff/pos_top.sources.toml`, included by the top's configuration, holds the tap pins' centres
+  that the top's power-grid stage prints, written by `make power-sources`; the top's sign-off target fails while
+  the two differ (`flow/power_sources.py`; `make power-sources-selftest` shows it failing on a point 1.28 um off,
+  a log without tap lines and a missing table). On r37's layout it failed on both the table written for the
+  previous die and r35's points, and passes on the table written from r37's log (0a2fc50).
 - Partition: floorplan with the SRAMs on the core edges, clock tree with the SRAMs on the free-running tree,
   global route with repair, decap, diodes, detailed route, two rounds of post-route repair on its own extraction,
   spare cells, fill cells, GDS with our own metal fill, abstract and a timing view per corner written one corner
@@ -103,10 +107,10 @@ Closed:
   +0.075 ns, worst hold +0.050 ns (fast; slow +0.199 ns)), where the top's own checks were run again (`runs/r23/own_checks.txt`).
   The strict antenna check failed on r21's and r23's merged GDS (3 gates) and passes on r27's, where flat
   timing, the scan flush, gate-level BIST and four-state and the targets check pass too (`runs/r27/`).
-- Coverage runs in CI (`make ci-signoff` includes it at both levels); `.ci/run` passes with an empty HOME on a
-  fresh clone of commit be7e878 (6 steps, 1,533 s with `SIGNOFF_JOBS=4`, beside run r35), with the bench's
-  late-resolution run. The commits after it change the `signoff` target, the tools file's recipe and the records,
-  none of which CI runs.
+- Coverage runs in CI (`make ci-signoff` includes it at both levels). `.ci/run` last passed with an empty HOME on
+  a fresh clone of commit be7e878 (6 steps, 1,533 s with `SIGNOFF_JOBS=4`, beside run r35), with the bench's
+  late-resolution run. On 0d60a96 it fails its flow self-test (Open); the commits after 0d60a96 change the IR
+  feed-point table and the records, which CI does not run.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
   d3889ce, r19 on b71a070, r21 on d6cb289; r26 on 17d9249 was stopped in the top's detailed route). On the
   present flow it has rebuilt both levels from an empty build folder (r31, r35), but has not yet passed in one
@@ -172,14 +176,25 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
-- `make signoff` in one command has not passed on the present flow. In r32 its top's whole run waited 49 minutes
-  for a job slot and make was stopped. In r35 (above) the top's make in step 2 failed on a tools-file race, and
-  the top's whole run, started by hand beside the partition's, lost a DRC deck to the out-of-memory killer on
-  the flat merged GDS; the top's whole run on r35's databases was started again by hand after the partition's
-  run had passed and gives SIGNOFF PASS, and the strict antenna deck of r35's merged top (run by hand beside it,
-  outside the merged GDS's lock) and the targets check pass. The
-  order of bd2a22b (the partition's whole run, then the top's, then the strict deck, in a make of their own)
-  has not had a whole run.
+- Flat timing on r37: `make flat-timing` misses setup by 0.007 ns at the slow corner (functional mode), on
+  `u_tx_fifo.ram_q[60]_reg` to `u_tx_sched.in_flight_bytes[1][6]_reg` inside each partition, the path and slack
+  that the partition's finish stage reads on the flow's extraction; the partition's sign-off run reads +0.167 ns
+  on its own extraction, and every other corner and mode passes (worst hold +0.051 ns at fast). The partition's
+  two post-route rounds left it: the second estimated +0.075 ns on the changed nets. A third round at the
+  partition, as the top's `eco3`, would take the partition's views and so the whole top again, and was not run.
+- CI on 0d60a96 (`.ci/run`, empty HOME, 2,122 s) fails its flow self-test: the good case `port_diodes_placed`,
+  diodes put in by `flow/port_diodes.tcl` on the placed partition, leaves one gate on `clk`
+  (`u_rx_realign.ctx_left[55]_reg`) 11.9 um from its diode after legalization, against the 10 um reach. Every other
+  step before it passes (`ci-signoff` at both levels, `fourstate` 54 of 54, `late-resolution`, `ci-flow`), and
+  `ci-early`, which the failure stopped, passes when run by hand in the same folder (73 s). Before the clock tree
+  `clk` is not yet a clock net, so the procedure gives its registers diodes that the flow never gives them, and it
+  does not check its gaps again after the legalization that follows. Mending it changes the partition's route and
+  post-route stages, so it waits for the next layout. On r37's final partition, where the flow uses it, `make
+  port-diodes` passes (each of 290 gates on 290 input ports' nets has a diode within 10 um).
+- `make signoff` in one command has not passed on the present flow. r37 ran its targets by hand so that the
+  partition's whole run could overlap the top's flow (`runs/r37_escape_clock_edge.rst`); r35 ran it and needed
+  the top's whole run started again by hand (`runs/r35_r36_make_signoff.rst`). The order of bd2a22b (the
+  partition's whole run, then the top's, then the strict deck, in a make of their own) has not had a whole run.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
   byte (the SPEF differs in its date line only); r19's checkpoints equal r18's in the same way. r15 and r16,
