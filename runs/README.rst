@@ -453,7 +453,7 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
    * - r37 receive escape repair, partition clock-pin buffers, IR feed points from the taps, from an empty build folder
      - 0d60a96 to 0a2fc50 (receive change first uncommitted, the same content)
      - pos_port, pos_top
-     - both flows to GDS (smaller partition: die 1759.68 x 1179.36 um, top die 7130.88 x 1493.10 um); the targets of ``make signoff`` by hand; partition whole run SIGNOFF PASS (+0.167, +0.069, 61.80 mW); top whole run 23 checks passed and none failed when recorded (DRC, IR, gate-level simulation and mutants running); clock-edge check passes; flat timing misses by 0.007 ns inside the partitions; strict antenna deck 0 gates at both levels; APB wait-state proof timed out beside the sign-off runs
+     - both flows to GDS (smaller partition: die 1759.68 x 1179.36 um, top die 7130.88 x 1493.10 um); the targets of ``make signoff`` by hand; partition whole run SIGNOFF PASS (+0.167, +0.069, 61.80 mW); top whole run SIGNOFF PASS (+0.231, +0.072, 293.5 mW, 29 checks, 8,784 s); targets check passes; clock-edge check passes; flat timing misses by 0.007 ns inside the partitions; strict antenna deck 0 gates at both levels; APB wait-state proof timed out beside the sign-off runs
      - partition -0.007, top +0.107 (flat -0.007)
      - partition -0.007, top 0
      - partition +0.051, top +0.064 (flat +0.051)

@@ -113,14 +113,42 @@ flow (``runs/r37/pos_port_signoff.txt``): setup +0.167 ns and hold +0.069 ns, 61
 mutants 29 of 30 (the ``tx_expander`` line 120 survivor of r21) and 20 of 20, 32,138 logic cells.
 
 The top's whole run (``make SIGNOFF_WHOLE=1 signoff-pos_top``, 3 jobs, started at 00:03 once the
-partition's run had passed) had passed 23 checks and failed none at 02:07, when this record was
-first written: size, design, equiv, structure, crossings, antenna, routing, placement, grid,
-parasitics, rtl, electrical, slack (30 of 30), corners, coverage, clocks (16 of 16), constrained,
-exceptions, sdc, bench (15 of 15), lvs, power and macros (``runs/r37/pos_top_signoff_partial.txt``).
-Its DRC decks, IR, gate-level simulation and mutants were still running; the top's figures and
-verdict, and the targets check that reads them, come with the run's end.
+partition's run had passed; its first step, the feed-point check, passed) gives **SIGNOFF PASS**,
+29 checks, in 8,784 s beside the other parts and the strict antenna deck
+(``runs/r37/pos_top_signoff.txt``): setup +0.231 ns and hold +0.072 ns, 293.5 mW, static drop
+0.730% on VSS at ``u_port0`` and 0.472% on VDD, the port registers' spread 0.237 ns and clock slew
+83.2 ps, lines 99.6% and branches 99.0%, mutants 30 of 30 and 19 of 20 (the ``apb_slave`` line 87
+survivor; r35's ``rx_realign`` survivor is now proved equivalent by the command). The strict antenna
+deck on the merged top, run by hand beside it outside the merged GDS's lock with an out-of-memory
+score of 1000, finds 0 gates in 3,071 s (``runs/r37/antenna_strict_top.txt``).
 
-``runs/signoff.csv`` holds the figures that the partition's whole run recorded; its top rows are r35's until the top's run ends.
+``make check-targets`` after both whole runs passes every item (``runs/r37/targets.txt``): the
+partition's core 1744.32 x 1164.24 um (1.4982:1) at 52.8% (60.6% with decap), decap 9.00%, 2.86%
+spare cells; the top's channels of 24 um, decap 79.19%, 4.29% spare cells; the drops added 0.805%
+against 1.60% (1.006% at 1.25 times the power against 2%). The top's VSS drop rose from r35's
+0.662%, with the feed points now on the taps' centres and a new layout; the two causes were not
+separated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - r35
+     - r37
+   * - partition setup, hold, power
+     - +0.195, +0.067 ns, 61.60 mW
+     - +0.167, +0.069 ns, 61.80 mW
+   * - top setup, hold, power
+     - +0.240, +0.057 ns, 292.5 mW
+     - +0.231, +0.072 ns, 293.5 mW
+   * - top drop, VSS and VDD
+     - 0.662% and 0.508%
+     - 0.730% and 0.472%
+   * - flat timing, slow setup and worst hold
+     - +0.036 and +0.019 ns
+     - -0.007 and +0.051 ns
+
+``runs/signoff.csv`` holds the figures that both whole runs recorded.
 
 What failed or was not run
 --------------------------
@@ -145,7 +173,6 @@ What failed or was not run
   the failure stopped, passes by hand in the same folder (73 s). On r37's final partition ``make
   port-diodes`` passes (290 gates, each with a diode within 10 um). The mend changes the partition's
   route and post-route stages and waits for the next layout.
-* ``make signoff`` was not run as one command (above); the targets it runs were all run, and
-  ``make check-targets`` after both whole runs.
+* ``make signoff`` was not run as one command (above); every target it runs was run once.
 * The receive change was not laid out as an ECO on r35's database, whose build folder was gone; both
   levels were laid out again.

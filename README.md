@@ -29,8 +29,9 @@ against 0.239 ns assumed, where r35 read 0.488 ns at typ against 0.150 ns), and 
 analysis at the taps that the power-grid stage draws (`signoff/pos_top.sources.toml`, written by
 `make power-sources` and checked against that stage's log by the top's sign-off target). The smaller partition
 gave a smaller outline, so the taps moved with the die. The partition's whole run gives **SIGNOFF PASS** (setup
-+0.167 ns, hold +0.069 ns, 61.80 mW), and the top's whole run (`make signoff-pos_top`, 3 jobs) had passed 23 checks and failed none when this was written, `slack` (30 of 30), `clocks` (16 of 16), `bench`, `coverage`, `lvs`, `routing` and `power` among them, with DRC, IR, gate-level simulation and mutants still running. The strict antenna deck on r37's merged top passes (0 gates), and so does every own check run on r37 but flat timing
-and the APB wait-state proof (below). r37 ran the targets of `make signoff` by hand, in an order
++0.167 ns, hold +0.069 ns, 61.80 mW), and the top's whole run gives **SIGNOFF PASS** (setup +0.231 ns, hold +0.072 ns, 293.5 mW, drop 0.730%; 29
+checks, 8,784 s at 3 jobs). The strict antenna deck on r37's merged top (0 gates), the targets check (drops added
+0.805%) and every other own check pass on r37 but flat timing (below). r37 ran the targets of `make signoff` by hand, in an order
 that let the partition's whole run overlap the top's flow, from a fresh clone of commits 0d60a96 to 0a2fc50
 (the run record gives the order); `make signoff` itself was not run on these commits.
 
@@ -39,7 +40,7 @@ Not closed in r37: flat timing (`make flat-timing`, both levels flat on the flow
 `u_tx_sched.in_flight_bytes[1][6]_reg`), the same path and slack that the partition's finish stage reads; the
 partition's sign-off run, on its own extraction, reads +0.167 ns. The APB wait-state proof (`make
 proof-apb-waits`) did not finish its task `table_pins` within its time limit beside the sign-off runs (1,486 to
-1,719 s alone before) and so failed; it was started again alone. The CI run on 0d60a96 fails its flow self-test
+1,719 s alone before) and so failed; it was started again alone and was still running when this was written. The CI run on 0d60a96 fails its flow self-test
 (below, Open).
 
 Earlier runs signed both levels off on earlier flows and the RTL before 0d60a96: r21 (both levels, d6cb289), r23
@@ -52,22 +53,22 @@ arrays), and r33 and r34 (`runs/r34_own_leaf.rst`) closed the clock slew of outl
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.167 ns; top: sign-off's `slack` check passes (30 of 30), figure not yet read (the run had not ended when this was written); flat -0.007 ns inside each partition (Open) | r37 sign-off, both levels; r37 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.069 ns; top: `slack` passes, figure not yet read (the run had not ended when this was written); flat +0.051 ns (fast; slow +0.202 ns) | r37 sign-off, both levels; r37 `make flat-timing` |
-| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | partition: slew 87.9 ps, spread 0.121 ns; top: `clocks` passes (16 of 16), figure not yet read (the run had not ended when this was written) | r37 sign-off, both levels |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.167 ns; top +0.231 ns; flat -0.007 ns inside each partition (Open) | r37 sign-off, both levels; r37 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.069 ns; top +0.072 ns; flat +0.051 ns (fast; slow +0.202 ns) | r37 sign-off, both levels; r37 `make flat-timing` |
+| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | partition: slew 87.9 ps, spread 0.121 ns; top: slew 83.2 ps, spread 0.237 ns | r37 sign-off, both levels |
 | clock edge at each partition's clock loads | no slower than the partition's constraints assume | 0.101, 0.076 and 0.062 ns at slow, typ and fast against 0.239, 0.150 and 0.098 ns (r35: 0.488 ns at typ) | r37 `make clock-tree` |
 | port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r37 sign-off, bench, both levels |
 | slot request to transmit word | at most 12 cycles | 9 | r37 sign-off, bench, both levels |
 | neighbor bus, edge to edge | at most 3 cycles | 3 | r37 sign-off, bench, both levels |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top not yet run (r35: 30 of 30 and 18 of 20) | r37 sign-off, both levels (the draw and survivors of r21) |
-| RTL line and branch coverage | 90% | partition 100% of lines and branches; top: `coverage` passes, figure not yet read (the run had not ended when this was written) | r37 sign-off, both levels |
-| partition outline | 1.5:1 at 52% utilization | die 1759.68 x 1179.36 um, core 1744.32 x 1164.24 um (1.4983:1); the targets check reads the top's whole run and has not yet run on r37 | r37 floorplan; `make check-targets`, not yet run on r37 |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 19 of 20 (the survivor in `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run; the `rx_realign` survivor of r35 is proved equivalent by the command) | r37 sign-off, both levels (the draw and survivors of r21) |
+| RTL line and branch coverage | 90% | partition 100% of lines and branches; top 99.6% of lines, 99.0% of branches | r37 sign-off, both levels |
+| partition outline | 1.5:1 at 52% utilization | die 1759.68 x 1179.36 um, core 1744.32 x 1164.24 um (1.4982:1), 52.8% (60.6% with decap) | r37, `make check-targets` |
 | partition cells | 40,000 planned, at most 60,000 | 32,138 logic cells, buffers and ties aside (39,841 synthesized) | r37 sign-off |
-| static IR drop, each level | 0.8% at the workload's power | partition 0.075% (VSS; VDD 0.042%); top not yet run (r35: 0.662%) | r37 sign-off, both levels |
-| power at the workload | none given | partition 61.80 mW; top figure not yet read (the run had not ended when this was written) | r37 sign-off, both levels |
-| decap, spare-cell groups, channels | 8% of row area; 2% of instances, 100 um reach; at most 30 um | not yet checked on r37 (r35: partition decap 9.00%, 2.84% spares, worst point 78.4 um; top 79.27%, 4.31%, 76.0 um; channels 24 um) | `make check-targets`, not yet run on r37 |
+| static IR drop, each level | 0.8% at the workload's power | partition 0.075% (VSS; VDD 0.042%); top 0.730% (VSS; VDD 0.472%) with each partition's 61.80 mW at its pins; 0.805% added, and 1.006% at 1.25 times the power, against 2% | r37 sign-off, both levels; r37 `make check-targets` |
+| power at the workload | none given | partition 61.80 mW; top 293.5 mW with the four partitions | r37 sign-off, both levels |
+| decap, spare-cell groups, channels | 8% of row area; 2% of instances, 100 um reach; at most 30 um | partition decap 9.00%, 2.86% spare cells in 161 groups, worst point 79.7 um; top decap 79.19% (its free rows are filled with decap for the kit's Activ density), 4.29% in 309 groups, worst point 78.9 um; channels 24 um | r37, `make check-targets` |
 | top outline | none given | die 7130.88 x 1493.10 um, core 7110.72 x 1470.42 um | r37 floorplan |
-| routing, LVS, DRC | clean | partition clean; top: `routing` and `lvs` pass, DRC not yet ended | r37 sign-off, both levels |
+| routing, LVS, DRC | clean | partition clean; clean at both levels | r37 sign-off, both levels |
 | antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r37's partition alone and on r37's merged top GDS (0 gates each; r21 and r23: 3 gates over, up to 265.7) | r37 sign-off; r37 `make antenna-strict-pos_port`, and the same script on the merged top by hand (`runs/r37/antenna_strict_top.txt`) |
 | BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r37, `make gate-bist` |
 | scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r37, `make scan-sim` |
@@ -293,7 +294,8 @@ The project needs the machine's tools on PATH: Yosys with read_slang, OpenROAD, 
 | `make -j2 SIGNOFF_JOBS_pos_port=3 signoff` | both levels rebuilt where their inputs changed, their whole sign-off runs and our own checks (four-state runs of the RTL and of the final netlists, scan flush, gate-level memory test, the expander and realignment survivor proofs, the APB wait-state proof, the bench's late-resolution run, flat timing, clock tree, targets, scan-input proof, stream-out self-test, the port-diode check, the strict antenna check of the partition alone and of the merged top); fails if any part fails. With `-j2` the partition's sign-off run and our checks run beside the top's flow; the flow uses 8 threads for the partition and 12 for the top (`THREADS=N` sets both) |
 | `make STAGE-LEVEL` | one stage and what it needs: synth, floorplan, pdn, global, place, cts, grt, route, eco, eco3 and eco_shift (top only), finish, gds |
 | `make check-floorplan-LEVEL` | holds the placed database to the floorplan and scan targets |
-| `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest` | each own check on good inputs and on bad ones that must make it fail |
+| `make flat-selftest`, `make targets-selftest`, `make scan-selftest`, `make flow-selftest`, `make clock-edge-selftest`, `make power-sources-selftest` | each own check on good inputs and on bad ones that must make it fail |
+| `make power-sources` | writes `signoff/pos_top.sources.toml`, the top's IR feed points, from the tap lines of the top's power-grid stage |
 | `make picture`, `make picture-top` | the layout pictures of the placed partition and of the routed top |
 | `python3 model/gen_cases.py` | regenerates the testbench's case files in `tests/cases/` from the reference model |
 
