@@ -296,9 +296,9 @@ Top floorplan
 =============
 
 The four partitions sit unmirrored in one row with 24 um channels, over a 260 um spine (200 um
-overflowed the east-west routing in run r09), under a band of six rows (22.68 um, the first lost
-to the partitions' halo) along the north edge. The die is 7163.52 um by 1489.32 um for the
-partition of run r12 (1466.64 um up to run r14, without the band). The floorplan buffers every port
+overflowed the east-west routing in run r09), under a band of eight rows (30.24 um, the first lost
+to the partitions' halo; six overflowed the global route where each partition's mapper pins
+gather) along the north edge. The die is 7130.88 um by 1493.10 um for the partition of run r37. The floorplan buffers every port
 wired only to partition pins ahead of global placement, which puts the mapper ports' buffers in the
 band and the traffic-manager ports' in the spine; without them, 1,360 ports met a partition pin with
 no buffer and the mapper inputs' hold could be mended only in the clock (run r13). The spine holds, west to east, the APB slave, the crossing, the memory
@@ -769,7 +769,7 @@ static analysis of the top's own cells read 0.48% on VDD with six columns agains
   of TopVia2 cuts at every crossing with a strap. ``flow/pos_top/pdn.tcl`` stops if a stripe lies
   off that pitch (seen to fail on a pitch 0.02 um longer), since the partitions' fill lies between
   the stripes. Until run r14 the rows were 28 um every 42.905 um (65%).
-* North band: six rows between the partitions and the north edge (the first lost to the
+* North band: eight rows between the partitions and the north edge (the first lost to the
   partitions' halo), for the mapper ports' buffers. Its TopMetal1 straps continue the partitions'
   pins northward and reach TopMetal2 only through them; pdngen runs with ``-skip_trim``, since its
   trim removed those straps and then stopped on the band's rails (PDN-0179, scratch trial).

@@ -626,11 +626,11 @@ Top outline
 -----------
 
 The four partitions sit in a row with 24 um channels between them, above a 260 um spine along the south edge and
-under a band of six rows (22.68 um) along the north edge, which holds the mapper ports' buffers. With the partition
-of r12 (die 1767.84 um by 1183.14 um)::
+under a band of eight rows (30.24 um) along the north edge, which holds the mapper ports' buffers. With the partition
+of r37 (die 1759.68 um by 1179.36 um)::
 
-   width  = 4 x 1767.84 + 3 x 24 + edge margins = 7163.52 um
-   height = 1183.14 + 260 + 22.68 + edge margins = 1489.32 um
+   width  = 4 x 1759.68 + 3 x 24 + edge margins = 7130.88 um
+   height = 1179.36 + 260 + 30.24 + edge margins = 1493.10 um
 
 The spine was 200 um in the plan; its east-west routing overflowed at that height (run r09).
 
