@@ -162,7 +162,10 @@ What failed or was not run
   round at the partition would change its views and so the whole top, and was not run.
 * The APB wait-state proof (``make proof-apb-waits``) did not finish its task ``table_pins`` within
   its time limit beside the top's sign-off run, the strict antenna deck and the other parts (it took
-  1,486 to 1,719 s alone before), and so failed. It was started again alone (``make proof-apb-waits``) at 01:41.
+  1,486 to 1,719 s alone before), and so failed. Started again alone (``make proof-apb-waits``) at 01:41, it passes in 3,701 s (r35: 1,719 s);
+  its slowest task, ``tight_physical``, took 51 of its 60 minutes. This machine ran r37's partition
+  route and the top's sign-off run about 1.5 times slower than r35's, and the proofs' limits leave
+  little room here (``runs/r37/own_checks.txt``).
 * CI on 0d60a96 (``.ci/run`` in a fresh clone with an empty HOME, ``SIGNOFF_JOBS=4``, 2,122 s beside
   the partition's flow) fails its flow self-test: in the good case ``port_diodes_placed`` the diodes
   that ``flow/port_diodes.tcl`` puts in on the placed partition leave ``u_rx_realign.ctx_left[55]_reg``

@@ -31,7 +31,7 @@ analysis at the taps that the power-grid stage draws (`signoff/pos_top.sources.t
 gave a smaller outline, so the taps moved with the die. The partition's whole run gives **SIGNOFF PASS** (setup
 +0.167 ns, hold +0.069 ns, 61.80 mW), and the top's whole run gives **SIGNOFF PASS** (setup +0.231 ns, hold +0.072 ns, 293.5 mW, drop 0.730%; 29
 checks, 8,784 s at 3 jobs). The strict antenna deck on r37's merged top (0 gates), the targets check (drops added
-0.805%) and every other own check pass on r37 but flat timing (below). r37 ran the targets of `make signoff` by hand, in an order
+0.805%) and every other own check pass on r37 but flat timing (below), the APB wait-state proof on its second try. r37 ran the targets of `make signoff` by hand, in an order
 that let the partition's whole run overlap the top's flow, from a fresh clone of commits 0d60a96 to 0a2fc50
 (the run record gives the order); `make signoff` itself was not run on these commits.
 
@@ -39,8 +39,9 @@ Not closed in r37: flat timing (`make flat-timing`, both levels flat on the flow
 0.007 ns at the slow corner on one path inside each partition (`u_tx_fifo.ram_q[60]_reg` to
 `u_tx_sched.in_flight_bytes[1][6]_reg`), the same path and slack that the partition's finish stage reads; the
 partition's sign-off run, on its own extraction, reads +0.167 ns. The APB wait-state proof (`make
-proof-apb-waits`) did not finish its task `table_pins` within its time limit beside the sign-off runs (1,486 to
-1,719 s alone before) and so failed; it was started again alone and was still running when this was written. The CI run on 0d60a96 fails its flow self-test
+proof-apb-waits`) did not finish its task `table_pins` within its 3,600 s limit beside the sign-off runs and so
+failed; started again alone it passes (3,701 s, against 1,719 s in r35, its slowest task `tight_physical` within
+about 9 minutes of its limit on this machine, which ran r37's flows and sign-off runs slower than r35's). The CI run on 0d60a96 fails its flow self-test
 (below, Open).
 
 Earlier runs signed both levels off on earlier flows and the RTL before 0d60a96: r21 (both levels, d6cb289), r23
