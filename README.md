@@ -193,6 +193,9 @@ Open:
   does not check its gaps again after the legalization that follows. Mending it changes the partition's route and
   post-route stages, so it waits for the next layout. On r37's final partition, where the flow uses it, `make
   port-diodes` passes (each of 290 gates on 290 input ports' nets has a diode within 10 um).
+- The APB wait-state proof's tasks have 3,600 s each (`tests/proof/run_apb_waits.sh`). On r37's machine its slowest
+  task took 51 minutes alone, and beside the sign-off runs `table_pins` reached the limit and the target failed;
+  `make signoff` runs it beside the flows.
 - `make signoff` in one command has not passed on the present flow. r37 ran its targets by hand so that the
   partition's whole run could overlap the top's flow (`runs/r37_escape_clock_edge.rst`); r35 ran it and needed
   the top's whole run started again by hand (`runs/r35_r36_make_signoff.rst`). The order of bd2a22b (the
@@ -220,7 +223,7 @@ Open:
 - The outlying-sink rule of the clock tree (400 um) was set on r30's placement, where it takes two registers; at
   150 um it took 59, most within 350 um of their buffer, with no slew over at sign-off.
 - The spine's worst static drop on VDD rose with the narrower via arrays: 0.507% at a hold buffer at the west
-  end in r30, against 0.433% in r27; VSS is still the worst rail (0.664% at `u_port0`).
+  end in r30, against 0.433% in r27; VSS is still the worst rail (r37: 0.730% at `u_port0`).
 - The top's post-route rounds choose the clock delay cell at the mapper pins by hold alone. In r21 the first
   round chose a `sg13g2_buf_1`, the second round's extraction then read setup -0.540 ns with 9 slew misses, and
   that round went back to a `sg13g2_buf_8`.
@@ -229,7 +232,7 @@ Open:
 - Drawn mutants that survive: one in the partition's draw (`tx_expander` line 120), which `make proof-expander`
   shows cannot change a line byte that is used, given the inputs that `tx_crc` gives; those inputs are proved at
   `tx_ingress` and `tx_crc`, and only the FIFO between them and `tx_realign`'s use of a word's length are
-  reasoning, not proof; and two in the top's. `rx_realign` line 390 is shown equivalent behind the delineator
+  reasoning, not proof; and in the top's, r21's two. In r37 the command proves `rx_realign` line 390 equivalent itself, and only `apb_slave` line 87 survives. `rx_realign` line 390 is shown equivalent behind the delineator
   and compactor by `make proof-realign`; that its patch matches the drawn netlist change was read, not proved. `apb_slave` line
   87 ends an access cut by a core reset with PSLVERR one `pclk` cycle later. The formal proof of the APB wait
   states (`make proof-apb-waits`) catches it, since it then breaks the table under the interface's rule. The
