@@ -190,8 +190,10 @@ Open:
   step before it passes (`ci-signoff` at both levels, `fourstate` 54 of 54, `late-resolution`, `ci-flow`), and
   `ci-early`, which the failure stopped, passes when run by hand in the same folder (73 s). Before the clock tree
   `clk` is not yet a clock net, so the procedure gives its registers diodes that the flow never gives them, and it
-  does not check its gaps again after the legalization that follows. Mending it changes the partition's route and
-  post-route stages, so it waits for the next layout. On r37's final partition, where the flow uses it, `make
+  does not check its gaps again after the legalization that follows. The mend of the first cause, skipping the
+  clock port's net by name, is on the branch `port-diodes-clock` (c0866c8): on CI's placed partition of 0d60a96
+  the good case passes (290 gates, each with a diode within 10 um) and the bad case still fails. It changes an
+  input of the partition's route and post-route stages, so it waits for the next layout and is not merged. On r37's final partition, where the flow uses it, `make
   port-diodes` passes (each of 290 gates on 290 input ports' nets has a diode within 10 um).
 - The APB wait-state proof's tasks have 3,600 s each (`tests/proof/run_apb_waits.sh`). On r37's machine its slowest
   task took 51 minutes alone, and beside the sign-off runs `table_pins` reached the limit and the target failed;
