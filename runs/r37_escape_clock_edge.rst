@@ -174,8 +174,10 @@ What failed or was not run
   check its gaps again after the legalization that follows. ``ci-signoff`` (both levels),
   ``fourstate`` (54 of 54), ``late-resolution`` and ``ci-flow`` passed before it; ``ci-early``, which
   the failure stopped, passes by hand in the same folder (73 s). On r37's final partition ``make
-  port-diodes`` passes (290 gates, each with a diode within 10 um). The mend changes the partition's
-  route and post-route stages and waits for the next layout.
+  port-diodes`` passes (290 gates, each with a diode within 10 um). Skipping the clock port's net by
+  name (branch ``port-diodes-clock``, c0866c8) makes the good case pass and leaves the bad case
+  failing on CI's placed partition; it changes an input of the partition's route and post-route
+  stages, so it waits for the next layout.
 * ``make signoff`` was not run as one command (above); every target it runs was run once.
 * The receive change was not laid out as an ECO on r35's database, whose build folder was gone; both
   levels were laid out again.
