@@ -22,27 +22,27 @@ send 0x5D as 0x7D 0x7D; it fails on the previous RTL at both levels and passes o
 this change stood at 01ce01c.
 
 Figures below come from run r37 unless a row names another (`runs/r37_escape_clock_edge.rst`, excerpts in
-`runs/r37/`). Run r37 laid both levels out again from an empty build folder for that change and two more: the top
-puts an `sg13g2_buf_16` beside each partition's clock pin, so that the edge there is no slower than the
-partition's constraints assume (`make clock-tree` now fails where it is, and passes on r37: 0.101 ns at slow
-against 0.239 ns assumed, where r35 read 0.488 ns at typ against 0.150 ns), and the top's sign-off feeds its IR
-analysis at the taps that the power-grid stage draws (`signoff/pos_top.sources.toml`, written by
-`make power-sources` and checked against that stage's log by the top's sign-off target). The smaller partition
-gave a smaller outline, so the taps moved with the die. The partition's whole run gives **SIGNOFF PASS** (setup
-+0.167 ns, hold +0.069 ns, 61.80 mW), and the top's whole run gives **SIGNOFF PASS** (setup +0.231 ns, hold +0.072 ns, 293.5 mW, drop 0.730%; 29
-checks, 8,784 s at 3 jobs). The strict antenna deck on r37's merged top (0 gates), the targets check (drops added
-0.805%) and every other own check pass on r37 but flat timing (below), the APB wait-state proof on its second try. r37 ran the targets of `make signoff` by hand, in an order
-that let the partition's whole run overlap the top's flow, from a fresh clone of commits 0d60a96 to 0a2fc50
-(the run record gives the order); `make signoff` itself was not run on these commits.
+`runs/r37/`). Run r37 laid both levels out again from an empty build folder for that change and two more: the top puts
+an `sg13g2_buf_16` beside each partition's clock pin, so that the edge there is no slower than the partition's
+constraints assume (`make clock-tree` now fails where it is, and passes on r37: 0.101 ns at slow against 0.239 ns
+assumed, where r35 read 0.488 ns at typ against 0.150 ns), and the top's sign-off feeds its IR analysis at the taps
+that the power-grid stage draws (`signoff/pos_top.sources.toml`, written by `make power-sources` and checked against
+that stage's log by the top's sign-off target). The smaller partition gave a smaller outline, so the taps moved with
+the die. The partition's whole run gives **SIGNOFF PASS** (setup +0.167 ns, hold +0.069 ns, 61.80 mW), and the top's
+whole run gives **SIGNOFF PASS** (setup +0.231 ns, hold +0.072 ns, 293.5 mW, drop 0.730%; 29 checks, 8,784 s at 3
+jobs). The strict antenna deck on r37's merged top (0 gates), the targets check (drops added 0.805%) and every other
+own check pass on r37 but flat timing (below), the APB wait-state proof on its second try. r37 ran the targets of
+`make signoff` by hand, in an order that let the partition's whole run overlap the top's flow, from a fresh clone of
+commits 0d60a96 to 0a2fc50 (the run record gives the order); `make signoff` itself was not run on these commits.
 
 Not closed in r37: flat timing (`make flat-timing`, both levels flat on the flow's own extraction) misses setup by
 0.007 ns at the slow corner on one path inside each partition (`u_tx_fifo.ram_q[60]_reg` to
 `u_tx_sched.in_flight_bytes[1][6]_reg`), the same path and slack that the partition's finish stage reads; the
-partition's sign-off run, on its own extraction, reads +0.167 ns. The APB wait-state proof (`make
-proof-apb-waits`) did not finish its task `table_pins` within its 3,600 s limit beside the sign-off runs and so
-failed; started again alone it passes (3,701 s, against 1,719 s in r35, its slowest task `tight_physical` within
-about 9 minutes of its limit on this machine, which ran r37's flows and sign-off runs slower than r35's). The CI run on 0d60a96 fails its flow self-test
-(below, Open).
+partition's sign-off run, on its own extraction, reads +0.167 ns. The APB wait-state proof (`make proof-apb-waits`)
+did not finish its task `table_pins` within its 3,600 s limit beside the sign-off runs and so failed; started again
+alone it passes (3,701 s, against 1,719 s in r35, its slowest task `tight_physical` within about 9 minutes of its
+limit on this machine, which ran r37's flows and sign-off runs slower than r35's). The CI run on 0d60a96 fails its
+flow self-test (below, Open).
 
 Earlier runs signed both levels off on earlier flows and the RTL before 0d60a96: r21 (both levels, d6cb289), r23
 (the top, 802bd28), r26 (the partition, 17d9249), r27 (r26's partition under r23's top wiring, 461800a) and r35
