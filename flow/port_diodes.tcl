@@ -27,7 +27,9 @@ proc port_diode_nets {diode_name} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} {
+    # Before the tree the clock port's net is not yet typed CLOCK, so it is also known by name.
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}
+        || ([info exists ::clock_port] && [$bterm getName] eq $::clock_port)} {
       continue
     }
     set gates {}
