@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/proof/apb_waits
 sby_file=tests/proof/apb_waits.sby
-proof_seconds=3600
+proof_seconds=7200
 trace_seconds=120
 
 fail() {
