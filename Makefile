@@ -8,13 +8,15 @@ DESIGN_JSON_pos_port ?= designs/pos_port.json
 DESIGN_JSON_pos_top ?= design.json
 BLACKBOXES_pos_port :=
 BLACKBOXES_pos_top := pos_port
-# Post-route rounds: two in the eco stage, and at the top a third (eco3) that first resizes registers.
+# Post-route rounds: two in the eco stage, and at both levels a third (eco3) that first resizes registers.
 # In r21 the top's second round left one path 17 ps short on its own extraction, from a size-1 flop
-# that no round resizes, and a third round alone left it 3 ps short (r22).
+# that no round resizes, and a third round alone left it 3 ps short (r22). In r37 the partition's
+# second round left setup at -0.007 ns on its own extraction; a third round on that database read
+# +0.017 ns at the finish stage (r38).
 # The top then takes a round in the shift mode (eco_shift), since its functional constraints make
 # the paths into the partitions' scan inputs false: r30's top missed hold there by 0.019 ns at the
 # fast corner in shift mode.
-ECO_LAST_pos_port := eco
+ECO_LAST_pos_port := eco3
 ECO_LAST_pos_top := eco_shift
 
 BLOCK_VIEWS_pos_port :=

@@ -46,7 +46,7 @@ Stages and commands
      - ``flow/extract.tcl``, ``flow/eco.tcl``
      - ``eco1.spef``, ``eco1.odb``, ``eco2.spef`` (each with one for each corner), ``eco.odb``,
        ``eco1_timing.rpt``, ``eco_timing.rpt``
-   * - ``make eco3-pos_top``
+   * - ``make eco3-LEVEL``
      - ``flow/extract.tcl``, ``flow/register_drive.tcl``, ``flow/eco.tcl``
      - ``drive.spef``, ``drive.odb``, ``eco3.spef``, ``eco3.odb``
    * - ``make finish-LEVEL``
@@ -681,13 +681,15 @@ extraction, with sign-off's between), and it repairs every slack under the hold 
 third-round database it read -0.052 ns, put in 3 hold buffers and read +0.051 ns, routed clean
 (scratch run).
 
-At the top a third round runs as a stage of its own (``eco3``, on ``eco.odb``). It first resizes
+At both levels a third round runs as a stage of its own (``eco3``, on ``eco.odb``). It first resizes
 each register that starts a path under the 0.1 ns margin to the next drive strength of its own cell
 (``flow/register_drive.tcl``), since the repair sizes no register, and routes the resized cells'
 nets again. The round then runs as the others. In run r21 the second round left one path 17 ps
 short, from a size-1 register driving 0.156 pF, although its estimate after repair read 0.13 ns
 better. A third round alone left it 3 ps short (r22), and with the register resized the top's
-finish reads +0.075 ns (r23).
+finish reads +0.075 ns (r23). The partition's second round left -0.007 ns on its own extraction in
+r37; the third round resized one register, repaired the path and read +0.017 ns at the finish
+stage (r38).
 
 The electrical repair leaves some nets over the slew or load limit on the extracted wires (a weak
 gate or a size-1 register on a long wire); each such net then gets a buffer beside its driver. At
