@@ -460,10 +460,20 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers
      - 825,740 (partition, sign-off)
+   * - r38 a third post-route round at the partition, under r37's routed top (continuation of r37's databases)
+     - 29808cf (partition stages to its second round and top stages from r37)
+     - pos_port, pos_top
+     - partition third round, finish, GDS, views; top: two rounds with nothing to repair, final database equal to r37's; partition whole run SIGNOFF PASS (+0.188, +0.069, 61.80 mW); top whole run SIGNOFF PASS (+0.231, +0.072, 293.5 mW, 29 checks, 9,199 s); flat timing passes (+0.017); targets check, clock-edge check and strict antenna deck at both levels pass; CI passes
+     - partition +0.017, top +0.107 (flat +0.017)
+     - partition 0, top 0
+     - partition +0.051, top +0.064 (flat +0.051)
+     - 0
+     - 0 routing markers
+     - 825,746 (partition, sign-off)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the
 whole sign-off run of the same database, whose parasitics are 12% higher at the slow corner. The picture of the
 placed partition is that of r12, drawn by ``make picture``; that of the routed top (``pos_top_final.png``) is r37's,
-drawn by ``make picture-top``. ``runs/signoff.csv`` is written by
+drawn by ``make picture-top``; r38's top final database equals r37's byte for byte. ``runs/signoff.csv`` is written by
 ``signoff run signoff/LEVEL.toml --record`` and committed as the command wrote it.

@@ -2,18 +2,18 @@ name,figure,value
 pos_port,bench_nb_latency_cycles,3
 pos_port,bench_port_gbps,9.9516
 pos_port,bench_tx_latency_cycles,9
-pos_port,cell_area_um2,825741
+pos_port,cell_area_um2,825746
 pos_port,core_area_um2,2.03081e+06
 pos_port,die_area_um2,2.0753e+06
 pos_port,excepted_endpoints,0
 pos_port,exceptions,2
 pos_port,hold_slack_ns,0.069043
 pos_port,period_ns,7.2337
-pos_port,power_mw,61.7983
-pos_port,setup_slack_ns,0.167343
+pos_port,power_mw,61.7982
+pos_port,setup_slack_ns,0.187797
 pos_port,synth_cells,39841
 pos_port,timed_endpoints,24926
-pos_port,wire_length_um,2.6714e+06
+pos_port,wire_length_um,2.67143e+06
 pos_top,bench_nb_latency_cycles,3
 pos_top,bench_port_gbps,9.9516
 pos_top,bench_tx_latency_cycles,9

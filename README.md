@@ -21,28 +21,26 @@ turned such frames into FCS errors or aborts. The bench's `counters` run now end
 send 0x5D as 0x7D 0x7D; it fails on the previous RTL at both levels and passes on this one. The RTL freeze before
 this change stood at 01ce01c.
 
-Figures below come from run r37 unless a row names another (`runs/r37_escape_clock_edge.rst`, excerpts in
-`runs/r37/`). Run r37 laid both levels out again from an empty build folder for that change and two more: the top puts
-an `sg13g2_buf_16` beside each partition's clock pin, so that the edge there is no slower than the partition's
-constraints assume (`make clock-tree` now fails where it is, and passes on r37: 0.101 ns at slow against 0.239 ns
-assumed, where r35 read 0.488 ns at typ against 0.150 ns), and the top's sign-off feeds its IR analysis at the taps
-that the power-grid stage draws (`signoff/pos_top.sources.toml`, written by `make power-sources` and checked against
-that stage's log by the top's sign-off target). The smaller partition gave a smaller outline, so the taps moved with
-the die. The partition's whole run gives **SIGNOFF PASS** (setup +0.167 ns, hold +0.069 ns, 61.80 mW), and the top's
-whole run gives **SIGNOFF PASS** (setup +0.231 ns, hold +0.072 ns, 293.5 mW, drop 0.730%; 29 checks, 8,784 s at 3
-jobs). The strict antenna deck on r37's merged top (0 gates), the targets check (drops added 0.805%) and every other
-own check pass on r37 but flat timing (below), the APB wait-state proof on its second try. r37 ran the targets of
-`make signoff` by hand, in an order that let the partition's whole run overlap the top's flow, from a fresh clone of
-commits 0d60a96 to 0a2fc50 (the run record gives the order); `make signoff` itself was not run on these commits.
+Figures below come from run r38 unless a row names another (`runs/r38_partition_third_round.rst`, excerpts in
+`runs/r38/`). Run r38 gives the partition a third post-route round (`eco3`, commit 29808cf) on r37's second-round
+database and signs both levels off again under r37's routed top: the round resized one register and one gate, and
+flat timing, which missed setup by 0.007 ns inside each partition on r37, now passes (slow setup +0.017 ns, worst
+hold +0.051 ns at fast). The partition's whole run gives **SIGNOFF PASS** (setup +0.188 ns, hold +0.069 ns, 61.80
+mW), and the top's whole run gives **SIGNOFF PASS** (setup +0.231 ns, hold +0.072 ns, 293.5 mW, drop 0.730%; 29
+checks, 9,199 s at 3 jobs). Neither of the top's two post-route rounds on the new partition views found anything to
+repair, so the top's final database, DEF and netlist equal r37's byte for byte. r38 is a continuation, run by the
+scripts in `runs/r38/` (`make` with `-o` on both levels' final files, so that its content stamps did not rebuild the
+levels), not a rebuild: the partition's stages up to its second round are r37's, made with the
+`flow/port_diodes.tcl` before b0c3d00, which chooses the same nets on every database from the clock tree on
+(`runs/r38/port_diodes_nets.txt`). CI (`.ci/run`, empty HOME) passes on b0c3d00 and on 29808cf.
 
-Not closed in r37: flat timing (`make flat-timing`, both levels flat on the flow's own extraction) misses setup by
-0.007 ns at the slow corner on one path inside each partition (`u_tx_fifo.ram_q[60]_reg` to
-`u_tx_sched.in_flight_bytes[1][6]_reg`), the same path and slack that the partition's finish stage reads; the
-partition's sign-off run, on its own extraction, reads +0.167 ns. The APB wait-state proof (`make proof-apb-waits`)
-did not finish its task `table_pins` within its 3,600 s limit beside the sign-off runs and so failed; started again
-alone it passes (3,701 s, against 1,719 s in r35, its slowest task `tight_physical` within about 9 minutes of its
-limit on this machine, which ran r37's flows and sign-off runs slower than r35's). The CI run on 0d60a96 fails its
-flow self-test (below, Open).
+Run r37 (`runs/r37_escape_clock_edge.rst`) laid both levels out from an empty build folder for the receive repair
+and two more: the top puts an `sg13g2_buf_16` beside each partition's clock pin, so that the edge there is no
+slower than the partition's constraints assume (`make clock-tree` fails where it is; r35 read 0.488 ns at typ
+against 0.150 ns assumed), and the top's sign-off feeds its IR analysis at the taps that the power-grid stage draws
+(`signoff/pos_top.sources.toml`, written by `make power-sources` and checked against that stage's log by the top's
+sign-off target). Both of r37's whole runs gave SIGNOFF PASS (partition +0.167 ns, top +0.231 ns). r37 ran the
+targets of `make signoff` by hand; `make signoff` itself has not been run on the present commits.
 
 Earlier runs signed both levels off on earlier flows and the RTL before 0d60a96: r21 (both levels, d6cb289), r23
 (the top, 802bd28), r26 (the partition, 17d9249), r27 (r26's partition under r23's top wiring, 461800a) and r35
@@ -50,30 +48,30 @@ Earlier runs signed both levels off on earlier flows and the RTL before 0d60a96:
 (`runs/r30_spine_via_arrays.rst`) found why the top's detailed routes of r26 to r29 took hours (the spine's via
 arrays), and r33 and r34 (`runs/r34_own_leaf.rst`) closed the clock slew of outlying registers at the top.
 
-![Routed top of run r37: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
+![Routed top of run r37, which r38 keeps: partitions grey, the top's own units green, other cells light grey](runs/pos_top_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.167 ns; top +0.231 ns; flat -0.007 ns inside each partition (Open) | r37 sign-off, both levels; r37 `make flat-timing` |
-| hold, every corner | slack >= 0 | partition +0.069 ns; top +0.072 ns; flat +0.051 ns (fast; slow +0.202 ns) | r37 sign-off, both levels; r37 `make flat-timing` |
-| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | partition: slew 87.9 ps, spread 0.121 ns; top: slew 83.2 ps, spread 0.237 ns | r37 sign-off, both levels |
-| clock edge at each partition's clock loads | no slower than the partition's constraints assume | 0.101, 0.076 and 0.062 ns at slow, typ and fast against 0.239, 0.150 and 0.098 ns (r35: 0.488 ns at typ) | r37 `make clock-tree` |
-| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r37 sign-off, bench, both levels |
-| slot request to transmit word | at most 12 cycles | 9 | r37 sign-off, bench, both levels |
-| neighbor bus, edge to edge | at most 3 cycles | 3 | r37 sign-off, bench, both levels |
-| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 19 of 20 (the survivor in `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run; the `rx_realign` survivor of r35 is proved equivalent by the command) | r37 sign-off, both levels (the draw and survivors of r21) |
-| RTL line and branch coverage | 90% | partition 100% of lines and branches; top 99.6% of lines, 99.0% of branches | r37 sign-off, both levels |
-| partition outline | 1.5:1 at 52% utilization | die 1759.68 x 1179.36 um, core 1744.32 x 1164.24 um (1.4982:1), 52.8% (60.6% with decap) | r37, `make check-targets` |
-| partition cells | 40,000 planned, at most 60,000 | 32,138 logic cells, buffers and ties aside (39,841 synthesized) | r37 sign-off |
-| static IR drop, each level | 0.8% at the workload's power | partition 0.075% (VSS; VDD 0.042%); top 0.730% (VSS; VDD 0.472%) with each partition's 61.80 mW at its pins; 0.805% added, and 1.006% at 1.25 times the power, against 2% | r37 sign-off, both levels; r37 `make check-targets` |
-| power at the workload | none given | partition 61.80 mW; top 293.5 mW with the four partitions | r37 sign-off, both levels |
-| decap, spare-cell groups, channels | 8% of row area; 2% of instances, 100 um reach; at most 30 um | partition decap 9.00%, 2.86% spare cells in 161 groups, worst point 79.7 um; top decap 79.19% (its free rows are filled with decap for the kit's Activ density), 4.29% in 309 groups, worst point 78.9 um; channels 24 um | r37, `make check-targets` |
-| top outline | none given | die 7130.88 x 1493.10 um, core 7110.72 x 1470.42 um | r37 floorplan |
-| routing, LVS, DRC | clean | partition clean; clean at both levels | r37 sign-off, both levels |
-| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r37's partition alone and on r37's merged top GDS (0 gates each; r21 and r23: 3 gates over, up to 265.7) | r37 sign-off; r37 `make antenna-strict-pos_port`, and the same script on the merged top by hand (`runs/r37/antenna_strict_top.txt`) |
-| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r37, `make gate-bist` |
-| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r37, `make scan-sim` |
-| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r37 `make fourstate` and `make fourstate-gate` |
+| core clock, setup at slow with 5% OCV and 0.22 ns uncertainty | 7.2337 ns, slack >= 0 | partition +0.188 ns; top +0.231 ns; flat +0.017 ns (r37: -0.007 ns inside each partition) | r38 sign-off, both levels; r38 `make flat-timing` |
+| hold, every corner | slack >= 0 | partition +0.069 ns; top +0.072 ns; flat +0.051 ns (fast; slow +0.202 ns) | r38 sign-off, both levels; r38 `make flat-timing` |
+| clock slew at register clock pins; port registers' clock arrival | sign-off's 150 ps at typ; 0.5 ns from the mean | partition: slew 87.9 ps, spread 0.121 ns; top: slew 83.2 ps, spread 0.237 ns | r38 sign-off, both levels |
+| clock edge at each partition's clock loads | no slower than the partition's constraints assume | 0.101, 0.076 and 0.062 ns at slow, typ and fast against 0.239, 0.150 and 0.098 ns (r35: 0.488 ns at typ) | r38 `make clock-tree` |
+| port rate, bench workload | at least 9.95 Gb/s | 9.9516 Gb/s | r38 sign-off, bench, both levels |
+| slot request to transmit word | at most 12 cycles | 9 | r38 sign-off, bench, both levels |
+| neighbor bus, edge to edge | at most 3 cycles | 3 | r38 sign-off, bench, both levels |
+| mutants caught | 85% of 30 and 70% of 20 more | partition 29 of 30 and 20 of 20 (one survivor in `tx_expander`, proved unable to change a used byte under inputs proved at their sources); top 30 of 30 and 19 of 20 (the survivor in `apb_slave`, caught by the APB wait-state proof and by the bench's late-resolution run; the `rx_realign` survivor of r35 is proved equivalent by the command) | r38 sign-off, both levels (the draw and survivors of r21) |
+| RTL line and branch coverage | 90% | partition 100% of lines and branches; top 99.6% of lines, 99.0% of branches | r38 sign-off, both levels |
+| partition outline | 1.5:1 at 52% utilization | die 1759.68 x 1179.36 um, core 1744.32 x 1164.24 um (1.4982:1), 52.8% (60.6% with decap) | r38, `make check-targets` |
+| partition cells | 40,000 planned, at most 60,000 | 32,138 logic cells, buffers and ties aside (39,841 synthesized) | r38 sign-off |
+| static IR drop, each level | 0.8% at the workload's power | partition 0.075% (VSS; VDD 0.042%); top 0.730% (VSS; VDD 0.472%) with each partition's 61.80 mW at its pins; 0.805% added, and 1.006% at 1.25 times the power, against 2% | r38 sign-off, both levels; r38 `make check-targets` |
+| power at the workload | none given | partition 61.80 mW; top 293.5 mW with the four partitions | r38 sign-off, both levels |
+| decap, spare-cell groups, channels | 8% of row area; 2% of instances, 100 um reach; at most 30 um | partition decap 9.00%, 2.86% spare cells in 161 groups, worst point 79.7 um; top decap 79.19% (its free rows are filled with decap for the kit's Activ density), 4.29% in 309 groups, worst point 78.9 um; channels 24 um | r38, `make check-targets` |
+| top outline | none given | die 7130.88 x 1493.10 um, core 7110.72 x 1470.42 um | r37 floorplan (r38 keeps r37's top) |
+| routing, LVS, DRC | clean | partition clean; clean at both levels | r38 sign-off, both levels |
+| antenna | the kit's ratio limits | the sign-off command's check passes at both levels; the kit's deck made stricter passes on r38's partition alone and on r38's merged top GDS (0 gates each; r21 and r23: 3 gates over, up to 265.7) | r38 sign-off; r38 `make antenna-strict-pos_port`, and the same script on the merged top (`runs/r38/antenna_strict_top.txt`) |
+| BIST in simulation of the final netlist | all twelve SRAMs pass | pass, and a stuck bit in one SRAM is found there alone | r38, `make gate-bist` |
+| scan shift through every chain | every chain flushes | partition: 4 chains pass; top with the partitions: 18 chains pass | r38, `make scan-sim` |
+| four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r38: `make fourstate` in CI on 29808cf, and `make fourstate-gate` |
 
 Closed:
 - RTL of every unit at full size; the receive escape repair (0d60a96) after the freeze at 01ce01c.
@@ -81,7 +79,7 @@ Closed:
   (0d60a96). The bench's `counters` run sends 39 such frames a port from a model file, with the pair inside frames
   in every lane, before the closing flag, split over two line words and beside other escapes; the run fails on the
   previous `rx_delineator` at both levels ("byte 2 is 13, expected 5d") and passes on the repair, as do both
-  levels' whole sign-off runs of r37.
+  levels' whole sign-off runs of r37 and r38.
 - Clock edge at the partitions: the top drives each partition's clock pin from an `sg13g2_buf_16` of its own
   beside the pin (`clkedge_*`, 78322ff). `make clock-tree` compares the slew at the loads of each partition's clock
   net in the flat design with the partition's own at every corner and mode and fails where the top's is slower
@@ -93,8 +91,15 @@ Closed:
   the two differ (`flow/power_sources.py`; `make power-sources-selftest` shows it failing on a point 1.28 um off,
   a log without tap lines and a missing table). On r37's layout it failed on both the table written for the
   previous die and r35's points, and passes on the table written from r37's log (0a2fc50).
+- Flat timing (`make flat-timing`, both levels flat on the flow's own extraction): r37 missed setup by 0.007 ns at
+  the slow corner inside each partition (`u_tx_fifo.ram_q[60]_reg` to `u_tx_sched.in_flight_bytes[1][6]_reg`),
+  the slack that the partition's finish stage read after its two post-route rounds. The partition now takes the
+  third round that the top has (`eco3`, 29808cf); on r37's database it resized one register and one gate, the
+  finish stage reads +0.017 ns, and flat timing passes at every corner and mode (r38: slow setup +0.017 ns, worst
+  hold +0.051 ns at fast).
 - Partition: floorplan with the SRAMs on the core edges, clock tree with the SRAMs on the free-running tree,
-  global route with repair, decap, diodes, detailed route, two rounds of post-route repair on its own extraction,
+  global route with repair, decap, diodes, detailed route, three rounds of post-route repair on its own extraction
+  (the third after resizing the registers that start paths under the margin, 29808cf),
   spare cells, fill cells, GDS with our own metal fill, abstract and a timing view per corner written one corner
   a session. Its whole sign-off run gives SIGNOFF PASS.
 - Top: a band of eight rows along the north edge buffers every port wired to a partition pin; TopMetal2
@@ -109,10 +114,17 @@ Closed:
   +0.075 ns, worst hold +0.050 ns (fast; slow +0.199 ns)), where the top's own checks were run again (`runs/r23/own_checks.txt`).
   The strict antenna check failed on r21's and r23's merged GDS (3 gates) and passes on r27's, where flat
   timing, the scan flush, gate-level BIST and four-state and the targets check pass too (`runs/r27/`).
-- Coverage runs in CI (`make ci-signoff` includes it at both levels). `.ci/run` last passed with an empty HOME on
-  a fresh clone of commit be7e878 (6 steps, 1,533 s with `SIGNOFF_JOBS=4`, beside run r35), with the bench's
-  late-resolution run. On 0d60a96 it fails its flow self-test (Open); the commits after 0d60a96 change the IR
-  feed-point table and the records, which CI does not run.
+- Coverage runs in CI (`make ci-signoff` includes it at both levels). `.ci/run` passes with an empty HOME on a fresh
+  clone of commit b0c3d00 (6 steps in about 28 minutes with `SIGNOFF_JOBS=4`) and of 29808cf (2,115 s beside the
+  top's whole sign-off run of r38), with the bench's late-resolution run and the flow self-test.
+- CI's flow self-test, case `port_diodes_placed`: `flow/port_diodes.tcl` skipped the clock port's net only by its
+  type, which is CLOCK only once the tree is built, so on the placed partition of the self-test it gave the
+  registers on `clk` diodes that the flow never gives them, and legalization left one of them 11.9 um from its
+  diode (CI on 0d60a96 failed there). It now skips that net by name too (b0c3d00): the good case passes (290 gates,
+  each with a diode within 10 um), the bad case still fails, and from the clock tree on, where the flow calls it,
+  both versions choose the same nets on r37's databases (`runs/r38/port_diodes_nets.txt`). That the procedure does
+  not check its gaps again after the legalization that follows it is left as it is; `make port-diodes` checks
+  the final partition (r38: each of 290 gates has a diode within 10 um).
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
   d3889ce, r19 on b71a070, r21 on d6cb289; r26 on 17d9249 was stopped in the top's detailed route). On the
   present flow it has rebuilt both levels from an empty build folder (r31, r35), but has not yet passed in one
@@ -178,29 +190,15 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
-- Flat timing on r37: `make flat-timing` misses setup by 0.007 ns at the slow corner (functional mode), on
-  `u_tx_fifo.ram_q[60]_reg` to `u_tx_sched.in_flight_bytes[1][6]_reg` inside each partition, the path and slack
-  that the partition's finish stage reads on the flow's extraction; the partition's sign-off run reads +0.167 ns
-  on its own extraction, and every other corner and mode passes (worst hold +0.051 ns at fast). The partition's
-  two post-route rounds left it: the second estimated +0.075 ns on the changed nets. A third round at the
-  partition, as the top's `eco3`, would take the partition's views and so the whole top again, and was not run.
-- CI on 0d60a96 (`.ci/run`, empty HOME, 2,122 s) fails its flow self-test: the good case `port_diodes_placed`,
-  diodes put in by `flow/port_diodes.tcl` on the placed partition, leaves one gate on `clk`
-  (`u_rx_realign.ctx_left[55]_reg`) 11.9 um from its diode after legalization, against the 10 um reach. Every other
-  step before it passes (`ci-signoff` at both levels, `fourstate` 54 of 54, `late-resolution`, `ci-flow`), and
-  `ci-early`, which the failure stopped, passes when run by hand in the same folder (73 s). Before the clock tree
-  `clk` is not yet a clock net, so the procedure gives its registers diodes that the flow never gives them, and it
-  does not check its gaps again after the legalization that follows. The mend of the first cause, skipping the
-  clock port's net by name, is on the branch `port-diodes-clock` (c0866c8): on CI's placed partition of 0d60a96
-  the good case passes (290 gates, each with a diode within 10 um) and the bad case still fails. It changes an
-  input of the partition's route and post-route stages, so it waits for the next layout and is not merged. On r37's final partition, where the flow uses it, `make
-  port-diodes` passes (each of 290 gates on 290 input ports' nets has a diode within 10 um).
-- The APB wait-state proof's tasks have 3,600 s each (`tests/proof/run_apb_waits.sh`). On r37's machine its slowest
-  task took 51 minutes alone, and beside the sign-off runs `table_pins` reached the limit and the target failed;
-  `make signoff` runs it beside the flows.
-- `make signoff` in one command has not passed on the present flow. r37 ran its targets by hand so that the
-  partition's whole run could overlap the top's flow (`runs/r37_escape_clock_edge.rst`); r35 ran it and needed
-  the top's whole run started again by hand (`runs/r35_r36_make_signoff.rst`). The order of bd2a22b (the
+- The APB wait-state proof's tasks have 7,200 s each (`tests/proof/run_apb_waits.sh`, a675734). On r37's machine
+  its slowest task took 51 minutes alone, and beside the sign-off runs `table_pins` reached the earlier limit of
+  3,600 s and the target failed; in r38 the target passes in 2,788 s beside a CI run, its slowest task
+  (`tight_physical`) in 954 s; the machines' speeds were not compared. `make signoff` runs it beside the flows.
+- `make signoff` in one command has not passed on the present flow, nor has a rebuild from an empty build folder run
+  on the present commits: r38 continued r37's databases (`runs/r38_partition_third_round.rst`), and its content
+  stamps would rebuild the partition from its global route and the top from synthesis. r37 ran its targets by hand
+  so that the partition's whole run could overlap the top's flow (`runs/r37_escape_clock_edge.rst`); r35 ran it and
+  needed the top's whole run started again by hand (`runs/r35_r36_make_signoff.rst`). The order of bd2a22b (the
   partition's whole run, then the top's, then the strict deck, in a make of their own) has not had a whole run.
 - Repeatability: run r17 rebuilt both levels from a clean checkout on r16's flow, on the same machine and
   thread counts, and every checkpoint of both levels up to the final database and netlist equals r16's byte for
@@ -225,7 +223,7 @@ Open:
 - The outlying-sink rule of the clock tree (400 um) was set on r30's placement, where it takes two registers; at
   150 um it took 59, most within 350 um of their buffer, with no slew over at sign-off.
 - The spine's worst static drop on VDD rose with the narrower via arrays: 0.507% at a hold buffer at the west
-  end in r30, against 0.433% in r27; VSS is still the worst rail (r37: 0.730% at `u_port0`).
+  end in r30, against 0.433% in r27; VSS is still the worst rail (r38: 0.730% at `u_port0`).
 - The top's post-route rounds choose the clock delay cell at the mapper pins by hold alone. In r21 the first
   round chose a `sg13g2_buf_1`, the second round's extraction then read setup -0.540 ns with 9 slew misses, and
   that round went back to a `sg13g2_buf_8`.
