@@ -122,9 +122,12 @@ Closed:
   registers on `clk` diodes that the flow never gives them, and legalization left one of them 11.9 um from its
   diode (CI on 0d60a96 failed there). It now skips that net by name too (b0c3d00): the good case passes (290 gates,
   each with a diode within 10 um), the bad case still fails, and from the clock tree on, where the flow calls it,
-  both versions choose the same nets on r37's databases (`runs/r38/port_diodes_nets.txt`). That the procedure does
-  not check its gaps again after the legalization that follows it is left as it is; `make port-diodes` checks
-  the final partition (r38: each of 290 gates has a diode within 10 um).
+  both versions choose the same nets on r37's databases (`runs/r38/port_diodes_nets.txt`). `make port-diodes` checks the
+  final partition (r38: each of 290 gates has a diode within 10 um); the gaps after legalization are in Open.
+- APB wait-state proof time: each task has 7,200 s (`tests/proof/run_apb_waits.sh`, a675734). On r37's machine
+  its slowest task took 51 minutes alone, and beside the sign-off runs `table_pins` reached the earlier limit of
+  3,600 s and the target failed; in r38 the target passes in 2,788 s beside a CI run, its slowest task
+  (`tight_physical`) in 954 s. A time-out still fails the target.
 - `make signoff` rebuilds both levels from a clean checkout and runs every part in one command (run r17 on
   d3889ce, r19 on b71a070, r21 on d6cb289; r26 on 17d9249 was stopped in the top's detailed route). On the
   present flow it has rebuilt both levels from an empty build folder (r31, r35), but has not yet passed in one
@@ -190,10 +193,9 @@ Closed:
   (`tb/README.rst`, section Known weaknesses).
 
 Open:
-- The APB wait-state proof's tasks have 7,200 s each (`tests/proof/run_apb_waits.sh`, a675734). On r37's machine
-  its slowest task took 51 minutes alone, and beside the sign-off runs `table_pins` reached the earlier limit of
-  3,600 s and the target failed; in r38 the target passes in 2,788 s beside a CI run, its slowest task
-  (`tight_physical`) in 954 s; the machines' speeds were not compared. `make signoff` runs it beside the flows.
+- `flow/port_diodes.tcl` does not check its gaps again after the legalization that follows its placement of the
+  diodes, so a diode moved by it can end beyond the 10 um reach; only `make port-diodes` on the final partition and
+  the flow self-test's placed case would show it.
 - `make signoff` in one command has not passed on the present flow, nor has a rebuild from an empty build folder run
   on the present commits: r38 continued r37's databases (`runs/r38_partition_third_round.rst`), and its content
   stamps would rebuild the partition from its global route and the top from synthesis. r37 ran its targets by hand
