@@ -866,7 +866,7 @@ Each has a self-test on bad inputs (``make scan-selftest``, the gate-level fault
 was seen to fail on the tops of r16, r18 and r19, and passes on r19's partition GDS alone (0 items,
 550 s at 8 threads). Run r17 ran the whole
 ``make -j2 SIGNOFF_JOBS_pos_port=3 signoff`` from a clean checkout of d3889ce, before the last four
-targets were added, and every part passed. Run r19 ran it on b71a070, the RTL freeze, before the
+targets were added, and every part passed. Run r19 ran it on b71a070 (RTL of the freeze at 01ce01c), before the
 strict antenna check was added, and every part passed but the APB wait-state proof of that commit,
 which was then listed as open. On r08 the
 partition's scan flush passes (four chains of 1496 and 1497), the scan-input proof passes, and

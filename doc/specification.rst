@@ -343,9 +343,9 @@ escapes fill the channel's share of the line to at most::
      - 99.7%
 
 For every other length each read gives 9 line bytes or more, and the line can be full. All-flag data fills the line
-except at a last word of one data byte whose FCS needs no escape. That word gives 7 line bytes, and read into an empty
-buffer it leaves two idle flags in its slot. The workload run of the testbench uses all-flag data and carries 9.9516
-Gb/s a port (sign-off bench of run r35).
+except at a last word of one data byte whose FCS needs at most one escape. That word gives 7 or 8 line bytes, and read
+into an empty buffer it leaves two or one idle flags in its slot. The workload run of the testbench uses all-flag data
+and carries 9.9516 Gb/s a port (sign-off bench of run r35).
 
 Receive path
 ============
@@ -740,8 +740,5 @@ times. The clock tree, routing, hold repair and the fast corner are still to com
 RTL freeze
 ==========
 
-The RTL is frozen at commit 01ce01c, whose change gives the two lane pin registers of ``rx_tm_if`` the core reset, so
-that a lane field is 0 while its mark is 0 through a core reset (the gate-level four-state run found them unknown at
-edges 6 to 8 of a reset). The freeze before it stood at f9cd1d0, whose last change split the runt count of
-``rx_delineator`` over two cycles.
-Later fixes to the frozen design are made on the layout, as scripted stages on the routed database.
+The laid-out RTL is commit 0d60a96: the RTL freeze at 01ce01c plus the receive escape repair, which decodes 0x7D 0x7D
+as the data byte 0x5D. Both levels were laid out anew from it (run r37) and signed off with run r38.

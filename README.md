@@ -14,12 +14,9 @@ brown, ingress pink, scrambler and map interface purple, receive units blue.
 
 ## Status
 
-RTL: the receive side decodes escapes as RFC 1662, section 4.2 has it (commit 0d60a96): a 0x7D that is not itself
-escaped is removed and the byte after it restored, so 0x7D 0x7D is the data byte 0x5D and 0x7D 0x7D 0x7E ends a
-good frame. Before, `rx_delineator` took the second 0x7D of a pair as another escape, which dropped the 0x5D and
-turned such frames into FCS errors or aborts. The bench's `counters` run now ends with a model file of frames that
-send 0x5D as 0x7D 0x7D; it fails on the previous RTL at both levels and passes on this one. The RTL freeze before
-this change stood at 01ce01c.
+RTL: the laid-out RTL is commit 0d60a96, the RTL freeze at 01ce01c plus the receive escape repair (0x7D 0x7D is the
+data byte 0x5D, as RFC 1662, section 4.2 has it), laid out anew by run r37 and signed off with run r38 (Isotherm-POS
+specification, section RTL freeze).
 
 Figures below come from run r38 unless a row names another (`runs/r38_partition_third_round.rst`, excerpts in
 `runs/r38/`). Run r38 gives the partition a third post-route round (`eco3`, commit 29808cf) on r37's second-round
@@ -74,7 +71,7 @@ arrays), and r33 and r34 (`runs/r34_own_leaf.rst`) closed the clock slew of outl
 | four-state, control outputs after reset | none unknown | RTL 54 of 54; final netlists 53 of 53 | r38: `make fourstate` in CI on 29808cf, and `make fourstate-gate` |
 
 Closed:
-- RTL of every unit at full size; the receive escape repair (0d60a96) after the freeze at 01ce01c.
+- RTL of every unit at full size, laid out at commit 0d60a96: the freeze at 01ce01c plus the receive escape repair.
 - Receive escapes as RFC 1662, section 4.2: an escaped 0x7D is data (0x5D), and 0x7D 0x7D 0x7E ends a good frame
   (0d60a96). The bench's `counters` run sends 39 such frames a port from a model file, with the pair inside frames
   in every lane, before the closing flag, split over two line words and beside other escapes; the run fails on the
@@ -165,7 +162,7 @@ Closed:
 - Lane fields during a core reset: the gate-level four-state run (`make fourstate-gate`) found `tmI_rx_sop_lane`
   and `tmI_rx_eop_lane` unknown at edges 6 to 8 of a core reset at every port on r16's netlists (8 of 53 checks),
   against the rule of the Isotherm-POS interface, section Traffic manager receive. The two lane pin registers of
-  `rx_tm_if` now take the core reset (commit 01ce01c, the new RTL freeze). Built first on the branch
+  `rx_tm_if` now take the core reset (commit 01ce01c, the RTL freeze). Built first on the branch
   `lane-reset` as run r18 (`runs/r18_lane_reset.rst`): 53 of 53 checks pass, and both levels' whole sign-off runs
   give SIGNOFF PASS (the top's with `--record`).
 - APB wait states: the Isotherm-POS interface, section APB, now states its late-resolution rule: a synchronizer's
