@@ -470,6 +470,16 @@ corners after hold repair, and the routing rows use global-route parasitics. Are
      - 0
      - 0 routing markers
      - 825,746 (partition, sign-off)
+   * - r39 rebuild of both levels from an empty build folder
+     - 562250d (flow of 29808cf)
+     - pos_port, pos_top
+     - both flows to GDS; every checkpoint, final database, DEF, netlist, LEF and timing view equal r38's byte for byte (SPEF: date line; GDS: equal layouts by KLayout's comparison); partition whole run SIGNOFF PASS with r38's figures; top whole run not run again (inputs equal r38's)
+     - as r38
+     - as r38
+     - as r38
+     - 0
+     - 0 routing markers
+     - 825,746 (partition, sign-off)
 
 Each run has a short record beside this table, named after it. From r06 the timing columns are the finish
 stage's (extracted, slow setup, worse of slow and fast hold); the sign-off figures beside them come from the

@@ -29,7 +29,9 @@ repair, so the top's final database, DEF and netlist equal r37's byte for byte. 
 scripts in `runs/r38/` (`make` with `-o` on both levels' final files, so that its content stamps did not rebuild the
 levels), not a rebuild: the partition's stages up to its second round are r37's, made with the
 `flow/port_diodes.tcl` before b0c3d00, which chooses the same nets on every database from the clock tree on
-(`runs/r38/port_diodes_nets.txt`). CI (`.ci/run`, empty HOME) passes on b0c3d00 and on 29808cf.
+(`runs/r38/port_diodes_nets.txt`). Run r39 (`runs/r39_rebuild.rst`) rebuilt both levels from an empty build folder
+on 562250d: every final file equals r38's, and the partition's whole run passes again with r38's figures. CI
+(`.ci/run`, empty HOME) passes on b0c3d00 and on 29808cf.
 
 Run r37 (`runs/r37_escape_clock_edge.rst`) laid both levels out from an empty build folder for the receive repair
 and two more: the top puts an `sg13g2_buf_16` beside each partition's clock pin, so that the edge there is no
@@ -193,9 +195,10 @@ Open:
 - `flow/port_diodes.tcl` does not check its gaps again after the legalization that follows its placement of the
   diodes, so a diode moved by it can end beyond the 10 um reach; only `make port-diodes` on the final partition and
   the flow self-test's placed case would show it.
-- `make signoff` in one command has not passed on the present flow, nor has a rebuild from an empty build folder run
-  on the present commits: r38 continued r37's databases (`runs/r38_partition_third_round.rst`), and its content
-  stamps would rebuild the partition from its global route and the top from synthesis. r37 ran its targets by hand
+- `make signoff` in one command has not passed on the present flow. Run r39 (`runs/r39_rebuild.rst`) rebuilt both
+  levels from an empty build folder on 562250d: every checkpoint and final file equals r38's (GDS as layouts), and
+  the partition's whole run passes again; the top's whole run, the strict deck and the other parts were not run
+  on the rebuild, whose inputs to them equal r38's. r37 ran its targets by hand
   so that the partition's whole run could overlap the top's flow (`runs/r37_escape_clock_edge.rst`); r35 ran it and
   needed the top's whole run started again by hand (`runs/r35_r36_make_signoff.rst`). The order of bd2a22b (the
   partition's whole run, then the top's, then the strict deck, in a make of their own) has not had a whole run.
@@ -206,7 +209,8 @@ Open:
   into. r31 rebuilt the partition from an empty build folder a day after r26, on the same machine, and every
   checkpoint up to the final database, netlist, abstract and timing views equals r26's byte for byte (the GDS
   differs and was not compared further). The top's route of r30 at 12 threads equals a 4-thread scratch route of
-  the same database byte for byte.
+  the same database byte for byte. r39 rebuilt both levels of the present flow from an empty build folder, and
+  every checkpoint and final file equals r38's (GDS equal as layouts by KLayout's comparison).
 - The route repair rounds (`flow/route_repair.tcl`, after 40 iterations of the top's detailed route) were built
   for the slow routes that r30 explains and are not shown to clear a marker: in r29 three rounds left its last
   marker in place, and a wider round tried by hand on r29's stopped database went from 300 markers to 7 in 11
